@@ -1,0 +1,476 @@
+=====================
+Toroa-DTL block plan
+=====================
+
+Toroa-DTL is one scan-out pipe of a phone display processor. It reads 4x4 tiles
+of RGBA1010102 pixels over an AXI4 read port, expands raw or coded tiles,
+rotates (0, 90, 180 or 270 degrees clockwise) and mirrors them into output line
+order, buffers the lines in eight SRAM line banks and drains them at two pixels
+per pix_clk on a 60-bit RGB101010 valid/ready output. The block is flat and is
+hardened once on ASAP7 and placed four times in a west-east row. A neighbor
+pipe's 576-bit writeback bus passes through it in two fab_clk flop stages.
+
+This document is the specification of the block. Ports and registers are
+specified in the interface notes (doc/interface.rst), the review findings and
+their tests in doc/design_review.rst.
+
+Data formats
+============
+
+Pixels
+------
+
+A source pixel is 32 bits, RGBA1010102:
+
+======== ======= ========
+field    bits    width
+======== ======= ========
+red      9:0     10
+green    19:10   10
+blue     29:20   10
+alpha    31:30   2
+======== ======= ========
+
+An output pixel is the low 30 bits of the source pixel (alpha is dropped). An
+output transfer carries two pixels: the left pixel in ``pix_data[29:0]`` and the
+right pixel in ``pix_data[59:30]``.
+
+Tiles and pages
+---------------
+
+A tile is 4x4 pixels. Inside a tile, pixel (x, y) has the raster index
+``i = 4*y + x``. A tile occupies a 64-byte slot and every tile starts on a
+16-byte beat boundary.
+
+A page is 2048 bytes and holds 8 x 4 tiles (32 x 16 pixels). Pages are stored
+in row-major order across the surface. For a surface of ``pages_x`` by
+``pages_y`` pages, the page at page column ``px`` and page row ``py`` starts at
+
+   ``page_addr = src_base + 2048 * (py * pages_x + px)``
+
+Inside a page, the tile at tile column ``cx`` (0 to 7) and tile row ``cy``
+(0 to 3) is stored in slot ``s``, where the slot index interleaves the
+coordinate bits (the swizzle):
+
+   ``s = {cx[2], cy[1], cx[1], cy[0], cx[0]}``
+
+so the tile starts at ``page_addr + 64 * s``. ``src_base`` is 2048-byte
+aligned.
+
+Raw tiles
+---------
+
+A raw tile is four beats. Beat ``r`` holds tile row ``r``, and pixel ``x`` of
+that row is in bits ``[32*x+31 : 32*x]`` of the beat.
+
+Coded tiles
+-----------
+
+A coded tile is a 48-bit header followed by 16 packed residuals, padded with
+zero bits to a whole number of beats. The tile is read as one little-endian bit
+string: bit ``k`` of the string is bit ``k mod 128`` of beat ``k / 128``.
+
+============ ======= =============================================
+field        bits    meaning
+============ ======= =============================================
+min_r        9:0     red minimum
+min_g        19:10   green minimum
+min_b        29:20   blue minimum
+min_a        31:30   alpha minimum
+width_r      35:32   red residual width, 0 to 10
+width_g      39:36   green residual width, 0 to 10
+width_b      43:40   blue residual width, 0 to 10
+width_a      45:44   alpha residual width, 0 to 2
+(reserved)   47:46   zero
+============ ======= =============================================
+
+With ``S = width_r + width_g + width_b + width_a`` (0 to 32), the residuals of
+pixel ``i`` start at bit ``48 + S*i``: red residual first (``width_r`` bits,
+least significant bit first), then green, blue and alpha. A pixel's channel is
+its minimum plus its residual, modulo 1024 for color and modulo 4 for alpha. A
+well-formed tile never wraps.
+
+A coded tile needs ``ceil((48 + 16*S) / 128)`` beats. A tile that would need
+more than four beats (``S`` above 29) is stored raw. Residual widths that sum
+to 0 to 5 give one beat, 6 to 13 two beats, 14 to 21 three beats and 22 to 29
+four beats.
+
+The decoder consumes exactly the number of beats that the header plane gives.
+A coded tile whose widths exceed 10 (2 for alpha) or whose residuals run past
+its last beat is malformed: its 16 pixel values are undefined, but it still
+produces 16 pixels and consumes its stated beats, so the tiles after it are not
+affected.
+
+Header plane
+------------
+
+Each page has one 128-bit header beat at ``hdr_base + 16 * (py * pages_x + px)``
+(``hdr_base`` 16-byte aligned). Nibble ``s`` of the beat (bits ``[4*s+3 : 4*s]``)
+describes the tile in slot ``s``:
+
+========= ===================================================
+bit       meaning
+========= ===================================================
+3         1: coded tile; 0: raw tile
+2         reserved, zero
+1:0       coded tile length in beats, minus one
+========= ===================================================
+
+A raw tile is always read as four beats, whatever bits 1:0 hold.
+
+Surface and output geometry
+===========================
+
+The source surface is ``pages_x`` pages (32 pixels) wide and ``pages_y`` pages
+(16 pixels) high, each 1 to 255. Its size in pixels is ``W = 32 * pages_x`` by
+``H = 16 * pages_y``, in tiles ``Wt = 8 * pages_x`` by ``Ht = 4 * pages_y``.
+
+The output frame is the source rotated clockwise by the selected angle and
+then, if mirror is set, flipped left to right. For output pixel (x, y) of the
+unmirrored image, the source pixel is:
+
+========== ================ ==================
+rotation   output size      source pixel
+========== ================ ==================
+0          W x H            (x, y)
+90         H x W            (y, H-1-x)
+180        W x H            (W-1-x, H-1-y)
+270        H x W            (W-1-y, x)
+========== ================ ==================
+
+With mirror set, output pixel (x, y) takes the unmirrored pixel
+(out_w-1-x, y). The output line width ``out_w`` must be at most 1440 pixels
+(``pages_x`` at most 45 at 0 and 180 degrees, ``pages_y`` at most 90 at 90 and
+270 degrees). A larger setting is a programming error: the block then scans
+out undefined data, but keeps its line and frame structure.
+
+Output line width is always a multiple of 16 pixels and frame height a multiple
+of 16 lines, so a frame has at least four bands.
+
+Walk order
+==========
+
+A band is four output lines: one tile row of the source at 0 and 180 degrees,
+one tile column at 90 and 270. Bands are walked in output order (band ``b`` of a
+frame holds output lines ``4b`` to ``4b+3``), and inside a band the tiles are
+fetched in increasing output x. Output tile ``t`` of band ``b`` (output pixels
+``4t`` to ``4t+3``) comes from the unmirrored output tile ``u = t`` (or
+``u = out_w/4 - 1 - t`` with mirror), whose source tile is:
+
+========== ====================
+rotation   source tile (tx, ty)
+========== ====================
+0          (u, b)
+90         (b, Ht-1-u)
+180        (Wt-1-u, Ht-1-b)
+270        (Wt-1-b, u)
+========== ====================
+
+The tile lies in page (tx / 8, ty / 4) at page tile (tx mod 8, ty mod 4). The
+walker reads a page's header beat before the first of that page's tiles in the
+current band. A band crosses ``out_w / 32`` pages at 0 and 180 degrees (eight
+tiles of each) and ``out_w / 16`` pages at 90 and 270 degrees (four of each).
+
+Line banks and line slots
+=========================
+
+An output line is at most 1440 pixels, 180 words of eight pixels. The eight
+line banks hold 256 words each, organised as 11 line slots of 180 words (1980
+of the 2048 words). Word ``w`` of a line is pixels ``8w`` to ``8w+7``; pixel
+``8w+k`` is in bits ``[32*k+31 : 32*k]`` of the word.
+
+Lines and bands are numbered by running counts that continue across frames.
+Running line ``n`` uses slot ``n mod 11``, and word ``w`` of slot ``s`` is
+stored in bank ``w mod 8`` at address ``23*s + w/8``. Both running counts are
+cleared only by a flush (see Resets and flush), which restarts the pipe at
+line 0 of a new frame in both the fab and core domains.
+
+The walker admits running band ``j`` once the reader has released running line
+``4j - 8`` (bands 0 and 1 need no release). A line is released when the last
+of its words has been read from the banks. At admission, lines ``4j-7`` to
+``4j-1`` may still be unread, so the new band's four slots held lines ``4j-11``
+to ``4j-8``, all released. Admission works the same across a frame boundary,
+so the next frame's first bands are fetched while the current frame's last
+lines are read.
+
+The release count crosses to fab_clk as an 8-bit Gray count, so each increment
+changes one bit, including the wrap. The walker compares it with its band count
+modulo 256 by difference: band ``j`` is admitted when
+``(released - (4j - 7)) mod 256`` is below 128. At most 11 lines separate the
+two counts, so the difference is never ambiguous.
+
+The gather counts completed bands in the core domain, and the reader starts
+running line ``n`` only when band ``n / 4`` is complete.
+
+Fetch
+=====
+
+The walker issues one AXI4 read burst per tile (ARLEN 0 to 3, 16-byte beats,
+incrementing, ID 0) and one single-beat burst per page header beat. Data returns
+in order, so the walker routes each returned burst by a queue of the burst
+kinds it issued: header beats are kept by the walker, tile beats go to the
+read-beat FIFO. Header beats never enter the read-beat FIFO.
+
+The header reads run ahead of the tile reads by up to eight pages inside the
+admitted bands, so that a page's header has normally arrived by the time its
+first tile is issued. Each tile read pushes one descriptor (frame start mark,
+coded flag, beat count) into the descriptor FIFO; the walker stops issuing when
+either FIFO path or the outstanding-burst limit is full.
+
+``RREADY`` is low only while the read-beat FIFO is full and a tile beat is
+offered. The number of bursts in flight (issued and not ended by RLAST,
+header reads included) is limited by the FETCH register, 1 to 48 (reset 32).
+
+Fabric latency and the port bound
+---------------------------------
+
+The fabric latency assumed is 100 ns from the AR handshake to the first R
+beat. At the port's 16 bytes per ns the decoder's 4 pixels per 1.125 GHz cycle
+(281 Mtile/s) can be fed only while tiles average at most 3.56 beats including
+header beats: 3.31 data beats at 90 and 270 degrees (one header beat per four
+tiles) and 3.43 at 0 and 180 degrees (one per eight). Keeping 100 beats in
+flight at 3.3 beats a tile needs about 31 bursts, within the reset limit of 32.
+Coded tiles of four beats are fetch-bound at about 84% of the decoder rate at
+90 degrees, a limit of the port and not of the decoder.
+
+Prefetch window and QoS
+-----------------------
+
+The walker knows how many admitted lines are not yet released. While fewer
+than ``qos_lines`` (FETCH register) lines are buffered ahead of the reader, it
+issues reads with ``ARQOS = qos_urgent``, otherwise with ``qos_normal``.
+
+Decoder
+=======
+
+The decoder takes one descriptor and the tile's beats, and emits the tile's 16
+pixels in raster order, DECODE_PIXELS pixels (2 or 4) per core cycle, with no
+bubble between tiles when beats are available. A header stage loads the next
+tile's beats and parses its 48-bit header while the current tile drains, so the
+residual read pointer of a tile advances by the per-tile constant
+``DECODE_PIXELS * S`` each cycle (a one-cycle loop of a narrow add and select).
+The shifter that extracts each cycle's residuals is split over two stages.
+
+DECODE_PIXELS is 4. Widths 3, 5 and 6 would straddle tiles, and 5 or more
+outruns the AXI port, so the RTL rejects any value but 2 and 4 at elaboration.
+
+Gather and transpose
+====================
+
+The gather stores each decoded tile in output orientation (rotation, then
+mirror, applied inside the tile), pairs two tiles that are adjacent in output
+x, and writes the four 8-pixel words of the pair to the four lines of the band
+over a 256-bit write bus shared by all banks. A bank does one access per cycle:
+the reader's read has priority and a write to the same bank waits in the
+gather's write queue.
+
+Scan-out reader and pixel FIFO
+==============================
+
+The reader drains lines in running order. For each word it reads the bank into
+that bank's word register and shifts two pixels per step onto the 60-bit read
+spine into the 16-entry pixel FIFO (62 bits: two pixels, start of frame, end of
+line). The pixel FIFO crosses into pix_clk, and the output register holds
+``pix_data``, ``pix_sof`` and ``pix_eol`` stable while ``pix_valid`` is high
+and ``pix_ready`` low. ``pix_sof`` marks the first transfer of a frame and
+``pix_eol`` the last of each line. Frames follow each other with no gap.
+
+An underflow is a pix_clk cycle with ``pix_ready`` high and ``pix_valid`` low
+after a transfer without ``pix_eol``, that is, inside a line. It sets
+STATUS.UNDERFLOW.
+
+Frame configuration
+===================
+
+Software writes the shadow registers and then CTRL.UPDATE. UPDATE copies every
+shadow register into a pending set in one cycle and marks it valid; a later
+UPDATE replaces a pending set that has not been taken. The walker requests a
+configuration before band 0 of each frame (a four-phase request and
+acknowledge from fab_clk to cfg_clk). The cfg domain answers only while
+CTRL.ENABLE is set and a set is available: it moves a valid pending set to the
+active set, or else keeps the active set, counts the commit, and acknowledges.
+The walker then copies the active set, which stays stable until its next
+request. A frame therefore uses one complete set, old or new.
+
+A frame start mark travels with the frame's first tile descriptor. The core
+domain keeps a queue of committed sets, filled from the commit count; the
+gather takes the head of that queue at the mark and hands each completed band
+to the reader with its line width and a frame start flag, so that the lines of
+the old frame keep the old settings.
+
+With ENABLE clear, no new frame starts: the current frame completes and the
+output then stops.
+
+Clocks and modes
+================
+
+============ ============================ =========== =========== =============
+clock        source                       perf        low         scan_shift
+============ ============================ =========== =========== =============
+fab_clk      pin ``fab_clk``              1.0000 ns   1.0000 ns   scan_clk
+core_a       pin ``core_a_clk``           0.8889 ns   0.8889 ns   scan_clk
+core_b       pin ``core_b_clk``           1.7778 ns   1.7778 ns   scan_clk
+core_clk     glitch-free mux output       core_a      core_b      scan_clk
+cfg_clk      core_clk gated 1 in 2        1.7778 ns   3.5556 ns   scan_clk
+cfg_clk_out  cfg_clk at its south pin     1.7778 ns   3.5556 ns   none
+pix_clk      pin ``pix_clk``              2.7778 ns   6.6667 ns   scan_clk
+scan_clk     pin ``scan_clk``             none        none        10 ns
+============ ============================ =========== =========== =============
+
+fab_clk, pix_clk and the core sources are asynchronous to each other. The core
+root is a glitch-free three-input mux of core_a, core_b and scan_clk. Pin
+``core_clk_sel`` (0 selects core_a) is asynchronous; it is synchronized to each
+source, and each source is enabled through a clock gate only after the other
+source's gate has closed, so only whole phases reach the output. While
+``core_rst_n`` is low the mux selects core_a. Both PLL clocks must run whenever
+``core_clk_sel`` or ``core_rst_n`` changes.
+
+cfg_clk is core_clk through a clock gate that opens on alternate core cycles,
+so it is high for one core phase in every two core periods. The gate is held
+open during a core reset so that the cfg registers see the reset.
+
+Mode switch
+-----------
+
+A change of ``core_clk_sel`` completes in three edges of each source: two to
+synchronize the request in the new source after the old gate is seen closed,
+one for the gate. PERF to LOW takes at most about 10 ns and LOW to PERF about
+7 ns, against the 30 ns limit, and the shortest phase at the mux output is the
+444 ps half period of core_a, against the 400 ps limit. Scan-out continues
+across the switch; the pixel FIFO and line banks cover the few missing core
+cycles.
+
+Test mode
+---------
+
+``scan_mode`` selects scan_clk at every root (fab and pix through scan clock
+muxes, core as the third input of the glitch-free mux with both functional
+gates forced off and their test enables tied low) and makes the reset
+synchronizers transparent. ``scan_en`` shifts. The cfg gate's test enable is
+``scan_mode``, so it passes every scan_clk pulse in shift and capture. Sixteen
+chains run from ``scan_in[15:0]`` to ``scan_out[15:0]``. The RTL declares the
+ports and ties the outputs low; chains are stitched by location after the
+first global placement, with a lockup latch wherever a chain changes clock
+domain, and none ends on a synchronizer's first stage. The clock-generation
+flops (mux enables, their synchronizers and the cfg phase flop) are not
+scanned.
+
+Resets and flush
+================
+
+``fab_rst_n``, ``core_rst_n`` and ``pix_rst_n`` are asynchronous and active low,
+one per domain (``core_rst_n`` covers core and cfg). Each is synchronized in
+its own domain by a three-stage synchronizer, and every functional flop resets
+synchronously from that synchronizer. While a domain is in reset, its ports
+accept nothing: ``m_axi_arvalid`` and ``m_axi_rready`` are low during a fab
+reset, the AXI4-Lite ready and valid outputs are low during a core reset, and
+``pix_valid`` is low during a pix reset.
+
+Flush
+-----
+
+A reset of any one domain flushes the whole pipe, because read beats,
+descriptors and AXI bursts already in flight belong to the old frame and
+bursts cannot be cancelled. A flush controller in the core domain runs it:
+
+#. A domain leaving reset, or seeing its reset, raises a reset notice that
+   stays high until it sees the flush request. A core reset raises the flush
+   request itself.
+#. The flush request goes to fab_clk and pix_clk through synchronizers. The
+   core units clear their state and hold their FIFO sides empty.
+#. The fab side stops issuing, but holds an ARVALID already raised until it is
+   accepted, counts it as outstanding, and accepts and drops returning beats
+   until no burst is outstanding. It completes a configuration handshake in
+   progress, clears its FIFO write sides and counts, and reports drained.
+#. The pix side holds a transfer already offered until ``pix_ready`` takes it
+   (unless pix_rst_n is low), then clears its FIFO read side and reports
+   drained.
+#. When fab and pix report drained and out of reset, and every FIFO side has
+   seen the other side's pointer at zero, the controller releases the request.
+   The pipe restarts at running line 0, band 0, of a new frame, with all 11
+   slots free, in both domains.
+
+A fab reset is also the fabric's reset, so bursts issued before it are void
+and the walker's count restarts at zero. The restart waits on the drain, which
+may fall inside a fabric stall; the minimum reset lengths cover the
+synchronizers and pipelines only.
+
+=============== ============================ =======================================
+reset           minimum low time             what it must clear
+=============== ============================ =======================================
+``fab_rst_n``   16 fab_clk cycles (16 ns)    3-stage synchronizer, fetch pipeline
+``core_rst_n``  100 ns                       mux handshake to core_a, 3-stage
+                                             synchronizer, cfg gate, core pipelines
+``pix_rst_n``   16 pix_clk cycles            3-stage synchronizer, output register
+=============== ============================ =======================================
+
+A core reset clears the registers, so software must program a new set and
+UPDATE and ENABLE before the pipe restarts. After a fab or pix reset alone the
+registers keep their values, and the pipe restarts with the active set, or the
+pending set if there is one.
+
+Unit interfaces
+===============
+
+The units and their clocks are:
+
+================= ========== ==================================================
+unit              clock      job
+================= ========== ==================================================
+``dtl_fetch``     fab_clk    walker, header lookahead, AXI4 read master,
+                             admission, QoS, configuration request, fab flush
+``dtl_rdfifo``    fab, core  read-beat FIFO, 64 x 128 bits in two
+                             ``fakeregfile_64x64``, Gray pointers
+``dtl_descfifo``  fab, core  descriptor FIFO, 32 x 4 bits in flops
+``dtl_decode``    core       tile decoder
+``dtl_gather``    core       tile transpose and mirror, pair assembly, write
+                             queue, frame queue, band count
+``dtl_banks``     core       eight ``fakeram7_256x256``, word registers, read
+                             spine
+``dtl_scanout``   core       line sequencing, release count
+``dtl_pixfifo``   core, pix  16 x 62 pixel FIFO, pix output register, underflow
+``dtl_regs``      cfg_clk    AXI4-Lite registers, pending and active sets, irq
+``dtl_flush``     core       flush controller
+``dtl_passthru``  fab_clk    576-bit writeback bus, two stages, no reset
+``dtl_clkgen``    all        clock mux, cfg gate, scan muxes, reset synchronizers
+================= ========== ==================================================
+
+Streams between units are valid/ready: a transfer happens in a cycle with
+both high, and data is held while valid is high and ready low. The internal
+interfaces are:
+
+=========================== ============================================================
+interface                   signals
+=========================== ============================================================
+fetch to read-beat FIFO     ``beat_valid``, ``beat_data[127:0]``, ``beat_ready``
+fetch to descriptor FIFO    ``desc_valid``, ``desc_data[3:0]`` = {frame start, coded,
+                            beats-1[1:0]}, ``desc_ready``
+read-beat FIFO to decoder   ``beat_valid``, ``beat_data[127:0]``, ``beat_ready``
+descriptor FIFO to decoder  ``desc_valid``, ``desc_data[3:0]``, ``desc_ready``
+decoder to gather           ``px_valid``, ``px_data[32*DECODE_PIXELS-1:0]``
+                            (pixel 0 in the low bits), ``px_last`` (last group of a
+                            tile), ``px_frame_start`` (every group of a frame's first
+                            tile), ``px_ready``
+regs to fetch (cfg)         active set fields, ``cfg_ack``; fetch drives ``cfg_req``
+regs to gather (cfg)        active set fields, ``commit_count[1:0]``
+gather to banks             ``wr_valid``, ``wr_bank[2:0]``, ``wr_addr[7:0]``,
+                            ``wr_data[255:0]``, ``wr_ready``
+gather to scanout           ``band_valid``, ``band_frame_start``, ``band_words[7:0]``,
+                            ``band_ready``
+scanout to banks            ``rd_valid``, ``rd_bank[2:0]``, ``rd_addr[7:0]``, shift
+                            controls; banks return the read spine ``spine[59:0]``
+scanout to pixel FIFO       ``entry_valid``, ``entry_data[61:0]`` = {eol, sof,
+                            right pixel, left pixel}, ``entry_ready``
+scanout to fetch            ``release_gray[7:0]`` (core register)
+pixel FIFO to regs          ``underflow_toggle`` (pix register)
+fetch to regs               ``read_error_toggle`` (fab register, RRESP not OKAY)
+flush                       ``flush_req`` (core to fab and pix), ``core_flush`` (core
+                            units), ``fab_notice``, ``fab_drained``, ``pix_notice``,
+                            ``pix_drained``, FIFO ``*_cleared`` levels
+=========================== ============================================================
+
+Every asynchronous FIFO has the same sides: on each side a clock, the
+domain's synchronous reset, a ``clear`` level that holds that side empty with
+its pointer at zero, the stream, and a ``cleared`` level that is high while
+the side's own pointer and its synchronized copy of the other side's pointer
+are both zero.
