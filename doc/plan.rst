@@ -474,3 +474,96 @@ domain's synchronous reset, a ``clear`` level that holds that side empty with
 its pointer at zero, the stream, and a ``cleared`` level that is high while
 the side's own pointer and its synchronized copy of the other side's pointer
 are both zero.
+
+Sizes and margins
+=================
+
+Line banks
+----------
+
+Eleven slots of 180 words use 1,980 of the 2,048 words, and the highest
+address is 23 x 10 + 22 = 252. The gather writes four words for every two
+tiles, 0.5 words a cycle at four pixels a cycle; the reader reads one word in
+four cycles at most (0.08 words a cycle in PERF: 720 Mpixel/s over 8 pixels at
+1.125 GHz), so a bank is busy under 60% of cycles and the write queue only
+absorbs the cycles in which the reader takes the bank being written.
+
+Underflow budget
+----------------
+
+At the admission of band ``j`` lines ``4j-7`` to ``4j-1`` are unread: 7 lines of
+1,440 pixels, 10,080 pixels or 14.0 us at 720 Mpixel/s. A 10 us fabric stall
+that starts just after the admission leaves 4.0 us to fetch and decode the
+band before the reader needs line ``4j``. The band is 360 tiles: decoding takes
+1,440 core cycles (1.28 us), and fetching raw tiles at 90 degrees takes 1,440
+tile beats and 90 header beats, 1.53 us at one beat per ns, plus 0.1 us of
+fabric latency. The margin is 2.4 us.
+
+FIFOs
+-----
+
+================== ========== ==========================================================
+FIFO               depth      sized for
+================== ========== ==========================================================
+read-beat          64 beats   64 ns of port rate; it fills only while the decoder is
+                              slower than the port, and then sets RREADY low
+descriptor         32 tiles   the reset limit of 32 outstanding bursts, so the walker
+                              does not stall on descriptors while bursts are in flight
+pixel              16 x 2 px  44 ns at 720 Mpixel/s: the reader's line turnaround and
+                              the missing core cycles of a mode switch (about 10 ns)
+================== ========== ==========================================================
+
+Outstanding bursts
+------------------
+
+At 100 ns of fabric latency and one beat per ns, 100 beats must be in flight.
+At 3.3 beats a tile and a header beat every four tiles this is about 31
+bursts, so the FETCH.OUTSTANDING reset value is 32. The register accepts up to
+48 for a longer fabric latency (up to about 150 ns).
+
+Floorplan
+=========
+
+Data flows south to north. Read data enters on the south edge, crosses into
+the core domain beside the AXI4 read pins, is decoded and gathered in the
+south band, is written up into the bank row, is read back down onto the read
+spine to the reader, and leaves through the pixel FIFO at the north edge.
+
+================== ============ ===========================================================
+band               height       contents
+================== ============ ===========================================================
+south logic        about 40 um  AXI4 read pins and the two FIFO macros at the center;
+                                fetch, decode, gather, reader; clock generation at the
+                                south center with the registers and AXI4-Lite pins beside it
+bank row           84 um and    four pairs of banks; the west bank of a pair is mirrored
+                   halos        (MY) and the east one R0, so both face a shared channel of
+                                about 12 um with the pair's control and word registers
+north corridor     about 40 um  the pass-through bus on M4 and M6, stage 1 near x = W/4 and
+                                stage 2 near x = 3W/4; the pixel FIFO under the pixel pins
+================== ============ ===========================================================
+
+The banks block M1 to M4 only, so the write bus, the read spine and the
+north-bound pixel wires cross them on M5 to M7, and the bus keeps to its
+corridor away from the banks' west-east tracks. The 576 bus wires need 576
+horizontal tracks in the corridor; 40 um holds about 830 M4 tracks (48 nm
+pitch) and 620 M6 tracks (64 nm pitch), so the bus takes under half of them,
+and its west and east pins alternate between M4 and M6. The south edge carries
+about 350 pins (194 for the AXI4 read port, 108 for AXI4-Lite and irq, 6 clock,
+4 control and 34 test pins), about one per micrometre.
+
+Clock insertion budget
+======================
+
+============= ============ ======================================================
+clock         limit        budget
+============= ============ ======================================================
+core_clk      350 ps       glitch-free mux (clock gate and OR, about 80 ps at SS)
+                           and a tree of about 270 ps across the die on M5 to M7
+cfg_clk       420 ps       core root, one clock gate (about 35 ps) and a short tree
+                           to the register block beside clock generation
+fab_clk       350 ps       scan mux (about 40 ps) and one balanced trunk to the
+                           south AXI logic and the two corridor columns
+pix_clk       350 ps       scan mux and the small tree of the pixel FIFO read side
+============= ============ ======================================================
+
+Skew within each domain is at most 80 ps.

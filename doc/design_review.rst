@@ -1,0 +1,74 @@
+===================
+Design review table
+===================
+
+The plan was reviewed before design work against the requirements alone, by
+working concrete cases through it. Each finding below was accepted and the
+plan corrected. A finding stays open until the test or run named in its row
+passes; the README's status table gives the current result of each.
+
+Plan review
+===========
+
+==== ======== ============================================== =============================================== =================================================
+id   severity failing case                                   fix                                             test or run
+==== ======== ============================================== =============================================== =================================================
+R1   high     A per-frame line number picked the slot. With  Running line and band counts that continue      Bench ``flip`` (frames of 32 lines back to
+              3,200 lines (290 x 11 + 10) the next frame's   across frames, slot = running line mod 11,      back at 90 degrees, every line checked) and
+              first bands overwrote slots still holding the  admission by running count, release count       ``stall`` (a stall in a frame's last band);
+              last lines of the frame being shown, and a     crossing as a free-running 8-bit Gray count     model self-test of the slot rule over frame
+              per-frame Gray count wrapped 3,199 to 0 with   compared by difference.                         heights that are not a multiple of 11.
+              three bits changing.
+R2   high     Four-beat coded tiles need 1.125 beats per ns  The port bound (3.31 data beats a tile at        Bench ``workload`` prints
+              at 4 pixels a cycle against the port's 1.0,    90/270 degrees, 3.43 at 0/180) is stated beside ``decoder_rate_pct`` on a coded mix inside
+              so the decoder target cannot be met on them.   the rate target; four-beat tiles are a limit    the bound; ``fourbeat`` prints the fetch-bound
+                                                             of the port.                                    rate.
+R3   high     "DECODE_PIXELS nearest 50,000" chose 5, which  Only 2 and 4 are accepted; any other value      ``make elab-check`` elaborates with 3 and must
+              straddles tiles, breaks the one-cycle pointer  fails elaboration; the planned size is          fail; first synthesis count in runs/.
+              loop and outruns the port.                     corrected, never padded.
+R4   high     A reset of one domain cleared only its own     Any one-domain reset flushes the whole pipe:    Bench ``resets``: each reset alone with bursts
+              FIFO side, so old bursts, beats and            the walker drains bursts by RLAST, both FIFO    outstanding and during a stall, all together,
+              descriptors became the restarted frame's data. sides clear by handshake, restart waits for    at minimum length, at a sweep of phases, an
+                                                             every domain to report drained.                 access in the first cycle after each reset.
+R5   medium   The descriptor holds only the coded flag and   A header stage parses the next tile's header    Decoder unit test with back-to-back coded tiles
+              beat count, so the per-tile residual width     from its first beat while the current tile      of different widths at full rate; bench
+              was not known in time; decoding it on arrival  drains; the pointer loop adds a per-tile        ``workload``.
+              cost a cycle a tile (80% rate).                constant.
+R6   medium   One shadow at frame start served both ends of  Configuration commits at the walker's band-0    Bench ``flip``: page flip with a rotation and
+              a pipe 7 lines apart, and register values had  admission by request and acknowledge; a frame   mirror change, old frame's last lines and new
+              no crossing into fab_clk.                      start mark switches the gather and reader.      frame's first lines checked pixel by pixel.
+R7   medium   With core_clk optional, both sources reached   core_clk is a combinational generated clock on  Sign-off crossings in perf and low with core
+              the core registers behind the mux and the      the mux output, created after the tree, master  and cfg as one related domain.
+              crossing check took them as a domain of their  of cfg_clk; the deselected source is kept off
+              own.                                           the core registers.
+R8   medium   Root cells (mux, separate scan mux, divider    scan_clk is the third input of the glitch-free  Own insertion and skew script at every corner
+              flop) took 115 to 190 ps of the insertion      mux; cfg_clk is a clock gate on core_clk;       from the first clock tree.
+              budget before the first tree buffer.           registers sit beside clock generation.
+R9   medium   One feed point per bump on thin M9 exceeds 3%  Bumps on a 50 um pitch per rail, rails offset   Sign-off IR with sources from the committed
+              static drop above about 70 um of bump pitch.   by half a pitch, each a 16 um pad footprint of  bump generator.
+                                                             feed points.
+==== ======== ============================================== =============================================== =================================================
+
+Second review
+=============
+
+==== ======== ============================================== =============================================== =================================================
+id   severity failing case                                   fix                                             test or run
+==== ======== ============================================== =============================================== =================================================
+S1   high     A fab or pix reset alone left the running      Every flush clears the line, band, slot and     Bench ``resets``: after each reset alone the
+              counts apart: after a pix reset the discarded  release counts in both domains before the       next frame is checked from line 0 and frames
+              lines were never released and the pipe hung;   restart handshake completes; the walker's       continue after it.
+              after a fab reset 253 bands were admitted at   drained report waits for the synchronized
+              once.                                          release count to read zero.
+S2   medium   A 40-bit base written as two words could be    CTRL.UPDATE copies every shadow register into   Bench ``regs`` and ``flip``: a configuration
+              committed between the two writes, so a frame   a pending set at once; a commit takes only a    left half written without UPDATE is never used;
+              used half of the new setting.                  complete pending set, else the previous one.    the next frame uses the old or the new set.
+S3   high     ICGs with SE on scan_en ORed the running PLL   The mux's functional gates have SE tied low     Clock-generation testbench in scan mode;
+              clocks into scan_clk in shift, and the cfg     and enables forced off by scan_mode; the cfg    scan shift simulation through every chain.
+              gate opened on alternate cycles of an          gate's SE is scan_mode, so it passes every
+              unscanned phase flop in capture.               scan_clk pulse.
+S4   high     A flush ignored an ARVALID waiting for ARREADY Pending ARs are held until accepted and count   Bench ``resets``: a core reset during a fabric
+              and a pixel offered on a port not in reset,    as outstanding; the pix side holds an offered   stall with ARVALID high, and during pix_ready
+              so an old burst's beats became the new page    transfer until pix_ready takes it, then         low with pix_valid high; AXI assertions in
+              header and an offered pixel was withdrawn.     flushes.                                        the fabric model.
+==== ======== ============================================== =============================================== =================================================
