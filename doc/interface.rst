@@ -81,16 +81,22 @@ AXI4-Lite slave
 
 Addresses are 12 bits, data 32 bits, accesses word-aligned (address bits 1:0
 are ignored). The write address and data channels are accepted independently,
-one of each at a time, and the write takes place in the cycle after both are
-held; BVALID follows. One read is served at a time: RVALID comes one cycle
-after the AR handshake and RDATA is held until RREADY. WSTRB enables bytes.
-Undefined addresses read 0 and ignore writes. Both responses are always OKAY.
+one of each at a time. A write takes place in the first cycle in which both are
+held and the previous write response has been taken (or is taken in that
+cycle), and BVALID follows in the next cycle. ARREADY is high while no read
+response is pending, RVALID comes one cycle after the AR handshake and RDATA is
+held until RREADY. WSTRB enables bytes. Undefined addresses read 0 and ignore
+writes. Both responses are always OKAY. A core reset drops any access in
+progress.
 
 Where a read and a write reach the same register in one cycle, the read
 returns the value from before the write. Where a write of CTRL.UPDATE and a
 configuration commit fall in one cycle, the commit takes the pending set as it
 was before that cycle and the write leaves the new set pending for the next
-frame.
+frame. Where a write of 1 to a W1C bit and a new event meet in one cycle, the
+event wins and the bit stays set. UNDERFLOW and READ_ERROR events that arrive
+while STATUS.FLUSHING is set are dropped, because a fab or pix reset moves the
+event toggles of its domain.
 
 Pixel output
 ------------
@@ -128,13 +134,14 @@ address   name          type reset        fields
 0x02C     HDR_BASE_HI   RW   0x0000_0000  [7:0] header plane address bits 39:32
 0x030     SIZE          RW   0x0001_0001  [7:0] PAGES_X; [23:16] PAGES_Y (0 is taken as 1)
 0x034     MODE          RW   0x0000_0000  [1:0] ROTATION (0, 90, 180, 270 degrees); [4] MIRROR
-0x038     FETCH         RW   0x0040_0020  [5:0] OUTSTANDING (1 to 48; 0 taken as 1, above 48
+0x038     FETCH         RW   0x0034_0020  [5:0] OUTSTANDING (1 to 48; 0 taken as 1, above 48
                                           as 48); [11:8] QOS_NORMAL; [15:12] QOS_URGENT;
                                           [19:16] QOS_LINES; [23:20] ARCACHE; [26:24] ARPROT
 ========= ============= ==== ============ =====================================================
 
 SRC_BASE, HDR_BASE, SIZE, MODE and FETCH are shadow registers. CTRL.UPDATE
-copies all of them into the pending set at once and sets STATUS.PENDING. At
+copies all of them into the pending set at once, with PAGES and OUTSTANDING
+brought into range, and sets STATUS.PENDING. At
 the start of each frame the pending set, if any, becomes the active set
 (STATUS.PENDING clears, STATUS.ACTIVE sets, STATUS.COMMIT sets and
 FRAME_COUNT counts); with no pending set the active set is used again and

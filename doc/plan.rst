@@ -326,19 +326,23 @@ source's gate has closed, so only whole phases reach the output. While
 ``core_clk_sel`` or ``core_rst_n`` changes.
 
 cfg_clk is core_clk through a clock gate that opens on alternate core cycles,
-so it is high for one core phase in every two core periods. The gate is held
-open during a core reset so that the cfg registers see the reset.
+so it is high for one core phase in every two core periods. The phase flop
+resets to 0, and the gate is held open during a core reset so that the cfg
+registers see the reset. ``scan_mode`` changes only while scan_clk is low,
+during test setup.
 
 Mode switch
 -----------
 
-A change of ``core_clk_sel`` completes in three edges of each source: two to
-synchronize the request in the new source after the old gate is seen closed,
-one for the gate. PERF to LOW takes at most about 10 ns and LOW to PERF about
-7 ns, against the 30 ns limit, and the shortest phase at the mux output is the
-444 ps half period of core_a, against the 400 ps limit. Scan-out continues
-across the switch; the pixel FIFO and line banks cover the few missing core
-cycles.
+A change of ``core_clk_sel`` hands a token from the old source to the new one.
+The old source closes its gate at its next falling phase and passes the token
+on after its enable has fallen (four edges of the old source); the new source
+synchronizes the token and opens its gate (three edges of the new source). A
+switch takes about 9 to 11 ns in either direction, against the 30 ns limit,
+and the shortest phase at the mux output is the 444 ps half period of core_a,
+against the 400 ps limit. A select that keeps toggling delays the switch but
+never shortens a phase. Scan-out continues across the switch, because the
+pixel FIFO and line banks cover the missing core cycles.
 
 Test mode
 ---------
@@ -380,8 +384,11 @@ bursts cannot be cancelled. A flush controller in the core domain runs it:
    core units clear their state and hold their FIFO sides empty.
 #. The fab side stops issuing, but holds an ARVALID already raised until it is
    accepted, counts it as outstanding, and accepts and drops returning beats
-   until no burst is outstanding. It completes a configuration handshake in
-   progress, clears its FIFO write sides and counts, and reports drained.
+   until no burst is outstanding. It drops a configuration request in progress
+   and waits until the acknowledge has fallen, so a core reset, which clears
+   the registers, never leaves it waiting for software. It then clears its FIFO
+   write sides and counts, and reports drained once the synchronized release
+   count reads zero.
 #. The pix side holds a transfer already offered until ``pix_ready`` takes it
    (unless pix_rst_n is low), then clears its FIFO read side and reports
    drained.

@@ -1,0 +1,3 @@
+rtl/dtl_sync.sv
+rtl/dtl_regs.sv
+tests/unit/ctrl/tb_regs.sv
