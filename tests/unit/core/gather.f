@@ -1,0 +1,2 @@
+../../../rtl/dtl_gather.sv
+tb_dtl_gather.sv
