@@ -142,7 +142,8 @@ With mirror set, output pixel (x, y) takes the unmirrored pixel
 (out_w-1-x, y). The output line width ``out_w`` must be at most 1440 pixels
 (``pages_x`` at most 45 at 0 and 180 degrees, ``pages_y`` at most 90 at 90 and
 270 degrees). A larger setting is a programming error: the block then scans
-out undefined data, but keeps its line and frame structure.
+out undefined data in lines of 1,440 pixels, but keeps its line and frame
+counts.
 
 Output line width is always a multiple of 16 pixels and frame height a multiple
 of 16 lines, so a frame has at least four bands.
@@ -262,7 +263,9 @@ mirror, applied inside the tile), pairs two tiles that are adjacent in output
 x, and writes the four 8-pixel words of the pair to the four lines of the band
 over a 256-bit write bus shared by all banks. A bank does one access per cycle:
 the reader's read has priority and a write to the same bank waits in the
-gather's write queue.
+gather's write queue, which holds the drained pair (four words, all to bank
+``w mod 8``) and one output register. At the first group of a frame the gather
+waits until the frame queue holds that frame's configuration.
 
 Scan-out reader and pixel FIFO
 ==============================
@@ -275,9 +278,10 @@ line). The pixel FIFO crosses into pix_clk, and the output register holds
 and ``pix_ready`` low. ``pix_sof`` marks the first transfer of a frame and
 ``pix_eol`` the last of each line. Frames follow each other with no gap.
 
-An underflow is a pix_clk cycle with ``pix_ready`` high and ``pix_valid`` low
-after a transfer without ``pix_eol``, that is, inside a line. It sets
-STATUS.UNDERFLOW.
+An underflow is a gap inside a line: a pix_clk cycle with ``pix_ready`` high
+and ``pix_valid`` low after a transfer without ``pix_eol``. Each gap counts
+once and sets STATUS.UNDERFLOW. During a pix reset ``pix_valid`` is low from
+the first edge of the synchronized reset.
 
 Frame configuration
 ===================
