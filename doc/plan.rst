@@ -388,11 +388,13 @@ bursts cannot be cancelled. A flush controller in the core domain runs it:
    core units clear their state and hold their FIFO sides empty.
 #. The fab side stops issuing, but holds an ARVALID already raised until it is
    accepted, counts it as outstanding, and accepts and drops returning beats
-   until no burst is outstanding. It drops a configuration request in progress
-   and waits until the acknowledge has fallen, so a core reset, which clears
-   the registers, never leaves it waiting for software. It then clears its FIFO
-   write sides and counts, and reports drained once the synchronized release
-   count reads zero.
+   until no burst is outstanding. It completes a configuration handshake in
+   progress; while the flush request is high the registers answer a request
+   without a commit, so a core reset, which clears the registers, never leaves
+   the walker waiting for software. It then clears its FIFO write sides and
+   counts, and reports drained once every drain condition, the synchronized
+   release count at zero included, has held for eight fab_clk cycles, so that
+   its last pointer change has passed the core side's synchronizers.
 #. The pix side holds a transfer already offered until ``pix_ready`` takes it
    (unless pix_rst_n is low), then clears its FIFO read side and reports
    drained.

@@ -41,6 +41,21 @@ module dtl_flush (
   assign undrained = ~fab_drained_seen & ~pix_drained_seen;
   assign cleared   = rdfifo_rd_cleared & descfifo_rd_cleared & pixfifo_wr_cleared;
 
+  // the release condition must hold for four cycles, so that no pointer
+  // change is still inside a synchronizer when the FIFO sides restart
+  logic [1:0] settle;
+  logic       settled;
+
+  always_ff @(posedge clk) begin
+    if (rst || !(flush_req && drained && !notice && cleared)) begin
+      settle <= '0;
+    end else if (settle != 2'd3) begin
+      settle <= settle + 2'd1;
+    end
+  end
+
+  assign settled = (settle == 2'd3);
+
   // Release waits for both drained levels to fall before a new flush can
   // start, so a drained level seen in the flush state always answers the
   // current request and never a stale one.
@@ -49,7 +64,7 @@ module dtl_flush (
       flush_req  <= 1'b1;
       core_flush <= 1'b1;
     end else if (flush_req) begin
-      if (drained && !notice && cleared) begin
+      if (settled && drained && !notice && cleared) begin
         flush_req <= 1'b0;
       end
     end else if (core_flush) begin

@@ -315,18 +315,23 @@ module dtl_regs (
   end
 
   // configuration request from the walker
+  logic flush_answer;
+
   dtl_sync u_req_sync (
     .clk (clk),
     .d   (cfg_req),
     .q   (req_seen)
   );
 
-  assign commit = req_seen & ~cfg_ack & enable & (pending_valid | active_valid);
+  // a request left open by a flush is answered without a commit, so the
+  // walker can drain even when the registers hold no set after a core reset
+  assign commit = req_seen & ~cfg_ack & ~flushing & enable & (pending_valid | active_valid);
+  assign flush_answer = req_seen & ~cfg_ack & flushing;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       cfg_ack <= 1'b0;
-    end else if (commit) begin
+    end else if (commit || flush_answer) begin
       cfg_ack <= 1'b1;
     end else if (!req_seen) begin
       cfg_ack <= 1'b0;

@@ -430,7 +430,7 @@ module toroa_dtl #(
     .act_arprot        (act_arprot),
     .underflow_toggle  (underflow_toggle),
     .read_error_toggle (read_error_toggle),
-    .flushing          (core_flush)
+    .flushing          (flush_req)
   );
 
   // chains are stitched after placement
