@@ -1,0 +1,95 @@
+# inputs and outputs
+set flow_dir [file dirname [file normalize [info script]]]
+set project_dir [file dirname $flow_dir]
+proc setting_from_env {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+set platform_dir [setting_from_env PLATFORM_DIR [setting_from_env FLOW_HOME /opt/orfs/flow]/platforms/asap7]
+set netlist_file [setting_from_env LAYOUT_NETLIST $project_dir/build/synth/toroa_dtl.v]
+set sdc_file [setting_from_env LAYOUT_SDC $project_dir/constraints/flow.sdc]
+set layout_dir [setting_from_env LAYOUT_DIR $project_dir/build/layout]
+set top_module toroa_dtl
+set thread_count 4
+
+# libraries
+set vt_tags {R L SL}
+set macro_masters {fakeram7_256x256 fakeregfile_64x64}
+set site_name asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG* *_SL}
+
+# floorplan
+set start_utilization 0.52
+set die_aspect 2.0
+set core_margin 1.08
+set south_band 40.0
+set north_corridor 40.0
+set bank_master fakeram7_256x256
+set fifo_master fakeregfile_64x64
+set bank_channel 12.0
+set bank_back_gap 2.0
+set macro_halo_x 1.0
+set macro_halo_y 1.0
+set fifo_gap_extra 4.0
+set macro_x_grid 0.054
+set macro_y_grid 0.048
+
+# placement regions
+set passthru_pattern {u_passthru.*}
+set passthru_inputs wb_in
+set passthru_outputs wb_out
+set passthru_column 10.8
+set pixfifo_pattern {u_pixfifo.*}
+set pixfifo_box {60.0 40.0}
+set clkgen_pattern {u_clkgen.*}
+set clkgen_box {20.0 16.0}
+set regs_pattern {u_regs.*}
+set regs_box {40.0 36.0}
+set corridor_density 15
+
+# pins
+set pin_layer_south M5
+set pin_layer_north M5
+set pin_layers_bus {M4 M6}
+set pin_pitch_tracks 4
+set bus_pitch_tracks 2
+
+# power grid
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_strap {0.12 0.072 8.1 2.0}
+set m6_strap {0.288 0.096 10.8 2.0}
+set m7_strap {0.544 0.096 21.6 4.0}
+set m8_strap {1.6 1.0 21.6 6.0}
+set m9_strap {1.6 1.0 21.6 10.0}
+set macro_m5_strap {0.12 0.072 4.32 1.0}
+set macro_grid_halo 0.5
+set m6_m7_cut_pitch 0.078
+set m8_m9_cut_pitch 0.114
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+
+# scan
+set scan_chain_count 16
+set scan_exclude_patterns [list $clkgen_pattern]
+set sync_first_stage_patterns [list {*.stage\[0\]*}]
+set scan_flop_map {DFFHQN SDFH}
+set lockup_master DLLx1_ASAP7_75t_R
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_enable_port scan_en
+set scan_enable_fanout 32
+set scan_enable_buffer BUFx4_ASAP7_75t_R
+
+# routing layers
+set signal_layers M2-M7
+set clock_layers M5-M7
+set supply_layers {M8 M9}
+
+# placement
+set place_density 0.62
+set timing_corner slow
+set max_utilization 0.70

@@ -1,0 +1,592 @@
+#!/usr/bin/env python3
+import argparse
+import fnmatch
+import gzip
+import os
+import re
+import sys
+from collections import defaultdict
+
+
+class CheckError(Exception):
+    pass
+
+
+def read_settings(path):
+    values = {}
+    text = open(path).read()
+    for match in re.finditer(r'^set (\w+) (\[list .*\]|\{[^}]*\}|\S+)\s*$', text, re.M):
+        value = match.group(2)
+        if value.startswith('[list '):
+            value = [word.strip('{}') for word in value[6:-1].split()]
+        elif value.startswith('{'):
+            value = value[1:-1].split()
+        values[match.group(1)] = value
+    return values
+
+
+def setting(values, name):
+    if name not in values:
+        raise CheckError(f'setting {name} is missing from the flow settings')
+    value = values[name]
+    return value[0] if isinstance(value, list) and len(value) == 1 else value
+
+
+def setting_list(values, name):
+    value = setting(values, name)
+    return value if isinstance(value, list) else [value]
+
+
+def tcl_pattern(pattern):
+    # Tcl escapes a bracket with a backslash, fnmatch with a class
+    return pattern.replace('\\[', '[[]').replace('\\]', ']')
+
+
+def plain(name):
+    return name.replace('\\', '')
+
+
+def read_lef_pins(paths):
+    masters = {}
+    for path in paths:
+        opener = gzip.open if path.endswith('.gz') else open
+        master = None
+        pin = None
+        with opener(path, 'rt') as lef:
+            for line in lef:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == 'MACRO':
+                    master = {'pins': {}, 'size': None}
+                    masters[words[1]] = master
+                elif master is None:
+                    continue
+                elif words[0] == 'SIZE':
+                    master['size'] = (float(words[1]), float(words[3]))
+                elif words[0] == 'PIN':
+                    pin = {'direction': None, 'use': 'SIGNAL', 'rect': None, 'layer': None}
+                    master['pins'][words[1]] = pin
+                elif pin is not None and words[0] == 'DIRECTION':
+                    pin['direction'] = words[1]
+                elif pin is not None and words[0] == 'USE':
+                    pin['use'] = words[1]
+                elif pin is not None and words[0] == 'LAYER' and pin['layer'] is None:
+                    pin['layer'] = words[1]
+                elif pin is not None and words[0] == 'RECT' and pin['rect'] is None:
+                    pin['rect'] = tuple(float(w) for w in words[1:5])
+                elif words[0] == 'END' and len(words) > 1 and pin is not None and words[1] in master['pins']:
+                    pin = None
+                elif words[0] == 'OBS':
+                    pin = None
+    return masters
+
+
+def statements(lines):
+    buffer = []
+    for line in lines:
+        text = line.strip()
+        if text.startswith('END ') and not buffer:
+            yield text
+            continue
+        buffer.append(text)
+        if text.endswith(';'):
+            yield ' '.join(buffer)
+            buffer = []
+
+
+def read_def(path):
+    layout = {
+        'components': {}, 'pins': {}, 'nets': {}, 'rows': [], 'tracks': {},
+        'special_layers': defaultdict(set), 'units': None, 'die': None,
+    }
+    section = None
+    with open(path) as handle:
+        for statement in statements(handle):
+            words = statement.split()
+            if not words:
+                continue
+            head = words[0]
+            if head in ('COMPONENTS', 'PINS', 'NETS', 'SPECIALNETS', 'REGIONS', 'GROUPS', 'BLOCKAGES', 'VIAS'):
+                section = head
+                continue
+            if head == 'END' and len(words) > 1 and words[1] == section:
+                section = None
+                continue
+            if section is None:
+                if head == 'UNITS':
+                    layout['units'] = int(words[3])
+                elif head == 'DIEAREA':
+                    numbers = [int(w) for w in words if re.fullmatch(r'-?\d+', w)]
+                    layout['die'] = numbers[:4]
+                elif head == 'ROW':
+                    layout['rows'].append({
+                        'x': int(words[3]), 'y': int(words[4]), 'count': int(words[7]),
+                        'step': int(words[11]),
+                    })
+                continue
+            if head != '-':
+                continue
+            if section == 'COMPONENTS':
+                name, master = words[1], words[2]
+                place = re.search(r'\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)', statement)
+                layout['components'][name] = {
+                    'master': master,
+                    'status': place.group(1) if place else 'UNPLACED',
+                    'x': int(place.group(2)) if place else None,
+                    'y': int(place.group(3)) if place else None,
+                    'orient': place.group(4) if place else None,
+                }
+            elif section == 'PINS':
+                name = words[1]
+                net = words[words.index('NET') + 1] if 'NET' in words else None
+                layer = re.search(r'\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)', statement)
+                place = re.search(r'\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)', statement)
+                use = re.search(r'\+ USE (\S+)', statement)
+                direction = re.search(r'\+ DIRECTION (\S+)', statement)
+                layout['pins'][name] = {
+                    'net': net,
+                    'layer': layer.group(1) if layer else None,
+                    'x': int(place.group(2)) if place else None,
+                    'y': int(place.group(3)) if place else None,
+                    'use': use.group(1) if use else 'SIGNAL',
+                    'direction': direction.group(1) if direction else None,
+                }
+            elif section == 'NETS':
+                name = words[1]
+                connections = re.findall(r'\( (\S+) (\S+) \)', statement.split('+')[0])
+                layers = set(re.findall(r'(?:ROUTED|NEW) (M\d+)', statement))
+                layout['nets'][name] = {'connections': connections, 'layers': layers}
+            elif section == 'SPECIALNETS':
+                name = words[1]
+                layout['special_layers'][name].update(re.findall(r'(?:ROUTED|NEW) (M\d+)', statement))
+    return layout
+
+
+def parse_tracks(path):
+    tracks = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r'TRACKS ([XY]) (-?\d+) DO (\d+) STEP (\d+) LAYER (\S+)', line)
+            if match:
+                axis, start, count, step, layer = match.groups()
+                tracks.setdefault((layer, axis), []).append((int(start), int(step)))
+    return tracks
+
+
+class Layout:
+    def __init__(self, def_path, lef_masters):
+        self.data = read_def(def_path)
+        self.data['tracks'] = parse_tracks(def_path)
+        self.masters = lef_masters
+        self.dbu = self.data['units']
+        if self.dbu is None or self.data['die'] is None:
+            raise CheckError(f'{def_path}: no UNITS or DIEAREA')
+        self.components = self.data['components']
+        self.pins = self.data['pins']
+        self.nets = self.data['nets']
+        self.net_of_pin = {}
+        for net_name, net in self.nets.items():
+            for owner, pin in net['connections']:
+                self.net_of_pin[(owner, pin)] = net_name
+
+    def um(self, value):
+        return value / self.dbu
+
+    def size(self, master):
+        if master not in self.masters or self.masters[master]['size'] is None:
+            raise CheckError(f'master {master} is not in the LEF files')
+        return self.masters[master]['size']
+
+    def box(self, name):
+        component = self.components[name]
+        width, height = self.size(component['master'])
+        if component['orient'] in ('E', 'W', 'FE', 'FW'):
+            width, height = height, width
+        x, y = self.um(component['x']), self.um(component['y'])
+        return (x, y, x + width, y + height)
+
+    def direction(self, owner, pin):
+        if owner == 'PIN':
+            return 'INPUT' if self.pins[pin]['direction'] == 'INPUT' else 'OUTPUT_PORT'
+        master = self.components[owner]['master']
+        return self.masters[master]['pins'][pin]['direction']
+
+    def driver(self, net_name):
+        for owner, pin in self.nets[net_name]['connections']:
+            if owner == 'PIN':
+                if self.pins[pin]['direction'] == 'INPUT':
+                    return owner, pin
+            elif self.direction(owner, pin) == 'OUTPUT':
+                return owner, pin
+        return None
+
+
+class Checker:
+    def __init__(self):
+        self.failures = []
+        self.passes = []
+
+    def expect(self, condition, text):
+        (self.passes if condition else self.failures).append(text)
+
+    def report(self):
+        for text in self.passes:
+            print(f'pass  {text}')
+        for text in self.failures:
+            print(f'FAIL  {text}')
+        print(f'{len(self.passes)} passed, {len(self.failures)} failed')
+        return 0 if not self.failures and self.passes else 1
+
+
+def check_utilization(check, layout, settings, area_record):
+    x0, y0, x1, y1 = (layout.um(v) for v in layout.data['die'])
+    width, height = x1 - x0, y1 - y0
+    aspect = float(setting(settings, 'die_aspect'))
+    check.expect(abs(width / height - aspect) < 0.005, f'die {width:.3f} x {height:.3f} um, aspect {width / height:.4f}')
+
+    margin = float(setting(settings, 'core_margin'))
+    core_area = (width - 2 * margin) * (height - 2 * margin)
+    record = dict(line.split() for line in open(area_record) if line.strip())
+    start = float(setting(settings, 'start_utilization'))
+    check.expect(abs(start - 0.52) < 1e-9, f'start utilization setting {start}')
+    synthesized = (float(record['cell_area']) + float(record['macro_area'])) / core_area
+    check.expect(start - 0.01 <= synthesized <= start, f'utilization of the synthesized netlist {100 * synthesized:.2f}%')
+
+    placed = 0.0
+    for name, component in layout.components.items():
+        placed += (lambda b: (b[2] - b[0]) * (b[3] - b[1]))(layout.box(name))
+    limit = float(setting(settings, 'max_utilization'))
+    check.expect(placed / core_area <= limit, f'placed utilization {100 * placed / core_area:.2f}% (limit {100 * limit:.0f}%)')
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def check_macros(check, layout, settings):
+    bank_master = setting(settings, 'bank_master')
+    fifo_master = setting(settings, 'fifo_master')
+    halo_x = float(setting(settings, 'macro_halo_x'))
+    halo_y = float(setting(settings, 'macro_halo_y'))
+    margin = float(setting(settings, 'core_margin'))
+    x0, y0, x1, y1 = (layout.um(v) for v in layout.data['die'])
+    core = (x0 + margin, y0 + margin, x1 - margin, y1 - margin)
+
+    macros = [n for n, c in layout.components.items() if c['master'] in (bank_master, fifo_master)]
+    banks = sorted((n for n in macros if layout.components[n]['master'] == bank_master), key=lambda n: layout.components[n]['x'])
+    fifos = sorted((n for n in macros if layout.components[n]['master'] == fifo_master), key=lambda n: layout.components[n]['x'])
+    check.expect(len(banks) == 8 and len(fifos) == 2, f'{len(banks)} banks and {len(fifos)} FIFO macros')
+
+    tracks = layout.data['tracks'].get(('M4', 'Y'))
+    if not tracks:
+        raise CheckError('no M4 tracks in the DEF')
+    start, step = tracks[0]
+    for name in macros:
+        component = layout.components[name]
+        box = layout.box(name)
+        check.expect(component['status'] in ('FIXED', 'FIRM', 'PLACED'), f'{plain(name)} placed')
+        check.expect(component['orient'] in ('N', 'FN'), f'{plain(name)} orientation {component["orient"]} is R0 or MY')
+        check.expect(box[0] >= core[0] - 1e-6 and box[1] >= core[1] - 1e-6 and box[2] <= core[2] + 1e-6 and box[3] <= core[3] + 1e-6,
+                     f'{plain(name)} inside the core')
+        off_track = []
+        for pin_name, pin in layout.masters[component['master']]['pins'].items():
+            if pin['use'] != 'SIGNAL' or pin['rect'] is None:
+                continue
+            center_y = component['y'] + round((pin['rect'][1] + pin['rect'][3]) / 2 * layout.dbu)
+            if (center_y - start) % step:
+                off_track.append(pin_name)
+        check.expect(not off_track, f'{plain(name)} signal pins on M4 tracks ({len(off_track)} off)')
+        for other in macros:
+            if other < name:
+                check.expect(not overlaps(box, layout.box(other)), f'{plain(name)} clear of {plain(other)}')
+
+    # bank pairs face their channels
+    if len(banks) == 8:
+        channel = float(setting(settings, 'bank_channel'))
+        back = float(setting(settings, 'bank_back_gap'))
+        for pair in range(4):
+            west, east = banks[2 * pair], banks[2 * pair + 1]
+            check.expect(layout.components[west]['orient'] == 'FN' and layout.components[east]['orient'] == 'N',
+                         f'bank pair {pair}: west bank MY, east bank R0')
+            gap = layout.box(east)[0] - layout.box(west)[2]
+            check.expect(abs(gap - channel) <= 1.0, f'bank pair {pair}: channel {gap:.3f} um')
+            if pair < 3:
+                backs = layout.box(banks[2 * pair + 2])[0] - layout.box(east)[2]
+                check.expect(abs(backs - back) <= 0.5, f'bank pairs {pair} and {pair + 1}: backs {backs:.3f} um apart')
+
+    # keep-outs: no cell inside a macro or its halo
+    keepouts = [(b[0] - halo_x, b[1] - halo_y, b[2] + halo_x, b[3] + halo_y) for b in (layout.box(n) for n in macros)]
+    intruders = []
+    for name, component in layout.components.items():
+        if component['master'] in (bank_master, fifo_master) or component['x'] is None:
+            continue
+        box = layout.box(name)
+        for keepout in keepouts:
+            if overlaps(box, keepout):
+                intruders.append(plain(name))
+                break
+    check.expect(not intruders, f'no cell in a macro halo ({len(intruders)} found{": " + ", ".join(intruders[:3]) if intruders else ""})')
+    rows_inside = 0
+    for row in layout.data['rows']:
+        box = (layout.um(row['x']), layout.um(row['y']), layout.um(row['x'] + row['count'] * row['step']), layout.um(row['y']) + 0.27)
+        rows_inside += any(overlaps(box, keepout) for keepout in keepouts)
+    check.expect(rows_inside == 0, f'no row inside a macro halo ({rows_inside} found)')
+    return fifos
+
+
+def check_pins(check, layout, settings, fifos):
+    x0, y0, x1, y1 = (layout.um(v) for v in layout.data['die'])
+    groups = {
+        'south': ['m_axi_*', 's_axil_*', 'irq', '*_clk', 'cfg_clk_out', 'core_clk_sel', '*_rst_n', 'scan_*'],
+        'north': ['pix_data*', 'pix_valid', 'pix_sof', 'pix_eol', 'pix_ready'],
+        'west': [setting(settings, 'passthru_inputs') + '*'],
+        'east': [setting(settings, 'passthru_outputs') + '*'],
+    }
+    south_layer = setting(settings, 'pin_layer_south')
+    north_layer = setting(settings, 'pin_layer_north')
+    bus_layers = setting_list(settings, 'pin_layers_bus')
+    edge_of = {}
+    for name, pin in layout.pins.items():
+        if pin['use'] in ('POWER', 'GROUND'):
+            continue
+        side = next((s for s, patterns in groups.items() if any(fnmatch.fnmatchcase(plain(name), p) for p in patterns)), None)
+        edge_of[name] = side
+        if pin['x'] is None:
+            check.expect(False, f'pin {plain(name)} placed')
+            continue
+        x, y = layout.um(pin['x']), layout.um(pin['y'])
+        actual = 'south' if y < 0.5 else 'north' if y > y1 - 0.5 else 'west' if x < 0.5 else 'east' if x > x1 - 0.5 else 'inside'
+        layers = {'south': [south_layer], 'north': [north_layer], 'west': bus_layers, 'east': bus_layers}.get(side, [])
+        if side is None or actual != side or pin['layer'] not in layers:
+            check.expect(False, f'pin {plain(name)} on the {actual} edge on {pin["layer"]}, expected {side} on {"/".join(layers)}')
+    check.expect(all(side for side in edge_of.values()) and edge_of, f'{len(edge_of)} signal pins on their planned edges')
+
+    # pass-through bit i at the same height on both edges
+    inputs = setting(settings, 'passthru_inputs')
+    outputs = setting(settings, 'passthru_outputs')
+    mismatched = 0
+    bits = 0
+    for name, pin in layout.pins.items():
+        match = re.fullmatch(re.escape(inputs) + r'\\?\[(\d+)\\?\]', name)
+        if not match:
+            continue
+        bits += 1
+        partner = next((p for n, p in layout.pins.items() if plain(n) == f'{outputs}[{match.group(1)}]'), None)
+        if partner is None or partner['y'] != pin['y'] or partner['layer'] != pin['layer']:
+            mismatched += 1
+    check.expect(bits > 0 and mismatched == 0, f'{bits} pass-through bits enter and leave at the same height ({mismatched} differ)')
+
+    # read port at the south centre, FIFO macros beside it
+    axi = [layout.um(p['x']) for n, p in layout.pins.items() if plain(n).startswith('m_axi_') and p['x'] is not None]
+    if axi and len(fifos) == 2:
+        middle = (min(axi) + max(axi)) / 2
+        check.expect(abs(middle - (x1 - x0) / 2) < 2.0, f'AXI4 read pins centred at x = {middle:.2f} um')
+        west, east = layout.box(fifos[0]), layout.box(fifos[1])
+        check.expect(west[2] <= min(axi) and min(axi) - west[2] < 10.0 and east[0] >= max(axi) and east[0] - max(axi) < 10.0,
+                     'FIFO macros on either side of the AXI4 read pins')
+        check.expect(layout.components[fifos[0]]['orient'] == 'FN' and layout.components[fifos[1]]['orient'] == 'N',
+                     'FIFO macro pins face the read port')
+    else:
+        check.expect(False, 'AXI4 read pins and FIFO macros found')
+
+
+def clock_root(layout, flop, clkgen_pattern):
+    net = layout.net_of_pin.get((flop, 'CLK'))
+    for _ in range(64):
+        if net is None:
+            return None
+        driver = layout.driver(net)
+        if driver is None or driver[0] == 'PIN':
+            return net
+        owner = driver[0]
+        if fnmatch.fnmatchcase(plain(owner), tcl_pattern(clkgen_pattern)):
+            return net
+        master = layout.masters[layout.components[owner]['master']]
+        inputs = [p for p, d in master['pins'].items() if d['direction'] == 'INPUT' and d['use'] == 'SIGNAL']
+        if 'CLK' in master['pins']:
+            net = layout.net_of_pin.get((owner, 'CLK'))
+        elif len(inputs) == 1:
+            net = layout.net_of_pin.get((owner, inputs[0]))
+        else:
+            return net
+    return None
+
+
+def check_scan(check, layout, settings):
+    count = int(setting(settings, 'scan_chain_count'))
+    scan_prefix = setting_list(settings, 'scan_flop_map')[1]
+    lockup_master = setting(settings, 'lockup_master')
+    clkgen_pattern = setting(settings, 'clkgen_pattern')
+    first_stage = [tcl_pattern(p) for p in setting_list(settings, 'sync_first_stage_patterns')]
+    scan_in = setting(settings, 'scan_in_port')
+    scan_out = setting(settings, 'scan_out_port')
+    enable = setting(settings, 'scan_enable_port')
+
+    loads = defaultdict(list)
+    for net_name, net in layout.nets.items():
+        for owner, pin in net['connections']:
+            loads[net_name].append((owner, pin))
+
+    def pin_name(base, index):
+        for name in (f'{base}[{index}]', f'{base}\\[{index}\\]'):
+            if name in layout.pins:
+                return name
+        raise CheckError(f'port {base}[{index}] is missing')
+
+    def single_input(owner):
+        master = layout.masters[layout.components[owner]['master']]
+        inputs = [p for p, d in master['pins'].items() if d['direction'] == 'INPUT' and d['use'] == 'SIGNAL']
+        outputs = [p for p, d in master['pins'].items() if d['direction'] == 'OUTPUT']
+        return outputs[0] if len(inputs) == 1 and len(outputs) == 1 and 'CLK' not in master['pins'] else None
+
+    # scan loads of a net, passing the buffers that repair put in the way
+    def scan_loads(net, end_port):
+        found = []
+        frontier = [net]
+        while frontier:
+            current = frontier.pop()
+            for owner, pin in loads[current]:
+                if owner == 'PIN':
+                    if pin == end_port:
+                        found.append((owner, pin))
+                elif pin == 'SI' or (pin == 'D' and layout.components[owner]['master'] == lockup_master):
+                    found.append((owner, pin))
+                elif layout.direction(owner, pin) == 'INPUT' and single_input(owner):
+                    output_net = layout.net_of_pin.get((owner, single_input(owner)))
+                    if output_net:
+                        frontier.append(output_net)
+        return found
+
+    scan_flops = {n for n, c in layout.components.items() if c['master'].startswith(scan_prefix)}
+    seen = set()
+    lengths = []
+    for chain in range(count):
+        net = layout.pins[pin_name(scan_in, chain)]['net']
+        end_port = pin_name(scan_out, chain)
+        flops = []
+        previous_domain = None
+        latched = False
+        crossings_unlatched = 0
+        while True:
+            if net is None or net not in layout.nets:
+                raise CheckError(f'chain {chain} breaks after {len(flops)} flops')
+            step = scan_loads(net, end_port)
+            if ('PIN', end_port) in step:
+                break
+            if len(step) != 1:
+                raise CheckError(f'chain {chain} forks or stops after {len(flops)} flops ({len(step)} scan loads)')
+            owner, pin = step[0]
+            if pin == 'D':
+                latched = True
+                net = layout.net_of_pin.get((owner, 'Q'))
+                continue
+            domain = clock_root(layout, owner, clkgen_pattern)
+            if previous_domain is not None and domain != previous_domain and not latched:
+                crossings_unlatched += 1
+            previous_domain = domain
+            latched = False
+            if owner in seen:
+                raise CheckError(f'chain {chain} loops at {plain(owner)}')
+            seen.add(owner)
+            flops.append(owner)
+            net = layout.net_of_pin.get((owner, 'QN'))
+        lengths.append(len(flops))
+        check.expect(crossings_unlatched == 0, f'chain {chain}: every change of clock domain has a lockup latch ({crossings_unlatched} without)')
+        last = plain(flops[-1]) if flops else ''
+        check.expect(flops and not any(fnmatch.fnmatchcase(last, p) for p in first_stage),
+                     f'chain {chain}: ends on {last or "nothing"}, not a synchronizer first stage')
+    check.expect(len(lengths) == count and max(lengths) - min(lengths) <= 1 and min(lengths) > 0,
+                 f'{count} chains of {min(lengths)} to {max(lengths)} flops')
+    check.expect(seen == scan_flops, f'{len(seen)} of {len(scan_flops)} scan flops are in a chain')
+
+    # scan enable reaches every flop through a buffer tree
+    enable_net = layout.pins[enable]['net'] if enable in layout.pins else None
+    if enable_net is None:
+        raise CheckError(f'port {enable} has no net')
+    reached = set()
+    frontier = [enable_net]
+    fanouts = []
+    while frontier:
+        net = frontier.pop()
+        sinks = [(o, p) for o, p in loads[net] if o != 'PIN' and layout.direction(o, p) == 'INPUT']
+        fanouts.append(len(sinks))
+        for owner, pin in sinks:
+            master = layout.masters[layout.components[owner]['master']]
+            if pin == 'SE':
+                reached.add(owner)
+            elif len([d for d in master['pins'].values() if d['direction'] == 'INPUT' and d['use'] == 'SIGNAL']) == 1:
+                output = next(p for p, d in master['pins'].items() if d['direction'] == 'OUTPUT')
+                if layout.net_of_pin.get((owner, output)):
+                    frontier.append(layout.net_of_pin[(owner, output)])
+    check.expect(scan_flops <= reached, f'scan enable reaches {len(reached & scan_flops)} of {len(scan_flops)} scan flops')
+    limit = int(setting(settings, 'scan_enable_fanout'))
+    check.expect(max(fanouts) <= limit, f'scan enable tree, largest fanout {max(fanouts)} (limit {limit})')
+
+
+def check_layers(check, layout, settings, floorplan_tcl, pdn_tcl):
+    def layer_range(text):
+        low, high = text.split('-')
+        return int(low[1:]), int(high[1:])
+
+    signal = layer_range(setting(settings, 'signal_layers'))
+    clock = layer_range(setting(settings, 'clock_layers'))
+    check.expect(signal[0] >= 1 and signal[1] <= 7, f'signal layers M{signal[0]} to M{signal[1]} within M1 to M7')
+    check.expect(clock[0] >= 1 and clock[1] <= 7, f'clock layers M{clock[0]} to M{clock[1]} within M1 to M7')
+    supply = setting_list(settings, 'supply_layers')
+    check.expect(sorted(supply) == ['M8', 'M9'], f'supply mesh on {" ".join(supply)}')
+    for net in ('VDD', 'VSS'):
+        layers = layout.data['special_layers'].get(net, set())
+        check.expect({'M8', 'M9'} <= layers, f'{net} grid has straps on M8 and M9')
+    high = sorted({l for n in layout.nets.values() for l in n['layers'] if int(l[1:]) > 7})
+    check.expect(not high, f'no signal wire above M7 ({" ".join(high) or "none"})')
+    pins_high = [plain(n) for n, p in layout.pins.items() if p['use'] == 'SIGNAL' and p['layer'] and int(p['layer'][1:]) > 7]
+    check.expect(not pins_high, f'no signal pin above M7 ({len(pins_high)} found)')
+    stripes = re.findall(r'add_pdn_stripe .*-layer (\$layer|M\d)', open(pdn_tcl).read())
+    check.expect(stripes, 'power grid script adds stripes')
+
+
+def check_taps(check, layout, settings):
+    tap = setting(settings, 'tap_master')
+    by_row = defaultdict(list)
+    for component in layout.components.values():
+        if component['master'] == tap:
+            by_row[component['y']].append(component['x'])
+    bare = 0
+    for row in layout.data['rows']:
+        right = row['x'] + row['count'] * row['step']
+        if not any(row['x'] <= x < right for x in by_row.get(row['y'], [])):
+            bare += 1
+    check.expect(bare == 0, f'{len(layout.data["rows"])} rows, {bare} without a tap')
+
+
+def main():
+    parser = argparse.ArgumentParser(description='Hold the placed layout to the floorplan and scan plan.')
+    parser.add_argument('def_file')
+    parser.add_argument('--settings', default='flow/settings.tcl')
+    parser.add_argument('--area', help='area record of the floorplan stage')
+    parser.add_argument('--platform', default=os.path.join(os.environ.get('FLOW_HOME', '/opt/orfs/flow'), 'platforms/asap7'))
+    args = parser.parse_args()
+
+    check = Checker()
+    try:
+        settings = read_settings(args.settings)
+        lef_dir = os.path.join(args.platform, 'lef')
+        lefs = [os.path.join(lef_dir, f'asap7sc7p5t_28_{vt}_1x_220121a.lef') for vt in setting_list(settings, 'vt_tags')]
+        lefs += [os.path.join(lef_dir, f'{m}.lef') for m in setting_list(settings, 'macro_masters')]
+        layout = Layout(args.def_file, read_lef_pins(lefs))
+        area = args.area or os.path.join(os.path.dirname(args.def_file), '1_floorplan_area.txt')
+        check_utilization(check, layout, settings, area)
+        fifos = check_macros(check, layout, settings)
+        check_pins(check, layout, settings, fifos)
+        check_scan(check, layout, settings)
+        flow_dir = os.path.dirname(args.settings)
+        check_layers(check, layout, settings, os.path.join(flow_dir, 'floorplan.tcl'), os.path.join(flow_dir, 'pdn.tcl'))
+        check_taps(check, layout, settings)
+    except (CheckError, OSError, KeyError, ValueError, IndexError) as error:
+        check.expect(False, f'check could not run: {error!r}')
+    return check.report()
+
+
+if __name__ == '__main__':
+    sys.exit(main())
