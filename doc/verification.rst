@@ -1,0 +1,366 @@
+=======================
+Toroa-DTL verification
+=======================
+
+Reference model
+===============
+
+The reference model (``model/dtl_model.py``) is written in Python 3.11 with
+the standard library only. It implements the data formats, walk order and line
+slots of the block plan to the bit, and is the source of every expected value
+in the case files. It provides:
+
+* surface building: from a source image of RGBA1010102 pixels and a choice per
+  tile (raw, or coded with given residual widths), the memory beats of the
+  surface and its header plane;
+* decoding: the source image decoded from memory, and the expected output of
+  one frame as 62-bit entries;
+* the walk: the header and tile bursts of one frame with address, ARLEN and
+  descriptor, in walk order;
+* the line-slot check over back-to-back frames;
+* fetch figures per frame and the port-bound decoder rate.
+
+The expected output is built from the memory image only. Each tile read of the
+walk is decoded from its beats, rotated and mirrored inside the tile and
+placed at its output position. A second path rotates the whole source image by
+the pixel table of the plan, and the self-tests require both to agree.
+
+The surface builder writes only well-formed coded tiles. Each channel minimum
+in the header is the smallest value in the tile, every residual fits its
+width, and a coded tile takes the fewest beats that hold it. Raw tiles get
+length bits 3 in the header plane unless the caller gives others. Beats that
+the builder does not write (the tail of a short coded tile's slot, gaps
+between surfaces) hold ``deadbeef`` repeated, so that a read outside the
+written beats returns data that is easy to recognize.
+
+Output entries
+--------------
+
+An entry is the 62-bit word that enters the pixel FIFO, and one output
+transfer of ``pix_data``, ``pix_sof`` and ``pix_eol``:
+
+======== =================================================
+bits     contents
+======== =================================================
+61       eol, last transfer of a line
+60       sof, first transfer of a frame
+59:30    right pixel (output x = 2m+1), bits 29:0 of the source pixel
+29:0     left pixel (output x = 2m)
+======== =================================================
+
+Line slots
+----------
+
+``check_line_slots`` plays admission, band completion and line release in a
+random order over a list of frame heights, with running line and band counts
+that continue across frames. The walker sees the release count through an
+8-bit Gray code delayed by up to three steps and admits by the difference rule
+of the plan. The check fails when the difference rule and the direct rule
+(band ``j`` needs ``4j-7`` lines released) disagree, when a band is admitted
+over a slot whose line is not yet released, when a read finds another line in
+its slot, when more than 11 lines are admitted and not released, or when no
+step can be taken. An eager setting admits at the first chance with no delay,
+which is the closest the walker can run behind the reader.
+
+Frame heights of 32, 1440 and 3200 lines (not multiples of 11) and mixed
+heights pass. Slots chosen by the line number within the frame fail at each of
+these heights, for example with two frames of 32 lines: line 35 (line 3 of the
+second frame) is written over line 25, which is not yet read.
+
+Case files
+==========
+
+``python3 model/gen_cases.py`` writes the case folders under ``tests/cases``
+from fixed seeds, and every case is below byte address 4 MB. Each folder
+contains:
+
+================= ==============================================================
+file              contents
+================= ==============================================================
+``mem.hex``       memory image for ``$readmemh``, one 128-bit beat per line as 32
+                  hex digits, beat ``i`` at byte address ``16*i``, after a
+                  comment line
+``frames.txt``    one frame configuration ``K`` per line: ``src_base hdr_base
+                  pages_x pages_y rotation mirror``, hex, rotation 0 to 3 for 0,
+                  90, 180 and 270 degrees
+``expect_K.hex``  every entry of one whole frame of configuration ``K``, 16 hex
+                  digits a line, after a comment line
+``reads_K.txt``   the bursts of that frame in walk order: ``kind address arlen
+                  descriptor``, hex, kind 0 for a header beat and 1 for a tile,
+                  descriptor ``{frame start, coded, beats-1}``
+``stats.txt``     fetch figures per configuration
+================= ==============================================================
+
+The order of header reads among tile reads depends on the header lookahead,
+so ``reads_K.txt`` fixes the order of the tile reads and the order of the
+header reads, and each header read comes before the first tile of its page in
+that band. A page's header beat is read again in every band that crosses the
+page.
+
+=========== ========================== ============================== =====================================
+case        surfaces (pages)           configurations                 tiles
+=========== ========================== ============================== =====================================
+orient      two of 2 x 2 (64 x 32)     0, 90, 180, 270, each without  raw, and coded of 1 to 4 beats with
+                                       and with mirror, alternating   the width-sum edges 0, 5, 6, 13, 14,
+                                       surfaces                       21, 22, 29; raw length bits 0 to 3
+flip        A and B, 1 x 4 (32 x 64)   A at 90, B at 90 (page flip),  as orient
+                                       B at 270 mirrored (rotation
+                                       change); 32 lines a frame
+workload    1 x 90 (32 x 1440)         90                             coded, 1, 2 and 3 beats in shares of
+                                                                      20, 40 and 40%
+fourbeat    1 x 90                     90                             coded, width sums 22 to 29
+stall       1 x 90                     90, then 90 mirrored           raw
+widefull    45 x 1 (1440 x 16)         0                              coded as workload
+=========== ========================== ============================== =====================================
+
+Fetch figures
+-------------
+
+Beats per tile include header beats. The port bound is 3.556 beats per tile
+(16 bytes per ns against 16 pixels per four 1.125 GHz cycles), and the rate is
+the decoder rate that the port allows, capped at 100%.
+
+=========== ======= ============ ============== ================ ========== ========
+case        tiles   data beats   header beats   beats per tile   rate, 90   rate, 0
+=========== ======= ============ ============== ================ ========== ========
+workload    2,880   6,340        720            2.451            100%       100%
+fourbeat    2,880   11,520       720            4.250            83.7%      86.2%
+stall       2,880   11,520       720            4.250            83.7%      86.2%
+widefull    1,440   3,163        180            2.322 (at 0)     100%       100%
+=========== ======= ============ ============== ================ ========== ========
+
+Self-tests
+==========
+
+``python3 -m unittest tests/test_model.py`` checks the model against
+hand-worked vectors and against itself:
+
+============== =================================================================
+group          checks
+============== =================================================================
+TileFormat     swizzle slots, raw and coded bit layout against fixed beats,
+               coded lengths at the width-sum edges, channel wrap, malformed
+               tiles, header plane nibbles, encode and decode round trip
+Orientation    pixel table corners, rotation and mirror identities, in-tile
+               gather against the pixel table, walk output against the pixel
+               table in all eight orientations, sof and eol positions
+Walk           first bursts of a 90-degree frame, every tile read once, header
+               count per band, header before its page, ARLEN from the header
+               plane, no burst across 4 KB
+LineSlots      running slots over frames of 32, 1440 and 3200 lines, failure of
+               per-frame slots, bank addresses, Gray count steps, admission rule
+FetchFigures   port bound, four-beat and raw rates at 90 and 0 degrees
+CaseFiles      every case from memory against its source image, committed files
+               equal to a fresh run of the generator, case files decoded from
+               ``mem.hex`` against ``expect_K.hex``, total size below 6 MB
+============== =================================================================
+
+``DTL_MODEL_DIR`` points the tests at another copy of the model.
+
+Testbench
+=========
+
+The top-level testbench ``toroa_dtl_tb`` (``tb/toroa_dtl_tb.sv``) holds the
+block once, as instance ``dut``, and checks it only at its ports. It is written
+from the block plan and the interface notes, reads the case files of the
+reference model, and runs in Verilator (``--binary --timing``) and in the
+simulator. One run is chosen by ``+test=NAME``. Each run ends with
+``BENCH PASS``, or with ``BENCH FAIL`` and a count after one line for each of
+the first failures. A failure line gives the time, the check, and the expected
+and seen values.
+
+Components
+----------
+
+================================ ======================================================================
+module                           job
+================================ ======================================================================
+``tb_fabric``                    AXI4 read slave over the ``mem.hex`` image: in order, one ID, first
+                                 beat 100 ns after the AR handshake, up to 64 bursts accepted, one beat
+                                 per fab_clk cycle while RREADY is high, stalls that hold ARREADY and
+                                 RVALID low, RRESP of SLVERR on request; checks the read requests
+``tb_axil_master``               AXI4-Lite master on ``cfg_clk_out``, with the address and data
+                                 channels of a write offset by chosen numbers of cycles; checks the
+                                 responses
+``tb_pixel_checker``             drives ``pix_ready`` (always high, or high with a set probability)
+                                 and compares every transfer with the expected frames
+``tb_passthru_checker``          drives a new random ``wb_in`` every fab_clk cycle and compares
+                                 ``wb_out`` with the word driven two cycles earlier, in every run
+================================ ======================================================================
+
+The clocks run at the periods of the plan (fab_clk 1.000 ns, core_a_clk 0.889
+ns, core_b_clk 1.778 ns, pix_clk 2.778 ns, or 6.667 ns in LOW) from phase
+offsets chosen so that no two clocks share an edge. ``scan_clk``,
+``scan_mode``, ``scan_en`` and ``scan_in`` are held low. The bench drives every
+synchronous input on the falling edge of its clock and samples the outputs on
+the rising edge. The three resets start low together and each is released at
+its minimum length (16 fab_clk cycles, 100 ns and 16 pix_clk cycles). The
+registers are always programmed in the order of the plan: the shadow
+registers, then CTRL.UPDATE, then CTRL.ENABLE. A later configuration is written
+while the current frame scans out, with CTRL written as 3 so that ENABLE stays
+set.
+
+Checks
+------
+
+Read requests are held to AXI4 and to the walk. ARVALID stays high with a
+stable request until ARREADY, ARLEN is 0 to 3, addresses are beat aligned and
+no burst crosses 4 KB. Every read falls in a header plane or a surface of the
+case, header reads are one beat, and tile reads start at a 64-byte slot. The
+tile reads of each frame must follow ``reads_K.txt`` in order with its ARLEN,
+the header reads must follow it in order, and a tile read must come after the
+header read of its page in the same band. The number of bursts in flight never
+exceeds FETCH.OUTSTANDING. ARCACHE and ARPROT equal the FETCH fields, and ARQOS
+is QOS_NORMAL or QOS_URGENT. A header beat is never refused.
+
+Every pixel transfer is compared with ``expect_K.hex``, sof and eol included.
+A frame must be whole: a sof inside a frame, or a transfer after a frame's last
+entry that is not a sof, fails. While ``pix_valid`` is high and ``pix_ready``
+low the output must hold. Runs marked strict below also fail on any cycle with
+``pix_ready`` high and ``pix_valid`` low inside a frame or between two frames.
+
+On the register port every response must be OKAY, BVALID and RVALID hold
+with their data until taken, RVALID comes in the cycle after the AR handshake,
+and no response comes without a request. ``cfg_clk_out`` must have no high or
+low phase under 400 ps from the end of the power-on reset.
+
+While a reset is low, the ports of its domain must accept nothing:
+``m_axi_arvalid`` and ``m_axi_rready`` low during a fab reset, the AXI4-Lite
+ready and valid outputs low during a core reset, and ``pix_valid`` low during a
+pix reset. The check starts four cycles after the reset falls, the time its
+three-stage synchronizer and one register take.
+
+After any reset, transfers may go on as a continuation of the frame in
+progress, and the next sof must start a whole frame of the configuration in
+use. A read request raised within 40 ns of the start of a core reset, or while
+a pix reset is low, must continue the old walk. The first one raised after
+every reset has ended must be the first header read of a new frame, and a
+request raised between those times fails. A fab reset voids the old walk at
+once.
+
+A watchdog ends a run that makes no pixel transfer for 30 us, and every run
+has a time limit.
+
+Runs
+----
+
+=============== ========== ============================================================== ========
+run             case       what it checks                                                 strict
+=============== ========== ============================================================== ========
+``workload``    workload   one whole frame of coded tiles at 90 degrees with
+                           ``pix_ready`` high and FETCH.OUTSTANDING 48, and the start of
+                           the next; prints ``decoder_rate_pct``, ``scanout_rate_pct``
+                           and the frame's start and end (``frame_start_ns``,
+                           ``frame_end_ns``) for the power window                        yes
+``fourbeat``    fourbeat   the first lines of four-beat coded tiles; prints
+                           ``fourbeat_rate_pct``                                          yes
+``orient``      orient     eight frames back to back, each in the next configuration
+                           (every rotation and mirror), ``pix_ready`` high 80% of
+                           cycles and ARREADY low 20% of cycles                           no
+``flip``        flip       page flip, then rotation and mirror change, frames back to
+                           back, every line, and a fourth frame that repeats the third   yes
+``stall``       stall      raw tiles at 90 degrees, FETCH.OUTSTANDING 32; a 10 us stall
+                           just after the first header read of band 3, and another just
+                           after that of band 9, while the reader is in the last band of
+                           frame 0, with frame 1 mirrored; checks six lines into frame 1
+                           and STATUS.UNDERFLOW and READ_ERROR clear                      yes
+``modeswitch``  workload   PERF to LOW after two lines, pix_clk to 6.667 ns and a
+                           register read in LOW for 3 us, pix_clk back to 2.778 ns and
+                           LOW to PERF; prints ``switch_to_low_ns`` and
+                           ``switch_to_perf_ns`` and fails above 30 ns                    yes
+``resets``      orient     at 90 degrees: each reset alone with two or more bursts in
+                           flight, each alone 300 ns into a 2 us fabric stall, all three
+                           together, and each at six phases after a crossing transfer
+                           (an R beat for fab_rst_n and core_rst_n, a pixel transfer for
+                           pix_rst_n); each at its minimum length, and each followed by a
+                           check of 2 to 7 lines of the new frame, the last by a whole
+                           frame                                                          no
+``regs``        orient     reset values, writable bits, WSTRB, read-only registers,
+                           address bits 1:0, undefined addresses, a read and a write of
+                           MODE at five offsets, UPDATE without ENABLE, ENABLE, COMMIT
+                           and FRAME_COUNT, write-one-to-clear, ``irq``, a half-written
+                           configuration, a pending set replaced by a later UPDATE,
+                           UPDATE at six times around a commit, READ_ERROR, UNDERFLOW,
+                           and ENABLE cleared in a frame                                  no
+``widefull``    widefull   one whole 1440 x 16 frame at 0 degrees and the start of the
+                           next                                                           yes
+=============== ========== ============================================================== ========
+
+In ``resets`` the bench makes an access in the first cycle after each reset
+ends. After ``core_rst_n`` it reads ID and CTRL at once (they must read their
+reset values) and programs the configuration again. After ``fab_rst_n`` the
+fabric has ARREADY high from the first cycle and answers the first burst in
+the next cycle. After ``pix_rst_n`` ``pix_ready`` is high.
+
+In ``regs`` the read of MODE is accepted at five offsets from the write. A
+read whose AR handshake comes no later than one cycle after the later of the
+write's AW and W handshakes must return the old value, and a later read the
+new one, because the write takes place in the cycle after both channels are
+held and RDATA is registered at the AR handshake. At least one offset must
+give a read in the write's own cycle. Around a commit the bench polls
+FRAME_COUNT once to find the commit time, then writes UPDATE at six times one
+cfg_clk cycle apart across it, one trial every second frame. The next frame
+must be wholly the old or wholly the new configuration, STATUS.PENDING read at
+its start must be set exactly when it is the old one, and the frame after must
+be the new one. UNDERFLOW is raised by running pix_clk at 0.6 ns for 500 ns,
+which outruns the reader inside a line. A fabric stall only starves the output
+between lines, which is no underflow, so the flag must then stay as the bench's
+own count of cycles without data inside a line says.
+
+Figures
+-------
+
+The rates are measured on the R channel, because the bench sees nothing
+inside the block. Each accepted beat of a tile of ``c`` beats counts ``16/c``
+pixels (header beats count none). The sustained window is the longest stretch
+in which tile beats come no more than 50 ns apart, less its first and last
+200 ns, which hold the fabric latency and the tail. Inside the window the walker
+can run at most 32 tiles ahead of the decoder (one descriptor each), and the
+read-beat FIFO holds RREADY low when it is full, so the beats arrive at the rate
+that the decoder takes them unless the port itself is full. The figure is 100
+times the pixel rate over 4 pixels per 0.8889 ns. The bench also prints the
+window's port use in beats per ns, which tells a decoder-bound window (below
+one) from a port-bound one (one).
+
+``scanout_rate_pct`` is 100 times the transfers of the first whole frame over
+the pix_clk cycles with ``pix_ready`` high from its sof to its last transfer.
+
+The mode switch time runs from the change of ``core_clk_sel`` to the end of
+the first ``cfg_clk_out`` period at the new rate (3.556 ns in LOW, 1.778 ns in
+PERF, within 20 ps).
+
+Running
+-------
+
+From the project root, with the bench and RTL files of ``design.json`` and a
+behavioral model of the kit's clock gate cell::
+
+    verilator --binary --timing -j 2 -Wno-fatal --top-module toroa_dtl_tb -Mdir build/tb/obj FILES
+    build/tb/obj/Vtoroa_dtl_tb +test=workload
+
+Other plusargs are ``+seed=N`` (random ``pix_ready``, ARREADY and pass-through
+words), ``+cases=DIR`` (another case root) and ``+trace`` (one line per read
+request).
+
+Clock generation
+----------------
+
+``tests/clkgen/dtl_clkgen_tb.sv`` drives ``dtl_clkgen`` alone. core_a_clk and
+core_b_clk start at random phases at least 50 ps apart, and the flops start
+from random values. The bench makes 60 changes at random times, a quarter of
+them a ``core_clk_sel`` change together with a ``core_rst_n`` pulse, a quarter
+a ``core_rst_n`` pulse alone, each pulse at least 100 ns long. The mux must
+settle on the source it is asked for (core_a during reset) within 30 ns: two
+``core_clk`` edges on that source's edges, the time taken to the first. After
+settling every ``core_clk`` edge must fall on the source and none may be
+missing. No ``core_clk`` phase may be shorter than 400 ps, and ``cfg_clk``
+must rise with ``core_clk`` on every second period and fall with it, outside
+reset. Random flop values may open both gates at power-up, so these checks
+start when the mux first settles, 30 ns after power-up, and the bench counts
+the short phases before that. ::
+
+    verilator --binary --timing -j 2 -Wno-fatal --x-initial unique --top-module dtl_clkgen_tb \
+      -Mdir build/clkgen/obj $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+      rtl/dtl_sync.sv rtl/dtl_icg.sv rtl/dtl_clkmux.sv rtl/dtl_rst_sync.sv rtl/dtl_coremux.sv \
+      rtl/dtl_clkgen.sv tests/clkgen/dtl_clkgen_tb.sv
+    build/clkgen/obj/Vdtl_clkgen_tb +seed=1 +verilator+rand+reset+2 +verilator+seed+1
