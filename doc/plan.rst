@@ -96,6 +96,8 @@ to 0 to 5 give one beat, 6 to 13 two beats, 14 to 21 three beats and 22 to 29
 four beats.
 
 The decoder consumes exactly the number of beats that the header plane gives.
+A coded tile stored in more beats than it needs is well formed, and its spare
+beats are read and ignored.
 A coded tile whose widths exceed 10 (2 for alpha) or whose residuals run past
 its last beat is malformed: its 16 pixel values are undefined, but it still
 produces 16 pixels and consumes its stated beats, so the tiles after it are not
@@ -169,7 +171,8 @@ rotation   source tile (tx, ty)
 
 The tile lies in page (tx / 8, ty / 4) at page tile (tx mod 8, ty mod 4). The
 walker reads a page's header beat before the first of that page's tiles in the
-current band. A band crosses ``out_w / 32`` pages at 0 and 180 degrees (eight
+current band. A header beat is read again in every band that crosses its page;
+nothing is kept from one band to the next. A band crosses ``out_w / 32`` pages at 0 and 180 degrees (eight
 tiles of each) and ``out_w / 16`` pages at 90 and 270 degrees (four of each).
 
 Line banks and line slots

@@ -93,3 +93,14 @@ set supply_layers {M8 M9}
 set place_density 0.62
 set timing_corner slow
 set max_utilization 0.70
+
+# clock tree
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 60
+set macro_clock_patterns {clk wclk rclk}
+
+# timing repair
+set setup_margin 0
+set hold_margin 10
+set report_corners {slow fast}

@@ -22,15 +22,32 @@ $(LAYOUT_DIR)/2_pdn.odb: $(LAYOUT_DIR)/1_floorplan.odb flow/pdn.tcl
 $(LAYOUT_DIR)/3_place.odb: $(LAYOUT_DIR)/2_pdn.odb flow/place.tcl flow/scan_stitch.tcl
 	$(call layout_stage,3_place,place)
 
-$(LAYOUT_DIR)/3_place.png: $(LAYOUT_DIR)/3_place.odb flow/picture.tcl
-	PICTURE_DEF=$(LAYOUT_DIR)/3_place.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
-	  openroad -no_splash -exit -threads $(LAYOUT_THREADS) flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
+$(LAYOUT_DIR)/4_cts.odb: $(LAYOUT_DIR)/3_place.odb flow/cts.tcl flow/reports.tcl
+	$(call layout_stage,4_cts,cts)
 
-.PHONY: floorplan pdn place layout-picture check-layout
+$(LAYOUT_DIR)/5_route.odb: $(LAYOUT_DIR)/4_cts.odb flow/route.tcl flow/reports.tcl
+	$(call layout_stage,5_route,route)
+
+$(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/5_route.odb flow/finish.tcl flow/reports.tcl
+	$(call layout_stage,6_final,finish)
+
+$(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final.odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $(LAYOUT_DIR)/6_final.def --out $@ > $(LAYOUT_DIR)/6_gds.log 2>&1 || { tail $(LAYOUT_DIR)/6_gds.log; exit 1; }
+
+# pictures of a stage from its DEF
+$(LAYOUT_DIR)/%.png: $(LAYOUT_DIR)/%.odb flow/picture.tcl
+	PICTURE_DEF=$(LAYOUT_DIR)/$*.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit -threads $(LAYOUT_THREADS) flow/picture.tcl > $(LAYOUT_DIR)/picture_$*.log 2>&1
+
+.PHONY: floorplan pdn place cts route finish gds layout-picture check-layout
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 pdn: $(LAYOUT_DIR)/2_pdn.odb
 place: $(LAYOUT_DIR)/3_place.odb
-layout-picture: $(LAYOUT_DIR)/3_place.png
+cts: $(LAYOUT_DIR)/4_cts.odb
+route: $(LAYOUT_DIR)/5_route.odb
+finish: $(LAYOUT_DIR)/6_final.odb
+gds: $(LAYOUT_DIR)/6_final.gds
+layout-picture: $(LAYOUT_DIR)/3_place.png $(LAYOUT_DIR)/6_final.png
 
 check-layout: $(LAYOUT_DIR)/3_place.odb
 	python3 scripts/check_layout.py $(LAYOUT_DIR)/3_place.def --settings flow/settings.tcl
