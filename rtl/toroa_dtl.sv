@@ -296,7 +296,10 @@ module toroa_dtl #(
   ) u_gather (
     .clk              (core_clk),
     .rst              (core_rst),
-    .flush            (core_flush),
+    // the gather leaves its flush with the request, not with core_flush, so
+    // that its frame queue counts a commit made while the other units finish
+    // the release handshake
+    .flush            (flush_req),
     .px_valid         (px_valid),
     .px_data          (px_data),
     .px_last          (px_last),

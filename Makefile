@@ -1,0 +1,51 @@
+BUILD := build
+SYNTH_DIR := $(BUILD)/synth
+SIGNOFF_CONFIG := signoff/toroa_dtl.toml
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+MODES := perf low scan_shift
+
+.PHONY: all cases lint bench clkgen-test elab-check synth equiv early bumps FORCE
+all: synth
+
+include tools/tools.mk
+include tools/layout.mk
+-include scripts/signoff.mk
+
+# test cases from the reference model
+cases:
+	python3 model/gen_cases.py
+
+lint: lint-tool
+
+# testbench on the RTL
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+# synthesis, cell report and timing per mode
+$(SYNTH_DIR)/inputs.sha: FORCE
+	@python3 scripts/stamp.py $@ design.json $(RTL) tools/synth.tcl tools/tools.mk $(wildcard constraints/*.sdc) \
+	  --text "$(TOOL_VERSIONS)"
+
+$(SYNTH_DIR)/cells.txt: $(SYNTH_DIR)/toroa_dtl.v scripts/cell_report.py
+	python3 scripts/cell_report.py $(SYNTH_DIR)/cells.rpt > $@.tmp
+	mv $@.tmp $@
+	cat $@
+
+$(SYNTH_DIR)/timing/%.summary: $(SYNTH_DIR)/toroa_dtl.v scripts/timing_summary.tcl
+	@mkdir -p $(@D)
+	NETLIST=$(SYNTH_DIR)/toroa_dtl.v SDC=constraints/$*.sdc REPORT_DIR=$(@D) \
+	  timeout 1200 sta -no_init -exit scripts/timing_summary.tcl > $(@D)/$*.log 2>&1 || { tail $(@D)/$*.log; exit 1; }
+	@echo "== $*"; cat $@
+
+synth: $(SYNTH_DIR)/cells.txt $(foreach mode,$(MODES) flow,$(SYNTH_DIR)/timing/$(mode).summary)
+
+equiv: $(EQ_DIR)/passed
+
+# constraints and taps before routing, on the placed design or a netlist
+EARLY_INPUT ?= $(LAYOUT_DIR)/3_place.def
+early: $(EARLY_INPUT)
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) --out $(BUILD)/ci/early -j 4
+
+# bump feed points from the floorplan's power grid
+bumps: $(LAYOUT_DIR)/2_pdn.odb
+	python3 scripts/bumps.py --def $(LAYOUT_DIR)/2_pdn.def -o signoff/toroa_dtl.bumps.toml
