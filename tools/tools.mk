@@ -58,6 +58,8 @@ elab-check:
 	done < $(BUILD)/elab/codes.tmp; rm -f $(BUILD)/elab/codes.tmp; exit $$status
 
 # clock generation bench
+# The mux flops have no reset and recover from any start, so they start from
+# random two-state values; from x in four states the token would never resolve.
 CLKGEN_FILES := tests/unit/ctrl/ICGx1_ASAP7_75t_R.sv rtl/dtl_sync.sv rtl/dtl_icg.sv rtl/dtl_clkmux.sv \
   rtl/dtl_rst_sync.sv rtl/dtl_coremux.sv rtl/dtl_clkgen.sv tests/clkgen/dtl_clkgen_tb.sv
 CLKGEN_SEEDS ?= 1 2 3
@@ -65,7 +67,9 @@ CLKGEN_SEEDS ?= 1 2 3
 clkgen-test:
 	@mkdir -p $(BUILD)/clkgen
 	@status=0; for seed in $(CLKGEN_SEEDS); do \
-	  timeout 600 $(POPPY) sim $(CLKGEN_FILES) --top dtl_clkgen_tb --seed $$seed > $(BUILD)/clkgen/seed$$seed.log 2>&1; \
+	  timeout 600 $(POPPY) sim $(CLKGEN_FILES) --top dtl_clkgen_tb --seed $$seed \
+	    --two-state=random:$$seed --two-state-module dtl_coremux --two-state-module dtl_sync \
+	    > $(BUILD)/clkgen/seed$$seed.log 2>&1; \
 	  code=$$?; \
 	  if [ $$code -eq 0 ] && tail -1 $(BUILD)/clkgen/seed$$seed.log | grep -qx "BENCH PASS"; then echo "seed $$seed: BENCH PASS"; \
 	  else echo "seed $$seed: failed (exit $$code), see $(BUILD)/clkgen/seed$$seed.log"; grep -m3 "BENCH FAIL" $(BUILD)/clkgen/seed$$seed.log; status=1; fi; \
