@@ -44,6 +44,7 @@
   ],
   "bench": {
     "top": "toroa_dtl_tb",
+    "timescale": "1ns/1ps",
     "files": [
       "tb/tb_fabric.sv",
       "tb/tb_axil_master.sv",

@@ -175,13 +175,14 @@ Components
 ================================ ======================================================================
 module                           job
 ================================ ======================================================================
-``tb_fabric``                    AXI4 read slave over the ``mem.hex`` image: in order, one ID, first
-                                 beat 100 ns after the AR handshake, up to 64 bursts accepted, one beat
-                                 per fab_clk cycle while RREADY is high, stalls that hold ARREADY and
-                                 RVALID low, RRESP of SLVERR on request; checks the read requests
-``tb_axil_master``               AXI4-Lite master on ``cfg_clk_out``, with the address and data
-                                 channels of a write offset by chosen numbers of cycles; checks the
-                                 responses
+``tb_fabric``                    AXI4 read slave over the ``mem.hex`` image that checks the read
+                                 requests (in order, one ID, first beat 100 ns after the AR
+                                 handshake, up to 64 bursts accepted, one beat per fab_clk cycle
+                                 while RREADY is high, stalls that hold ARREADY and RVALID low, and
+                                 RRESP of SLVERR on request)
+``tb_axil_master``               AXI4-Lite master on ``cfg_clk_out`` that checks the responses, with
+                                 the address and data channels of a write offset by chosen numbers of
+                                 cycles
 ``tb_pixel_checker``             drives ``pix_ready`` (always high, or high with a set probability)
                                  and compares every transfer with the expected frames
 ``tb_passthru_checker``          drives a new random ``wb_in`` every fab_clk cycle and compares
@@ -216,13 +217,15 @@ is QOS_NORMAL or QOS_URGENT. A header beat is never refused.
 Every pixel transfer is compared with ``expect_K.hex``, sof and eol included.
 A frame must be whole: a sof inside a frame, or a transfer after a frame's last
 entry that is not a sof, fails. While ``pix_valid`` is high and ``pix_ready``
-low the output must hold. Runs marked strict below also fail on any cycle with
+low the output must hold. The strict runs named below also fail on any cycle with
 ``pix_ready`` high and ``pix_valid`` low inside a frame or between two frames.
 
 On the register port every response must be OKAY, BVALID and RVALID hold
 with their data until taken, RVALID comes in the cycle after the AR handshake,
-and no response comes without a request. ``cfg_clk_out`` must have no high or
-low phase under 400 ps from the end of the power-on reset.
+and no response comes without a request. From the end of the power-on reset
+``cfg_clk_out`` must have no high or low phase under 400 ps, and away from mode
+switches and core resets its period must be two periods of the selected core
+source.
 
 While a reset is low, the ports of its domain must accept nothing:
 ``m_axi_arvalid`` and ``m_axi_rready`` low during a fab reset, the AXI4-Lite
@@ -244,47 +247,44 @@ has a time limit.
 Runs
 ----
 
-=============== ========== ============================================================== ========
-run             case       what it checks                                                 strict
-=============== ========== ============================================================== ========
-``workload``    workload   one whole frame of coded tiles at 90 degrees with
-                           ``pix_ready`` high and FETCH.OUTSTANDING 48, and the start of
-                           the next; prints ``decoder_rate_pct``, ``scanout_rate_pct``
-                           and the frame's start and end (``frame_start_ns``,
-                           ``frame_end_ns``) for the power window                        yes
-``fourbeat``    fourbeat   the first lines of four-beat coded tiles; prints
-                           ``fourbeat_rate_pct``                                          yes
-``orient``      orient     eight frames back to back, each in the next configuration
-                           (every rotation and mirror), ``pix_ready`` high 80% of
-                           cycles and ARREADY low 20% of cycles                           no
-``flip``        flip       page flip, then rotation and mirror change, frames back to
-                           back, every line, and a fourth frame that repeats the third   yes
-``stall``       stall      raw tiles at 90 degrees, FETCH.OUTSTANDING 32; a 10 us stall
-                           just after the first header read of band 3, and another just
-                           after that of band 9, while the reader is in the last band of
-                           frame 0, with frame 1 mirrored; checks six lines into frame 1
-                           and STATUS.UNDERFLOW and READ_ERROR clear                      yes
-``modeswitch``  workload   PERF to LOW after two lines, pix_clk to 6.667 ns and a
-                           register read in LOW for 3 us, pix_clk back to 2.778 ns and
-                           LOW to PERF; prints ``switch_to_low_ns`` and
-                           ``switch_to_perf_ns`` and fails above 30 ns                    yes
-``resets``      orient     at 90 degrees: each reset alone with two or more bursts in
-                           flight, each alone 300 ns into a 2 us fabric stall, all three
-                           together, and each at six phases after a crossing transfer
-                           (an R beat for fab_rst_n and core_rst_n, a pixel transfer for
-                           pix_rst_n); each at its minimum length, and each followed by a
-                           check of 2 to 7 lines of the new frame, the last by a whole
-                           frame                                                          no
-``regs``        orient     reset values, writable bits, WSTRB, read-only registers,
-                           address bits 1:0, undefined addresses, a read and a write of
-                           MODE at five offsets, UPDATE without ENABLE, ENABLE, COMMIT
-                           and FRAME_COUNT, write-one-to-clear, ``irq``, a half-written
-                           configuration, a pending set replaced by a later UPDATE,
-                           UPDATE at six times around a commit, READ_ERROR, UNDERFLOW,
-                           and ENABLE cleared in a frame                                  no
-``widefull``    widefull   one whole 1440 x 16 frame at 0 degrees and the start of the
-                           next                                                           yes
-=============== ========== ============================================================== ========
+=============== ========== ======================================================================
+run             case       what it checks
+=============== ========== ======================================================================
+``workload``    workload   one whole frame of coded tiles at 90 degrees with ``pix_ready`` high
+                           and FETCH.OUTSTANDING 48, and the start of the next, printing
+                           ``decoder_rate_pct``, ``scanout_rate_pct``, and the frame's start and
+                           end (``frame_start_ns``, ``frame_end_ns``) for the power window
+``fourbeat``    fourbeat   the first lines of four-beat coded tiles, printing ``fourbeat_rate_pct``
+``orient``      orient     eight frames back to back, each in the next configuration (every
+                           rotation and mirror), ``pix_ready`` high 80% of cycles and ARREADY low
+                           20% of cycles
+``flip``        flip       page flip, then rotation and mirror change, frames back to back, every
+                           line, and a fourth frame that repeats the third
+``stall``       stall      raw tiles at 90 degrees and FETCH.OUTSTANDING 32, a 10 us stall just
+                           after the first header read of band 3, and another just after that of
+                           band 9 while the reader is in the last band of frame 0, with frame 1
+                           mirrored, six lines into frame 1, and STATUS.UNDERFLOW and READ_ERROR
+                           clear at the end
+``modeswitch``  workload   PERF to LOW after two lines, pix_clk at 6.667 ns and a register read
+                           in LOW for 3 us, pix_clk back at 2.778 ns and LOW to PERF, printing
+                           ``switch_to_low_ns`` and ``switch_to_perf_ns``, each at most 30 ns
+``resets``      orient     at 90 degrees, each reset alone with two or more bursts in flight,
+                           each alone 300 ns into a 2 us fabric stall, all three together, and
+                           each at six phases after a crossing transfer (an R beat for fab_rst_n
+                           and core_rst_n, a pixel transfer for pix_rst_n), every reset at its
+                           minimum length and followed by a check of 2 to 7 lines of the new
+                           frame, the last by a whole frame
+``regs``        orient     reset values, writable bits, WSTRB, read-only registers, address bits
+                           1:0, undefined addresses, a read and a write of MODE at five offsets,
+                           UPDATE without ENABLE, ENABLE, COMMIT and FRAME_COUNT, write-one-to-
+                           clear, ``irq``, a half-written configuration, a pending set replaced
+                           by a later UPDATE, UPDATE at six times around a commit, READ_ERROR,
+                           UNDERFLOW, and ENABLE cleared in a frame
+``widefull``    widefull   one whole 1440 x 16 frame at 0 degrees and the start of the next
+=============== ========== ======================================================================
+
+The ``workload``, ``fourbeat``, ``flip``, ``stall``, ``modeswitch`` and
+``widefull`` runs are strict.
 
 In ``resets`` the bench makes an access in the first cycle after each reset
 ends. After ``core_rst_n`` it reads ID and CTRL at once (they must read their
@@ -332,15 +332,17 @@ PERF, within 20 ps).
 Running
 -------
 
-From the project root, with the bench and RTL files of ``design.json`` and a
-behavioral model of the kit's clock gate cell::
+From the project root, with the kit's Verilog models of the cells that the RTL
+instantiates, the two memory macros and the RTL and bench files of
+``design.json``::
 
     verilator --binary --timing -j 2 -Wno-fatal --top-module toroa_dtl_tb -Mdir build/tb/obj FILES
     build/tb/obj/Vtoroa_dtl_tb +test=workload
 
 Other plusargs are ``+seed=N`` (random ``pix_ready``, ARREADY and pass-through
 words), ``+cases=DIR`` (another case root) and ``+trace`` (one line per read
-request).
+request). A build with ``--x-initial unique``, run with ``+verilator+rand+reset+2``,
+starts the block from random flop values.
 
 Clock generation
 ----------------
@@ -360,7 +362,7 @@ start when the mux first settles, 30 ns after power-up, and the bench counts
 the short phases before that. ::
 
     verilator --binary --timing -j 2 -Wno-fatal --x-initial unique --top-module dtl_clkgen_tb \
-      -Mdir build/clkgen/obj $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+      -Mdir build/clkgen/obj $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v \
       rtl/dtl_sync.sv rtl/dtl_icg.sv rtl/dtl_clkmux.sv rtl/dtl_rst_sync.sv rtl/dtl_coremux.sv \
       rtl/dtl_clkgen.sv tests/clkgen/dtl_clkgen_tb.sv
     build/clkgen/obj/Vdtl_clkgen_tb +seed=1 +verilator+rand+reset+2 +verilator+seed+1
