@@ -67,7 +67,7 @@ CLKGEN_SEEDS ?= 1 2 3
 clkgen-test:
 	@mkdir -p $(BUILD)/clkgen
 	@status=0; for seed in $(CLKGEN_SEEDS); do \
-	  timeout 600 $(POPPY) sim $(CLKGEN_FILES) --top dtl_clkgen_tb --seed $$seed \
+	  timeout 600 $(POPPY) sim $(CLKGEN_FILES) --top dtl_clkgen_tb --seed $$seed +seed=$$seed \
 	    --two-state=random:$$seed --two-state-module dtl_coremux --two-state-module dtl_sync \
 	    > $(BUILD)/clkgen/seed$$seed.log 2>&1; \
 	  code=$$?; \
