@@ -1,9 +1,18 @@
-# pin clocks
-create_clock -name fab_clk -period 1000.0 [get_ports fab_clk]
+# pin clocks, or root cells for synthesis
+set fab_source [get_ports fab_clk]
+set core_a_source [get_ports core_a_clk]
+set pix_source [get_ports pix_clk]
+if {[info exists clocks_at_roots]} {
+  set fab_source [get_pins u_clkgen.u_fab_root.u_mux/Y]
+  set core_a_source [get_pins u_clkgen.u_coremux.u_clk_or/Y]
+  set pix_source [get_pins u_clkgen.u_pix_root.u_mux/Y]
+}
+
+create_clock -name fab_clk -period 1000.0 $fab_source
 set_clock_uncertainty -setup 30.0 [get_clocks fab_clk]
 set_clock_uncertainty -hold 8.0 [get_clocks fab_clk]
 
-create_clock -name core_a -period 888.9 [get_ports core_a_clk]
+create_clock -name core_a -period 888.9 $core_a_source
 set_clock_uncertainty -setup 26.67 [get_clocks core_a]
 set_clock_uncertainty -hold 8.0 [get_clocks core_a]
 
@@ -11,7 +20,7 @@ create_clock -name core_b -period 1777.8 [get_ports core_b_clk]
 set_clock_uncertainty -setup 53.34 [get_clocks core_b]
 set_clock_uncertainty -hold 8.0 [get_clocks core_b]
 
-create_clock -name pix_clk -period $pix_period [get_ports pix_clk]
+create_clock -name pix_clk -period $pix_period $pix_source
 set_clock_uncertainty -setup [expr {0.03 * $pix_period}] [get_clocks pix_clk]
 set_clock_uncertainty -hold 8.0 [get_clocks pix_clk]
 
@@ -45,7 +54,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # so it is high for one core phase in every two core periods.
 set cfg_period [expr {2.0 * $core_period}]
 set cfg_gate u_clkgen.u_cfg_gate.u_cell
-create_generated_clock -name cfg_clk -source [get_pins $cfg_gate/CLK] -master_clock $core_clock -edges {1 2 5} [get_pins $cfg_gate/GCLK]
+if {[info exists clocks_at_roots]} {
+  create_clock -name cfg_clk -period $cfg_period -waveform [list 0.0 [expr {$core_period / 2.0}]] [get_pins $cfg_gate/GCLK]
+} else {
+  create_generated_clock -name cfg_clk -source [get_pins $cfg_gate/CLK] -master_clock $core_clock -edges {1 2 5} [get_pins $cfg_gate/GCLK]
+}
 set_clock_uncertainty -setup [expr {0.03 * $cfg_period}] [get_clocks cfg_clk]
 set_clock_uncertainty -hold 8.0 [get_clocks cfg_clk]
 

@@ -34,6 +34,13 @@ set_input_delay 0.0 -clock $core_source -add_delay [get_ports scan_mode]
 set_max_delay -ignore_clock_latency -from [get_ports scan_mode] 2000.0
 set_false_path -hold -from [get_ports scan_mode]
 
+# The select arcs of the fab and pix root muxes are cut, because the static
+# scan_mode would otherwise start data paths that end at the macros' clock pins.
+foreach root {u_clkgen.u_fab_root u_clkgen.u_pix_root} {
+  set_disable_timing -from A2 -to Y [get_cells $root.u_mux]
+  set_disable_timing -from B2 -to Y [get_cells $root.u_mux]
+}
+
 # The forwarded clock is timed against the AXI4-Lite pins as a generated
 # clock. The endpoint check still counts its port as an output, so it gets
 # a bound of one shift period, which no tree comes near.

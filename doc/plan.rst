@@ -437,7 +437,7 @@ unit              clock      job
                              admission, QoS, configuration request, fab flush
 ``dtl_rdfifo``    fab, core  read-beat FIFO, 64 x 128 bits in two
                              ``fakeregfile_64x64``, Gray pointers
-``dtl_descfifo``  fab, core  descriptor FIFO, 32 x 4 bits in flops
+``dtl_descfifo``  fab, core  descriptor FIFO, 64 x 4 bits in flops
 ``dtl_decode``    core       tile decoder
 ``dtl_gather``    core       tile transpose and mirror, pair assembly, write
                              queue, frame queue, band count
@@ -523,8 +523,11 @@ FIFO               depth      sized for
 ================== ========== ==========================================================
 read-beat          64 beats   64 ns of port rate; it fills only while the decoder is
                               slower than the port, and then sets RREADY low
-descriptor         32 tiles   the reset limit of 32 outstanding bursts, so the walker
-                              does not stall on descriptors while bursts are in flight
+descriptor         64 tiles   a descriptor stays until the decoder takes it, 100 ns of
+                              fabric latency plus the crossings after its burst is
+                              issued; at 0.281 tiles per ns that is about 32 tiles, and
+                              at 32 entries the walker stalled on a full FIFO and the
+                              decoder waited 1.5% of cycles (workload run)
 pixel              16 x 2 px  44 ns at 720 Mpixel/s: the reader's line turnaround and
                               the missing core cycles of a mode switch (about 10 ns)
 ================== ========== ==========================================================

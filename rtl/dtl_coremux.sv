@@ -102,6 +102,12 @@ module dtl_coremux (
     .gclk    (gclk_scan)
   );
 
-  assign clk_out = gclk_a | gclk_b | gclk_scan;
+  // one kit cell with a fixed name, so that the constraints can find the root
+  OR3x1_ASAP7_75t_R u_clk_or (
+    .A (gclk_a),
+    .B (gclk_b),
+    .C (gclk_scan),
+    .Y (clk_out)
+  );
 
 endmodule

@@ -16,14 +16,14 @@ module dtl_descfifo (
   output logic       rd_cleared
 );
 
-  logic [5:0] wr_bin;
-  logic [5:0] wr_gray;
-  logic [5:0] wr_gray_next;
-  logic [5:0] rd_bin;
-  logic [5:0] rd_gray;
-  logic [5:0] rd_gray_at_wr;
-  logic [5:0] wr_gray_at_rd;
-  logic [3:0] memory [32];
+  logic [6:0] wr_bin;
+  logic [6:0] wr_gray;
+  logic [6:0] wr_gray_next;
+  logic [6:0] rd_bin;
+  logic [6:0] rd_gray;
+  logic [6:0] rd_gray_at_wr;
+  logic [6:0] wr_gray_at_rd;
+  logic [3:0] memory [64];
   logic       push;
   logic       space;
   logic       read;
@@ -36,7 +36,7 @@ module dtl_descfifo (
   // write side
   assign push = wr_valid && wr_ready;
 
-  dtl_gray_pointer #(.WIDTH(6)) u_wr_pointer (
+  dtl_gray_pointer #(.WIDTH(7)) u_wr_pointer (
     .clk       (wr_clk),
     .rst       (wr_rst),
     .clear     (wr_clear),
@@ -46,7 +46,7 @@ module dtl_descfifo (
     .gray_next (wr_gray_next)
   );
 
-  dtl_sync #(.WIDTH(6)) u_rd_to_wr (
+  dtl_sync #(.WIDTH(7)) u_rd_to_wr (
     .clk (wr_clk),
     .d   (rd_gray),
     .q   (rd_gray_at_wr)
@@ -56,21 +56,21 @@ module dtl_descfifo (
     if (wr_rst) begin
       space <= 1'b0;
     end else begin
-      space <= wr_gray_next != {~rd_gray_at_wr[5:4], rd_gray_at_wr[3:0]};
+      space <= wr_gray_next != {~rd_gray_at_wr[6:5], rd_gray_at_wr[4:0]};
     end
   end
 
   assign wr_ready   = space && !wr_clear;
-  assign wr_cleared = (wr_bin == 6'd0) && (rd_gray_at_wr == 6'd0);
+  assign wr_cleared = (wr_bin == 7'd0) && (rd_gray_at_wr == 7'd0);
 
   always_ff @(posedge wr_clk) begin
     if (push) begin
-      memory[wr_bin[4:0]] <= wr_data;
+      memory[wr_bin[5:0]] <= wr_data;
     end
   end
 
   // read side
-  dtl_sync #(.WIDTH(6)) u_wr_to_rd (
+  dtl_sync #(.WIDTH(7)) u_wr_to_rd (
     .clk (rd_clk),
     .d   (wr_gray),
     .q   (wr_gray_at_rd)
@@ -78,10 +78,10 @@ module dtl_descfifo (
 
   assign empty     = rd_gray == wr_gray_at_rd;
   assign read      = !empty && !rd_clear && (out_count != 2'd2);
-  assign read_data = memory[rd_bin[4:0]];
+  assign read_data = memory[rd_bin[5:0]];
   assign pop       = rd_valid && rd_ready;
 
-  dtl_gray_pointer #(.WIDTH(6)) u_rd_pointer (
+  dtl_gray_pointer #(.WIDTH(7)) u_rd_pointer (
     .clk       (rd_clk),
     .rst       (rd_rst),
     .clear     (rd_clear),
@@ -117,6 +117,6 @@ module dtl_descfifo (
 
   assign rd_valid   = out_count != 2'd0;
   assign rd_data    = out_data[0];
-  assign rd_cleared = (rd_bin == 6'd0) && (wr_gray_at_rd == 6'd0);
+  assign rd_cleared = (rd_bin == 7'd0) && (wr_gray_at_rd == 7'd0);
 
 endmodule

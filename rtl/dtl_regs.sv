@@ -153,6 +153,8 @@ module dtl_regs (
   logic [1:0]  toggle_seen;
   logic [1:0]  toggle_last;
   logic [2:0]  event_set;
+  logic [2:0]  events_next;
+  logic [2:0]  irq_enable_next;
 
   // register views
   assign view_ctrl        = {31'd0, enable};
@@ -187,16 +189,21 @@ module dtl_regs (
     endcase
   end
 
-  assign s_axil_arready = ~rst & ~s_axil_rvalid;
-  assign s_axil_rresp   = 2'b00;
+  // The ready outputs are flops, because the port budget leaves no room for
+  // logic after the pin or the core reset. Each one is low in the first cycle
+  // after reset.
+  assign s_axil_rresp = 2'b00;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      s_axil_rvalid <= 1'b0;
+      s_axil_rvalid  <= 1'b0;
+      s_axil_arready <= 1'b0;
     end else if (s_axil_arvalid && s_axil_arready) begin
-      s_axil_rvalid <= 1'b1;
-    end else if (s_axil_rready) begin
-      s_axil_rvalid <= 1'b0;
+      s_axil_rvalid  <= 1'b1;
+      s_axil_arready <= 1'b0;
+    end else if (s_axil_rready || !s_axil_rvalid) begin
+      s_axil_rvalid  <= 1'b0;
+      s_axil_arready <= 1'b1;
     end
   end
 
@@ -208,26 +215,30 @@ module dtl_regs (
   end
 
   // write channels
-  assign s_axil_awready = ~rst & ~aw_held;
-  assign s_axil_wready  = ~rst & ~w_held;
   assign s_axil_bresp   = 2'b00;
   assign write_now      = aw_held & w_held & (~s_axil_bvalid | s_axil_bready);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      aw_held       <= 1'b0;
-      w_held        <= 1'b0;
-      s_axil_bvalid <= 1'b0;
+      aw_held        <= 1'b0;
+      w_held         <= 1'b0;
+      s_axil_awready <= 1'b0;
+      s_axil_wready  <= 1'b0;
+      s_axil_bvalid  <= 1'b0;
     end else begin
       if (s_axil_awvalid && s_axil_awready) begin
-        aw_held <= 1'b1;
-      end else if (write_now) begin
-        aw_held <= 1'b0;
+        aw_held        <= 1'b1;
+        s_axil_awready <= 1'b0;
+      end else if (write_now || !aw_held) begin
+        aw_held        <= 1'b0;
+        s_axil_awready <= 1'b1;
       end
       if (s_axil_wvalid && s_axil_wready) begin
-        w_held <= 1'b1;
-      end else if (write_now) begin
-        w_held <= 1'b0;
+        w_held        <= 1'b1;
+        s_axil_wready <= 1'b0;
+      end else if (write_now || !w_held) begin
+        w_held        <= 1'b0;
+        s_axil_wready <= 1'b1;
       end
       if (write_now) begin
         s_axil_bvalid <= 1'b1;
@@ -263,6 +274,8 @@ module dtl_regs (
       default:          write_value = w_data;
     endcase
   end
+
+  assign irq_enable_next = (write_now && aw_word == ADDR_IRQ_ENABLE) ? write_value[10:8] : irq_enable;
 
   assign update      = write_now && aw_word == ADDR_CTRL && w_strobe[0] && w_data[1];
   assign event_clear = (write_now && aw_word == ADDR_STATUS && w_strobe[1]) ? w_data[10:8] : 3'd0;
@@ -396,14 +409,16 @@ module dtl_regs (
 
   assign event_set = {commit, (toggle_seen ^ toggle_last) & {2{~flushing}}};
 
+  assign events_next = (events & ~event_clear) | event_set;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       events <= 3'd0;
+      irq    <= 1'b0;
     end else begin
-      events <= (events & ~event_clear) | event_set;
+      events <= events_next;
+      irq    <= |(events_next & irq_enable_next);
     end
   end
-
-  assign irq = |(events & irq_enable);
 
 endmodule

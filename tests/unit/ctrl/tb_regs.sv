@@ -641,7 +641,8 @@ module tb_regs;
       errors++;
     end
 
-    // transfers offered through reset are taken in its first cycle out
+    // The ready flops rise at the first edge out of reset, so transfers
+    // offered through reset are taken in the second cycle.
     s_axil_awaddr  = 12'h034;
     s_axil_awvalid = 1'b1;
     s_axil_wvalid  = 1'b1;
@@ -650,8 +651,14 @@ module tb_regs;
     s_axil_arvalid = 1'b1;
     rst = 1'b0;
     #0.01;
-    if (!s_axil_awready || !s_axil_wready || !s_axil_arready) begin
-      $error("ready low in the first cycle after reset");
+    if (s_axil_awready || s_axil_wready || s_axil_arready) begin
+      $error("ready high in the first cycle after reset");
+      errors++;
+    end
+    step();
+    if (!s_axil_awready || !s_axil_wready || !s_axil_arready || s_axil_rvalid) begin
+      $error("second cycle after reset: ready %b%b%b rvalid %b",
+             s_axil_awready, s_axil_wready, s_axil_arready, s_axil_rvalid);
       errors++;
     end
     step();
