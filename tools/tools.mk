@@ -23,7 +23,7 @@ TOOL_VERSIONS = $(shell $(GATESYN) --version 2>&1 | head -1; $(EQCHECK) --versio
 # synthesis
 $(SYNTH_DIR)/toroa_dtl.v: $(SYNTH_DIR)/inputs.sha
 	rm -rf $(SYNTH_DIR)/stages
-	$(GATESYN) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_DIR) constraints/flow.sdc $(RTL) \
+	$(GATESYN) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_DIR) constraints/synth.sdc $(RTL) \
 	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
 
