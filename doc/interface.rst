@@ -72,8 +72,8 @@ Every burst is incrementing, 16 bytes a beat, with ID 0 (the port has no
 ARID, ARSIZE or ARBURST pins). Tile bursts are 1 to 4 beats at a 64-byte slot;
 header bursts are one beat. No burst crosses a 4 KB boundary. ARVALID, once
 raised, stays high with its address stable until ARREADY; this also holds
-through a flush. RREADY is low only while the read-beat FIFO is full (and
-during a fab reset). A burst with RRESP other than OKAY is used as returned and
+through a flush. RREADY is low only while a tile beat waits for the full read-beat FIFO (and
+during a fab reset); a header beat offered behind it waits too. A burst with RRESP other than OKAY is used as returned and
 sets STATUS.READ_ERROR.
 
 AXI4-Lite slave

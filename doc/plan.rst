@@ -221,8 +221,9 @@ first tile is issued. Each tile read pushes one descriptor (frame start mark,
 coded flag, beat count) into the descriptor FIFO; the walker stops issuing when
 either FIFO path or the outstanding-burst limit is full.
 
-``RREADY`` is low only while the read-beat FIFO is full and a tile beat is
-offered. The number of bursts in flight (issued and not ended by RLAST,
+``RREADY`` is low only while a tile beat waits in the walker's input register
+for the full read-beat FIFO; a beat offered behind it, header or tile, waits
+too. The number of bursts in flight (issued and not ended by RLAST,
 header reads included) is limited by the FETCH register, 1 to 48 (reset 32).
 
 Fabric latency and the port bound

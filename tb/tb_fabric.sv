@@ -107,6 +107,7 @@ module tb_fabric (
   bit          held_pending = 0;
   int          reset_cycles = 0;
   bit          beat_taken = 0;
+  bit          tile_held = 0;
 
   // rready low windows and beat record for the rates
   real refuse_first = -1.0;
@@ -417,9 +418,13 @@ module tb_fabric (
   // data channel monitor and rate windows
   always @(posedge clk) begin
     beat_taken = rst_n && rvalid && rready;
+    if (!rst_n) tile_held = 0;
+    else if (beat_taken && burst_kind.size() > 0) tile_held = burst_kind[0] == 1;
+    // RREADY may fall only while the walker holds a tile beat for a full FIFO,
+    // so a header beat may wait only behind a tile beat
     if (rst_n && rvalid) begin
-      if (!rready && burst_kind.size() > 0 && burst_kind[0] == 0) begin
-        fail($sformatf("header beat at %h refused", burst_addr[0]));
+      if (!rready && !tile_held && burst_kind.size() > 0 && burst_kind[0] == 0) begin
+        fail($sformatf("header beat at %h refused with no tile beat before it", burst_addr[0]));
       end
       if (!rready && burst_kind.size() > 0 && burst_kind[0] == 1) begin
         if (refuse_first < 0.0 || $realtime - refuse_last > refuse_gap_ns) begin

@@ -5,7 +5,7 @@ module tb_fifo;
   parameter int KIND = 0;
 
   localparam int WIDTH   = (KIND == 0) ? 128 : 4;
-  localparam int DEPTH   = (KIND == 0) ? 64 : 32;
+  localparam int DEPTH   = (KIND == 0) ? 64 : 64;
   localparam int STAGES  = (KIND == 0) ? 3 : 2;
   localparam int POINTER = 2 * DEPTH;
 
