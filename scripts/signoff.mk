@@ -1,0 +1,121 @@
+BUILD ?= build
+SYNTH_DIR ?= $(BUILD)/synth
+LAYOUT_DIR ?= $(BUILD)/layout
+CHECKS_DIR := $(BUILD)/checks
+
+FINAL_DEF ?= $(LAYOUT_DIR)/6_final.def
+FINAL_NETLIST ?= $(LAYOUT_DIR)/6_final.v
+FLOORPLAN_DEF ?= $(LAYOUT_DIR)/1_floorplan.def
+SYNTH_NETLIST ?= $(SYNTH_DIR)/toroa_dtl.v
+PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
+
+# Sessions run two at a time with one thread each, whatever make's -j.
+CLOCK_MODES := perf low scan_shift
+CLOCK_CORNERS := slow fast typ
+CLOCK_PARASITICS ?= $(CHECKS_DIR)/clocks/final.spef
+CLOCK_SESSIONS := $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),$(mode)-$(corner)))
+
+.PHONY: own-checks own-checks-selftest check-clocks check-cells scan-sim xprop-sim xprop-sim-rtl xprop-sim-netlist
+
+# every own check runs, then make fails if one missed
+own-checks:
+	@mkdir -p $(CHECKS_DIR)
+	@rm -f $(CHECKS_DIR)/pending.txt
+	@status=0; for check in check-clocks check-cells scan-sim xprop-sim; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	if [ -s $(CHECKS_DIR)/pending.txt ]; then echo "== rows for signoff/pending"; cat $(CHECKS_DIR)/pending.txt; fi; \
+	exit $$status
+
+# clock tree
+# The layout is copied first, so that extraction and every session read the
+# same one while the flow may write a newer one.
+CLOCK_DEF := $(CHECKS_DIR)/clocks/final.def
+
+$(CLOCK_DEF): $(FINAL_DEF)
+	@mkdir -p $(@D)
+	cp $(FINAL_DEF) $@.tmp
+	@tail -1 $@.tmp | grep -q "^END DESIGN" || { echo "$(FINAL_DEF) is incomplete"; rm $@.tmp; exit 1; }
+	mv $@.tmp $@
+
+$(CHECKS_DIR)/clocks/final.spef: $(CLOCK_DEF) scripts/extract_rc.tcl
+	CHECK_DEF=$(CLOCK_DEF) CHECK_SPEF=$@.tmp timeout 3600 openroad -no_splash -exit -threads 2 scripts/extract_rc.tcl \
+	  > $(@D)/extract.out 2>&1 || { tail -5 $(@D)/extract.out; echo "clock_parasitics  extraction failed" >> $(CHECKS_DIR)/pending.txt; exit 1; }
+	mv $@.tmp $@
+
+$(CHECKS_DIR)/clocks/sessions.done: $(CLOCK_DEF) $(filter-out estimate,$(CLOCK_PARASITICS)) scripts/check_clocks.tcl $(wildcard constraints/*.sdc)
+	@rm -f $@ $(@D)/*.log
+	@printf '%s\n' $(CLOCK_SESSIONS) | xargs -P 2 -I {} sh -c '\
+	  mode=$${1%-*}; corner=$${1##*-}; \
+	  CHECK_DEF=$(CLOCK_DEF) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_PARASITICS=$(CLOCK_PARASITICS) \
+	  timeout 3600 openroad -no_splash -exit -threads 1 scripts/check_clocks.tcl > $(@D)/$$1.log 2>&1; \
+	  echo "$$1 exit $$?"' sh {}
+	@touch $@
+
+check-clocks: $(CHECKS_DIR)/clocks/sessions.done
+	@status=0; for session in $(CLOCK_SESSIONS); do \
+	  log=$(CHECKS_DIR)/clocks/$$session.log; \
+	  grep -h "^FIGURE\|^NOTE\|^root cell" $$log; \
+	  grep -h "^MISS" $$log | sed 's/^MISS //' >> $(CHECKS_DIR)/pending.txt; \
+	  if ! grep -q "^check_clocks .*: PASS" $$log; then \
+	    status=1; grep -h "^MISS\|ERROR" $$log || { echo "MISS clock_session_$$session  no result, see $$log"; \
+	      echo "clock_session_$$session  no result" >> $(CHECKS_DIR)/pending.txt; }; \
+	  fi; \
+	done; exit $$status
+
+# cell mix and outline
+check-cells: $(FINAL_DEF) $(FLOORPLAN_DEF) $(SYNTH_NETLIST) scripts/check_cells.py
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/check_cells.py --def $(FINAL_DEF) --floorplan $(FLOORPLAN_DEF) --netlist $(SYNTH_NETLIST) \
+	  --lef '$(PLATFORM_LEF)/asap7sc7p5t_28_*_1x_220121a.lef' --lef $(PLATFORM_LEF)/fakeram7_256x256.lef \
+	  --lef $(PLATFORM_LEF)/fakeregfile_64x64.lef --pending $(CHECKS_DIR)/pending.txt
+
+# scan shift through every chain of the final netlist
+scan-sim: $(FINAL_NETLIST)
+	@mkdir -p $(CHECKS_DIR)
+	@tools/scan_sim.sh $(FINAL_NETLIST) $(CHECKS_DIR)/scan > $(CHECKS_DIR)/scan.log 2>&1; status=$$?; \
+	  cat $(CHECKS_DIR)/scan.log; grep -h "^MISS" $(CHECKS_DIR)/scan.log | sed 's/^MISS //' >> $(CHECKS_DIR)/pending.txt; \
+	  exit $$status
+
+# four-state start, RTL and synthesized netlist
+xprop-sim:
+	@status=0; for part in xprop-sim-rtl xprop-sim-netlist; do $(MAKE) --no-print-directory $$part || status=1; done; exit $$status
+
+xprop-sim-rtl:
+	@mkdir -p $(CHECKS_DIR)
+	@tools/xprop_sim.sh --clkgen-known rtl $(CHECKS_DIR)/xprop/rtl > $(CHECKS_DIR)/xprop_rtl.log 2>&1; status=$$?; \
+	  cat $(CHECKS_DIR)/xprop_rtl.log; grep -h "^MISS" $(CHECKS_DIR)/xprop_rtl.log | sed 's/^MISS //' >> $(CHECKS_DIR)/pending.txt; \
+	  exit $$status
+
+xprop-sim-netlist: $(SYNTH_NETLIST)
+	@mkdir -p $(CHECKS_DIR)
+	@tools/xprop_sim.sh --clkgen-known netlist $(SYNTH_NETLIST) $(CHECKS_DIR)/xprop/netlist > $(CHECKS_DIR)/xprop_netlist.log 2>&1; status=$$?; \
+	  cat $(CHECKS_DIR)/xprop_netlist.log; grep -h "^MISS" $(CHECKS_DIR)/xprop_netlist.log | sed 's/^MISS //' >> $(CHECKS_DIR)/pending.txt; \
+	  exit $$status
+
+# Each check is fed a known-bad input and must fail on it: an outline and
+# cell mix off target, a placed layout without a clock tree, a clock-path
+# slew limit no tree meets, a scan chain with its enable cut or a link
+# skipped, and an output register without a reset value.
+SELFTEST_DIR := $(CHECKS_DIR)/selftest
+SELFTEST_LAYOUT ?= $(LAYOUT_DIR)/3_place.def
+SELFTEST_TREE ?= $(FINAL_DEF)
+
+own-checks-selftest:
+	@mkdir -p $(SELFTEST_DIR)/constraints
+	python3 scripts/check_cells.py --selftest
+	@CHECK_DEF=$(SELFTEST_LAYOUT) CHECK_MODE=perf CHECK_CORNER=slow CHECK_PARASITICS=estimate \
+	  timeout 3600 openroad -no_splash -exit -threads 1 scripts/check_clocks.tcl > $(SELFTEST_DIR)/no_tree.log 2>&1; \
+	  if [ $$? -eq 1 ] && grep -q "^MISS clock_skew" $(SELFTEST_DIR)/no_tree.log; then \
+	    echo "selftest clocks: $(SELFTEST_LAYOUT) without a tree fails ($$(grep -c '^MISS' $(SELFTEST_DIR)/no_tree.log) misses)"; \
+	  else echo "selftest clocks: $(SELFTEST_LAYOUT) did not fail on skew"; exit 1; fi
+	@cp constraints/*.sdc $(SELFTEST_DIR)/constraints/
+	@printf '%s\n' '' 'set_max_transition 5 -clock_path [all_clocks]' >> $(SELFTEST_DIR)/constraints/perf.sdc
+	@CHECK_DEF=$(SELFTEST_TREE) CHECK_MODE=perf CHECK_CORNER=slow CHECK_PARASITICS=estimate \
+	  CHECK_CONSTRAINTS=$(SELFTEST_DIR)/constraints \
+	  timeout 3600 openroad -no_splash -exit -threads 1 scripts/check_clocks.tcl > $(SELFTEST_DIR)/slew.log 2>&1; \
+	  if [ $$? -eq 1 ] && grep -q "^MISS clock_slew_" $(SELFTEST_DIR)/slew.log; then \
+	    echo "selftest clock slew: $$(grep -h '^MISS clock_slew_' $(SELFTEST_DIR)/slew.log)"; \
+	  else echo "selftest clock slew: a 5 ps limit did not fail"; exit 1; fi
+	tools/scan_sim.sh --selftest $(FINAL_NETLIST) $(SELFTEST_DIR)/scan
+	tools/xprop_sim.sh --selftest $(SYNTH_NETLIST) $(SELFTEST_DIR)/xprop
