@@ -35,6 +35,11 @@ set idle_gate [expr {$core_source eq "core_a" ? "u_gate_b" : "u_gate_a"}]
 # every core register behind the mux.
 set_sense -type clock -stop_propagation -clocks [get_clocks $idle_source] [get_pins $core_mux.$idle_gate.u_cell/GCLK]
 
+# The OR of the three gated sources takes a clock-gating check on each input,
+# as if one gated another. Each input is already a whole-phase gated clock and
+# only one runs at a time, so no check applies there.
+set_disable_clock_gating_check [get_cells $core_mux.u_clk_or]
+
 # core_clk is created on the mux output only once the tree is built, so that
 # the tree builder traces the source clocks through the mux. The output pin is
 # found from the gate that feeds it, because synthesis maps the mux gate and

@@ -87,6 +87,70 @@ proc instances_matching {pattern} {
   return $found
 }
 
+# Synthesis names the gates of a unit by number, so a region found by name
+# holds only its registers. The gates whose inputs all come from the region,
+# or whose loads all lie in it, join it round by round. Left out, the pixel
+# FIFO's read multiplexer spread into the bank channels and overflowed the
+# horizontal tracks over the banks.
+proc region_logic {members} {
+  set inside [dict create]
+  foreach inst $members {
+    dict set inside [$inst getName] 1
+  }
+  set added {}
+  for {set round 0} {$round < 16} {incr round} {
+    set joined {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      set master [$inst getMaster]
+      if {[dict exists $inside [$inst getName]] || [$master isBlock] || [$master isSequential] || [$inst getGroup] ne "NULL"} {
+        continue
+      }
+      set drivers_inside 1
+      set loads_inside 1
+      set inputs 0
+      set loads 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+          continue
+        }
+        if {[$iterm isInputSignal]} {
+          set driver [$net getFirstOutput]
+          if {$driver eq "NULL" || ![dict exists $inside [[$driver getInst] getName]]} {
+            set drivers_inside 0
+          } else {
+            incr inputs
+          }
+        } elseif {[$iterm isOutputSignal]} {
+          if {[llength [$net getBTerms]]} {
+            set loads_inside 0
+          }
+          foreach load [$net getITerms] {
+            if {$load eq $iterm || ![$load isInputSignal]} {
+              continue
+            }
+            incr loads
+            if {![dict exists $inside [[$load getInst] getName]]} {
+              set loads_inside 0
+            }
+          }
+        }
+      }
+      if {($drivers_inside && $inputs) || ($loads_inside && $loads)} {
+        lappend joined $inst
+      }
+    }
+    if {![llength $joined]} {
+      break
+    }
+    foreach inst $joined {
+      dict set inside [$inst getName] 1
+    }
+    set added [concat $added $joined]
+  }
+  return [concat $members $added]
+}
+
 # Pass-through stages are told apart by their ports. A stage 1 flop takes
 # wb_in through buffers only, a stage 2 flop drives wb_out the same way.
 proc signal_iterms {terms direction} {
@@ -166,17 +230,17 @@ foreach {name members quarter} [list passthru_stage1 $stage1 0.25 passthru_stage
 
 lassign $pixfifo_box width height
 add_region pixfifo [list [list [expr {$center_x - $width / 2}] [expr {$core_top - $height}] \
-  [expr {$center_x + $width / 2}] $core_top]] [instances_matching $pixfifo_pattern]
+  [expr {$center_x + $width / 2}] $core_top]] [region_logic [instances_matching $pixfifo_pattern]]
 
 lassign $clkgen_box width height
 set clkgen_top [expr {$core_bottom + $height}]
 add_region clkgen [list [list $clkgen_left $core_bottom [expr {$clkgen_left + $width}] $clkgen_top]] \
-  [instances_matching $clkgen_pattern]
+  [region_logic [instances_matching $clkgen_pattern]]
 
 lassign $regs_box width height
 set regs_right [expr {$regs_left + $width}]
 set regs_top [expr {$core_bottom + $height}]
-add_region regs [list [list $regs_left $core_bottom $regs_right $regs_top]] [instances_matching $regs_pattern]
+add_region regs [list [list $regs_left $core_bottom $regs_right $regs_top]] [region_logic [instances_matching $regs_pattern]]
 
 # Logic is kept out of most of the north corridor, whose horizontal tracks
 # belong to the pass-through bus. Only the two stage columns and the pixel

@@ -95,12 +95,26 @@ set timing_corner slow
 set max_utilization 0.70
 
 # clock tree
-set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set clock_root_buffer BUFx16f_ASAP7_75t_L
-set clock_max_skew 60
-set macro_clock_patterns {clk wclk rclk}
+set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_max_skew 40
+set tree_options {}
+set macro_clock_pins {clk wclk rclk}
+set forwarded_clock_port cfg_clk_out
 
 # timing repair
 set setup_margin 0
 set hold_margin 10
 set report_corners {slow fast}
+
+# global routing
+set layer_adjustments {M2-M5 0.25 M6 0.15 M7 0.25}
+
+# finishing
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# tool hooks
+set hook_file [setting_from_env LAYOUT_HOOKS ""]
+if {$hook_file ne ""} {
+  source $hook_file
+}

@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/toroa_dtl.v"
-def = "build/layout/6_final.def"
-gds = "build/layout/6_final.gds"
+def = "build/layout/7_eco.def"
+gds = "build/layout/7_eco.gds"
 
 [[mode]]
 name = "perf"

@@ -1,0 +1,151 @@
+source [file join [file dirname [info script]] settings.tcl]
+read_db $layout_dir/3_place.odb
+source $flow_dir/setup.tcl
+read_sdc $sdc_file
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+
+# The tree builder puts SRAM clock pins on a tree of their own, which runs
+# ahead of the registers and costs hold buffers. Their pins leave the clock
+# nets here and hang on the register tree once it stands.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin_name $macro_clock_pins {
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    lappend macro_clocks [list $iterm [$iterm getNet]]
+    $iterm disconnect
+  }
+}
+puts "clock tree: [llength $macro_clocks] macro clock pins held back"
+
+# The forwarded clock would stay at the gate output, a whole tree ahead of
+# the registers that the AXI4-Lite master times against it. It leaves the
+# net too and gets a buffer of its own on the last level of the cfg tree.
+set forwarded_port [$block findBTerm $forwarded_clock_port]
+set forwarded_root [$forwarded_port getNet]
+$forwarded_port disconnect
+$forwarded_root rename ${forwarded_clock_port}_root
+
+# The tree uses SLVT buffers to keep the fab and core insertion under 350 ps.
+# They are a few hundred cells, far below the SLVT share.
+unset_dont_use $clock_buffers
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$tree_options
+set_dont_use $clock_buffers
+
+# register leaves below a clock net, through the buffers and inverters of the tree
+proc repeater {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match BUF* $master] || [string match INV* $master] || [string match CKINV* $master]}]
+}
+
+proc leaf_nets {net} {
+  set leaves {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set has_register 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[repeater $inst]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      } elseif {[[$inst getMaster] isSequential]} {
+        set has_register 1
+      }
+    }
+    if {$has_register} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+# Distance from a point to the nearest register pin of a leaf, where the
+# router will join a new load.
+proc sink_distance {net x y} {
+  set best 1e12
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    if {$found} {
+      set best [expr {min($best, abs($pin_x - $x) + abs($pin_y - $y))}]
+    }
+  }
+  return $best
+}
+
+proc nearest_leaf {root x y} {
+  set best NULL
+  set best_distance 1e12
+  foreach net [leaf_nets $root] {
+    set distance [sink_distance $net $x $y]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return [list $best $best_distance]
+}
+
+# A copy of the leaf driver nearest a point, fed from the same net and
+# placed at the point, drives a load of its own at the depth of the registers.
+proc add_leaf_copy {root x y name} {
+  set block [ord::get_db_block]
+  lassign [nearest_leaf $root $x $y] leaf distance
+  if {$leaf eq "NULL"} {
+    error "no register leaf below [$root getName] for $name"
+  }
+  set leaf_driver [[$leaf getFirstOutput] getInst]
+  set driver [odb::dbInst_create $block [$leaf_driver getMaster] ${name}_driver]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  foreach iterm [$leaf_driver getITerms] {
+    set copy [$driver findITerm [[$iterm getMTerm] getName]]
+    if {[$iterm isInputSignal]} {
+      $copy connect [$iterm getNet]
+    } elseif {[$iterm isOutputSignal]} {
+      $copy connect $net
+    }
+  }
+  $driver setLocation $x $y
+  $driver setPlacementStatus PLACED
+  puts [format "clock tree: %s from the input of %s, %.1f um away" $name [$leaf_driver getName] \
+    [ord::dbu_to_microns $distance]]
+  return $net
+}
+
+# The SRAM clock pins carry 25 fF each and sit at the far end of their
+# macro from the registers, so each gets a copy instead of a share of a leaf.
+foreach pair $macro_clocks {
+  lassign $pair iterm root
+  lassign [$iterm getAvgXY] found x y
+  set inst [$iterm getInst]
+  set name [string map {. _ [ _ ] _ \\ ""} [$inst getName]]_[[$iterm getMTerm] getName]
+  $iterm connect [add_leaf_copy $root $x $y $name]
+}
+
+# forwarded clock at the depth of the registers
+set port_box [[lindex [$forwarded_port getBPins] 0] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+$forwarded_port connect [add_leaf_copy $forwarded_root $port_x [[$block getCoreArea] yMin] $forwarded_clock_port]
+detailed_placement
+global_connect
+
+write_db $layout_dir/4_1_cts.odb
+write_def $layout_dir/4_1_cts.def
