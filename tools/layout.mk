@@ -3,9 +3,10 @@ LAYOUT_THREADS ?= 4
 LAYOUT_DIR ?= build/layout
 LAYOUT_NETLIST ?= build/synth/toroa_dtl.v
 LAYOUT_SDC ?= constraints/flow.sdc
+LAYOUT_HOOKS ?= tools/layout_hooks.tcl
 LAYOUT_FLOW := flow/settings.tcl flow/setup.tcl
 
-export LAYOUT_DIR LAYOUT_NETLIST LAYOUT_SDC
+export LAYOUT_DIR LAYOUT_NETLIST LAYOUT_SDC LAYOUT_HOOKS
 
 # each stage reads the database of the one before and writes its own
 define layout_stage
@@ -13,41 +14,59 @@ define layout_stage
 	$(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit -log $(LAYOUT_DIR)/$(1).log flow/$(2).tcl
 endef
 
-$(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_FLOW) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl
+$(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(wildcard constraints/*.sdc) $(LAYOUT_FLOW) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl
 	$(call layout_stage,1_floorplan,floorplan)
 
-$(LAYOUT_DIR)/2_pdn.odb: $(LAYOUT_DIR)/1_floorplan.odb flow/pdn.tcl
+$(LAYOUT_DIR)/2_pdn.odb: $(LAYOUT_DIR)/1_floorplan.odb $(LAYOUT_FLOW) flow/pdn.tcl
 	$(call layout_stage,2_pdn,pdn)
 
-$(LAYOUT_DIR)/3_place.odb: $(LAYOUT_DIR)/2_pdn.odb flow/place.tcl flow/scan_stitch.tcl
+$(LAYOUT_DIR)/3_place.odb: $(LAYOUT_DIR)/2_pdn.odb $(LAYOUT_FLOW) flow/place.tcl flow/scan_stitch.tcl
 	$(call layout_stage,3_place,place)
 
-$(LAYOUT_DIR)/4_cts.odb: $(LAYOUT_DIR)/3_place.odb flow/cts.tcl flow/reports.tcl
-	$(call layout_stage,4_cts,cts)
+$(LAYOUT_DIR)/4_1_cts.odb: $(LAYOUT_DIR)/3_place.odb $(LAYOUT_FLOW) flow/cts.tcl $(LAYOUT_HOOKS)
+	$(call layout_stage,4_1_cts,cts)
 
-$(LAYOUT_DIR)/5_route.odb: $(LAYOUT_DIR)/4_cts.odb flow/route.tcl flow/reports.tcl
+$(LAYOUT_DIR)/4_cts.odb: $(LAYOUT_DIR)/4_1_cts.odb $(LAYOUT_FLOW) flow/cts_repair.tcl flow/reports.tcl
+	$(call layout_stage,4_cts,cts_repair)
+
+$(LAYOUT_DIR)/5_1_grt.odb: $(LAYOUT_DIR)/4_cts.odb $(LAYOUT_FLOW) flow/global_route.tcl flow/reports.tcl
+	$(call layout_stage,5_1_grt,global_route)
+	python3 flow/congestion_map.py --def $(LAYOUT_DIR)/4_cts.def --report $(LAYOUT_DIR)/5_1_grt_congestion.rpt \
+	  --out $(LAYOUT_DIR)/5_1_grt_congestion.png
+
+$(LAYOUT_DIR)/5_route.odb: $(LAYOUT_DIR)/5_1_grt.odb $(LAYOUT_FLOW) flow/route.tcl flow/reports.tcl
 	$(call layout_stage,5_route,route)
 
-$(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/5_route.odb flow/finish.tcl flow/reports.tcl
+$(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/5_route.odb $(LAYOUT_FLOW) flow/finish.tcl flow/reports.tcl
 	$(call layout_stage,6_final,finish)
 
 $(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final.odb flow/gds.py
 	$(PYTHON_EXE) flow/gds.py --def $(LAYOUT_DIR)/6_final.def --out $@ > $(LAYOUT_DIR)/6_gds.log 2>&1 || { tail $(LAYOUT_DIR)/6_gds.log; exit 1; }
+
+# scripted ECO round on the finished layout; its database is the hand-off
+$(LAYOUT_DIR)/7_eco.odb: $(LAYOUT_DIR)/6_final.odb flow/eco.tcl flow/reports.tcl
+	$(call layout_stage,7_eco,eco)
+
+$(LAYOUT_DIR)/7_eco.gds: $(LAYOUT_DIR)/7_eco.odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $(LAYOUT_DIR)/7_eco.def --out $@ > $(LAYOUT_DIR)/7_gds.log 2>&1 || { tail $(LAYOUT_DIR)/7_gds.log; exit 1; }
 
 # pictures of a stage from its DEF
 $(LAYOUT_DIR)/%.png: $(LAYOUT_DIR)/%.odb flow/picture.tcl
 	PICTURE_DEF=$(LAYOUT_DIR)/$*.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit -threads $(LAYOUT_THREADS) flow/picture.tcl > $(LAYOUT_DIR)/picture_$*.log 2>&1
 
-.PHONY: floorplan pdn place cts route finish gds layout-picture check-layout
+.PHONY: floorplan pdn place cts grt route finish gds eco final layout-picture check-layout
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 pdn: $(LAYOUT_DIR)/2_pdn.odb
 place: $(LAYOUT_DIR)/3_place.odb
 cts: $(LAYOUT_DIR)/4_cts.odb
+grt: $(LAYOUT_DIR)/5_1_grt.odb
 route: $(LAYOUT_DIR)/5_route.odb
 finish: $(LAYOUT_DIR)/6_final.odb
 gds: $(LAYOUT_DIR)/6_final.gds
-layout-picture: $(LAYOUT_DIR)/3_place.png $(LAYOUT_DIR)/6_final.png
+eco: $(LAYOUT_DIR)/7_eco.odb
+final: $(LAYOUT_DIR)/7_eco.gds
+layout-picture: $(LAYOUT_DIR)/3_place.png $(LAYOUT_DIR)/7_eco.png
 
 check-layout: $(LAYOUT_DIR)/3_place.odb
 	python3 scripts/check_layout.py $(LAYOUT_DIR)/3_place.def --settings flow/settings.tcl
