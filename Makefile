@@ -4,7 +4,7 @@ SIGNOFF_CONFIG := signoff/toroa_dtl.toml
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 MODES := perf low scan_shift
 
-.PHONY: all cases lint bench clkgen-test elab-check synth equiv early bumps FORCE
+.PHONY: all cases lint bench clkgen-test elab-check synth equiv early bumps signoff FORCE
 all: synth
 
 include tools/tools.mk
@@ -19,7 +19,7 @@ lint: lint-tool
 
 # testbench on the RTL
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 4 --out $(BUILD)/signoff/bench
 
 # synthesis, cell report and timing per mode
 $(SYNTH_DIR)/inputs.sha: FORCE
@@ -49,3 +49,10 @@ early: $(EARLY_INPUT)
 # bump feed points from the floorplan's power grid
 bumps: $(LAYOUT_DIR)/2_pdn.odb
 	python3 scripts/bumps.py --def $(LAYOUT_DIR)/2_pdn.def -o signoff/toroa_dtl.bumps.toml
+
+# whole sign-off on the final layout, then the project's own checks
+signoff: final
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 4 --out $(BUILD)/signoff/toroa_dtl || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status

@@ -30,15 +30,11 @@ set core_mux u_clkgen.u_coremux
 set idle_source [expr {$core_source eq "core_a" ? "core_b" : "core_a"}]
 set idle_gate [expr {$core_source eq "core_a" ? "u_gate_b" : "u_gate_a"}]
 
-# The deselected source is stopped at its gate output. Case analysis cannot
-# pass the select synchronizers, so without this both sources would reach
-# every core register behind the mux.
-set_sense -type clock -stop_propagation -clocks [get_clocks $idle_source] [get_pins $core_mux.$idle_gate.u_cell/GCLK]
-
-# The OR of the three gated sources takes a clock-gating check on each input,
-# as if one gated another. Each input is already a whole-phase gated clock and
-# only one runs at a time, so no check applies there.
-set_disable_clock_gating_check [get_cells $core_mux.u_clk_or]
+# The deselected source's gate is closed in this mode, so its output is held
+# low. Case analysis on core_clk_sel cannot pass the select synchronizers;
+# without this both sources would reach every core register behind the mux,
+# and the mux's OR would take a clock-gating check against the idle input.
+set_case_analysis 0 [get_pins $core_mux.$idle_gate.u_cell/GCLK]
 
 # core_clk is created on the mux output only once the tree is built, so that
 # the tree builder traces the source clocks through the mux. The output pin is

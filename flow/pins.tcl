@@ -88,7 +88,9 @@ proc under_strap {y layer} {
 }
 
 set bus_in [ordered_ports $passthru_inputs]
-foreach layer $pin_layers_bus parity {0 1} {
+set bus_width [llength $bus_in]
+set free_heights {}
+foreach layer $pin_layers_bus {
   set step [track_pitch $layer]
   set origin [track_origin $layer y]
   set heights {}
@@ -101,12 +103,23 @@ foreach layer $pin_layers_bus parity {0 1} {
       set y [expr {$y + $bus_pitch_tracks * $step}]
     }
   }
-  set bits [expr {([llength $bus_in] + 1 - $parity) / 2}]
-  if {[llength $heights] < $bits} {
-    error "north corridor holds [llength $heights] pins on $layer, $bits needed"
+  lappend free_heights $heights
+}
+
+# The second layer takes every other bit as far as its heights go, and the
+# first layer the rest, spread evenly over the bus.
+set second_bits [expr {min($bus_width / 2, [llength [lindex $free_heights 1]])}]
+set layer_bits [list {} {}]
+for {set bit 0} {$bit < $bus_width} {incr bit} {
+  set second [expr {($bit + 1) * $second_bits / $bus_width - $bit * $second_bits / $bus_width}]
+  lset layer_bits $second [concat [lindex $layer_bits $second] $bit]
+}
+foreach layer $pin_layers_bus heights $free_heights bits $layer_bits {
+  if {[llength $heights] < [llength $bits]} {
+    error "north corridor holds [llength $heights] pins on $layer, [llength $bits] needed"
   }
-  set index [expr {([llength $heights] - $bits) / 2}]
-  for {set bit $parity} {$bit < [llength $bus_in]} {incr bit 2} {
+  set index [expr {([llength $heights] - [llength $bits]) / 2}]
+  foreach bit $bits {
     set y [lindex $heights $index]
     place_pin -pin_name ${passthru_inputs}\[$bit\] -layer $layer -location [list 0 $y] -force_to_die_boundary
     place_pin -pin_name ${passthru_outputs}\[$bit\] -layer $layer -location [list $die_width $y] -force_to_die_boundary

@@ -26,7 +26,7 @@ set start_utilization 0.52
 set die_aspect 2.0
 set core_margin 1.08
 set south_band 40.0
-set north_corridor 40.0
+set north_corridor 37.0
 set bank_master fakeram7_256x256
 set fifo_master fakeregfile_64x64
 set bank_channel 12.0

@@ -3,8 +3,8 @@ SYNTH_DIR ?= $(BUILD)/synth
 LAYOUT_DIR ?= $(BUILD)/layout
 CHECKS_DIR := $(BUILD)/checks
 
-FINAL_DEF ?= $(LAYOUT_DIR)/6_final.def
-FINAL_NETLIST ?= $(LAYOUT_DIR)/6_final.v
+FINAL_DEF ?= $(LAYOUT_DIR)/7_eco.def
+FINAL_NETLIST ?= $(LAYOUT_DIR)/7_eco.v
 FLOORPLAN_DEF ?= $(LAYOUT_DIR)/1_floorplan.def
 SYNTH_NETLIST ?= $(SYNTH_DIR)/toroa_dtl.v
 PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
