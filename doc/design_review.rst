@@ -63,10 +63,10 @@ S1   high     A fab or pix reset alone left the running      Every flush clears 
 S2   medium   A 40-bit base written as two words could be    CTRL.UPDATE copies every shadow register into   Bench ``regs`` and ``flip``: a configuration
               committed between the two writes, so a frame   a pending set at once; a commit takes only a    left half written without UPDATE is never used;
               used half of the new setting.                  complete pending set, else the previous one.    the next frame uses the old or the new set.
-S3   high     ICGs with SE on scan_en ORed the running PLL   The mux's functional gates have SE tied low     Clock-generation testbench in scan mode;
-              clocks into scan_clk in shift, and the cfg     and enables forced off by scan_mode; the cfg    scan shift simulation through every chain.
-              gate opened on alternate cycles of an          gate's SE is scan_mode, so it passes every
-              unscanned phase flop in capture.               scan_clk pulse.
+S3   high     ICGs with SE on scan_en ORed the running PLL   The mux's functional gates have SE tied low     Control unit bench of the clock generation in
+              clocks into scan_clk in shift, and the cfg     and enables forced off by scan_mode; the cfg    scan_mode (every root and the cfg gate pass
+              gate opened on alternate cycles of an          gate's SE is scan_mode, so it passes every      each scan_clk pulse with the PLL clocks
+              unscanned phase flop in capture.               scan_clk pulse.                                 running); scan shift simulation.
 S4   high     A flush ignored an ARVALID waiting for ARREADY Pending ARs are held until accepted and count   Bench ``resets``: a core reset during a fabric
               and a pixel offered on a port not in reset,    as outstanding; the pix side holds an offered   stall with ARVALID high, and during pix_ready
               so an old burst's beats became the new page    transfer until pix_ready takes it, then         low with pix_valid high; AXI assertions in
