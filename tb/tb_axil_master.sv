@@ -95,8 +95,16 @@ module tb_axil_master (
         w_done = 1;
       end
       @(negedge clk);
-      if (aw_done) awvalid = 0;
-      if (w_done) wvalid = 0;
+      // a taken address or word is replaced at once, so that the slave must
+      // have stored it at the handshake
+      if (aw_done) begin
+        awvalid = 0;
+        awaddr = ~address;
+      end
+      if (w_done) begin
+        wvalid = 0;
+        wdata = ~data;
+      end
       count++;
       if (count > TIMEOUT) begin
         fail($sformatf("write to %h not accepted", address));
@@ -137,6 +145,7 @@ module tb_axil_master (
     end while (!arready);
     @(negedge clk);
     arvalid = 0;
+    araddr = ~address;
     repeat (r_delay) @(negedge clk);
     rready = 1;
     count = 0;

@@ -810,6 +810,14 @@ module toroa_dtl_tb;
     masks[14] = 32'hffff_ffff;
     check_all(values, masks);
 
+    // address and data apart in time, read data held for a late ready
+    u_lite.write(MODE, 32'h0000_0013, 4'hf, 0, 3, 2);
+    u_lite.write(SIZE, 32'h0005_0007, 4'hf, 4, 0, 0);
+    u_lite.read(MODE, value, 5);
+    if (value !== 32'h0000_0013) fail($sformatf("MODE read %h after a late write word, expected 00000013", value));
+    u_lite.read(SIZE, value, 3);
+    if (value !== 32'h0005_0007) fail($sformatf("SIZE read %h after a late write address, expected 00050007", value));
+
     // writable bits, reserved bits read 0
     u_lite.write(SRC_BASE_LO, 32'hffff_ffff);
     u_lite.check(SRC_BASE_LO, 32'hffff_f800);
