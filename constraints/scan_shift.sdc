@@ -27,3 +27,18 @@ set_max_delay -ignore_clock_latency -from $shift_inputs 2000.0
 set_false_path -hold -from $shift_inputs
 set_max_delay -ignore_clock_latency -to [all_outputs] 2000.0
 set_false_path -hold -to [all_outputs]
+
+# synchronizer first stages
+# A synchronizer's first stage takes a foreign signal through its D pin. In
+# shift its scan flop takes SI instead, and the clock generation's flops are
+# not scanned, so the D pins carry nothing that the shift depends on. They keep
+# the crossing bound of the functional modes, without a hold check.
+set shift_first_stages {}
+foreach cell [get_cells -hierarchical *stage*] {
+  if {[regexp {^u_\w+(\.u_\w+)+\.stage\[0\]} [get_full_name $cell]]} {
+    lappend shift_first_stages $cell
+  }
+}
+set shift_first_pins [get_pins -of_objects $shift_first_stages -filter "lib_pin_name == D"]
+set_max_delay -ignore_clock_latency -to $shift_first_pins 2000.0
+set_false_path -hold -to $shift_first_pins

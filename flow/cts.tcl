@@ -33,6 +33,25 @@ set forwarded_root [$forwarded_port getNet]
 $forwarded_port disconnect
 $forwarded_root rename ${forwarded_clock_port}_root
 
+# The root cells of the clock generation are put in at the smallest drive.
+# Each is swapped for its strongest SLVT form before the tree is built: the
+# core root passes a clock gate and the OR, and every picosecond there counts
+# against the 350 ps insertion limit.
+set root_sizes {ICGx1_ASAP7_75t_* ICGx4_ASAP7_75t_SL OR3x1_ASAP7_75t_* OR3x4_ASAP7_75t_SL AO22x1_ASAP7_75t_* AO22x2_ASAP7_75t_SL AO22x2_ASAP7_75t_* AO22x2_ASAP7_75t_SL}
+foreach inst [$block getInsts] {
+  if {![string match u_clkgen.* [$inst getName]]} {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  foreach {pattern stronger} $root_sizes {
+    if {[string match $pattern $master] && $master ne $stronger} {
+      $inst swapMaster [[ord::get_db] findMaster $stronger]
+      puts "clock root: [$inst getName] $master -> $stronger"
+      break
+    }
+  }
+}
+
 # The tree uses SLVT buffers to keep the fab and core insertion under 350 ps.
 # They are a few hundred cells, far below the SLVT share.
 unset_dont_use $clock_buffers

@@ -17,6 +17,15 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 
 source $flow_dir/scan_stitch.tcl
 
+# A buffer at every signal port, the scan ports included, so that each port
+# sees one known cell and no logic hangs on a pin. The forwarded clock is
+# left out: the clock tree gives it a leaf buffer of its own.
+set forwarded_port [[ord::get_db_block] findBTerm $forwarded_clock_port]
+set forwarded_net [$forwarded_port getNet]
+$forwarded_port disconnect
+buffer_ports -inputs -outputs
+$forwarded_port connect $forwarded_net
+
 # Every endpoint must be timed once the scan pins are joined.
 check_setup -unconstrained_endpoints -no_clock > $layout_dir/3_place_setup.rpt
 set report [read [open $layout_dir/3_place_setup.rpt]]

@@ -208,6 +208,19 @@ foreach iterm [$scan_enable getITerms] {
     lappend sinks [list {*}[[$iterm getInst] getLocation] $iterm]
   }
 }
+# Clock gates that synthesis put in hold their test enable low. In shift it
+# must open them, or the flops behind a closed gate drop out of their chain,
+# so each such pin joins the scan_en tree. The clock generation's own gates
+# stay as the RTL wires them.
+set gates 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && ![string match u_clkgen.* [$inst getName]]} {
+    lappend sinks [list {*}[$inst getLocation] [$inst findITerm SE]]
+    incr gates
+  }
+}
+puts "scan enable: $gates inferred clock gates opened in shift"
+
 set buffer_master [[ord::get_db] findMaster $scan_enable_buffer]
 set buffers 0
 while {[llength $sinks] > $scan_enable_fanout} {

@@ -64,7 +64,9 @@ set m5_strap {0.12 0.072 8.1 2.0}
 set m6_strap {0.288 0.096 10.8 2.0}
 set m7_strap {0.544 0.096 21.6 4.0}
 set m8_strap {1.6 1.0 21.6 6.0}
-set m9_strap {1.6 1.0 21.6 10.0}
+# M9 carries the bumps: with a strap of each rail every 12.5 um, every 16 um
+# pad of the 50 um bump grid lies over a strap of its own rail.
+set m9_strap {1.6 1.0 12.5 10.0}
 set macro_m5_strap {0.12 0.072 4.32 1.0}
 set macro_grid_halo 0.5
 set m6_m7_cut_pitch 0.078
