@@ -31,6 +31,8 @@ $(LAYOUT_DIR)/4_cts.odb: $(LAYOUT_DIR)/4_1_cts.odb $(LAYOUT_FLOW) flow/cts_repai
 
 $(LAYOUT_DIR)/5_1_grt.odb: $(LAYOUT_DIR)/4_cts.odb $(LAYOUT_FLOW) flow/global_route.tcl flow/reports.tcl
 	$(call layout_stage,5_1_grt,global_route)
+	@# the router writes no congestion report when nothing overflows
+	@test -f $(LAYOUT_DIR)/5_1_grt_congestion.rpt || : > $(LAYOUT_DIR)/5_1_grt_congestion.rpt
 	python3 flow/congestion_map.py --def $(LAYOUT_DIR)/4_cts.def --report $(LAYOUT_DIR)/5_1_grt_congestion.rpt \
 	  --out $(LAYOUT_DIR)/5_1_grt_congestion.png
 
