@@ -4,7 +4,7 @@ SIGNOFF_CONFIG := signoff/toroa_dtl.toml
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 MODES := perf low scan_shift
 
-.PHONY: all cases lint bench clkgen-test elab-check synth equiv early bumps signoff FORCE
+.PHONY: all cases lint bench clkgen-test elab-check synth equiv early bumps signoff pin-order FORCE
 all: synth
 
 include tools/tools.mk
@@ -56,3 +56,7 @@ signoff: final
 	signoff run $(SIGNOFF_CONFIG) -j 4 --out $(BUILD)/signoff/toroa_dtl || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
+
+# pin order for the integration notes, from the final layout
+pin-order: $(LAYOUT_DIR)/7_eco.odb scripts/pin_order.py
+	python3 scripts/pin_order.py $(LAYOUT_DIR)/7_eco.def -o doc/pin_order.rst --csv doc/pin_order.csv

@@ -14,6 +14,16 @@ This document is the specification of the block. Ports and registers are
 specified in the interface notes (doc/interface.rst), the review findings and
 their tests in doc/design_review.rst.
 
+RTL freeze
+==========
+
+The RTL is frozen at commit 4cb4aca. Its synthesis gives 36,352 cells
+(10 macros, 1,004 clock gates) and 5,761.9 um2 of standard cells, so 52%
+starting utilization with the 22,812.2 um2 of macros gives a die of
+334.800 x 167.400 um (2:1, long axis west-east). The pin order is in the
+integration notes (doc/integration.rst). Later RTL changes need a reason
+from a report, a review finding or a failing test.
+
 Data formats
 ============
 
@@ -558,16 +568,18 @@ south logic        about 40 um  AXI4 read pins and the two FIFO macros at the ce
 bank row           84 um and    four pairs of banks; the west bank of a pair is mirrored
                    halos        (MY) and the east one R0, so both face a shared channel of
                                 about 12 um with the pair's control and word registers
-north corridor     about 40 um  the pass-through bus on M4 and M6, stage 1 near x = W/4 and
+north corridor     37 um        the pass-through bus on M4 and M6, stage 1 near x = W/4 and
                                 stage 2 near x = 3W/4; the pixel FIFO under the pixel pins
 ================== ============ ===========================================================
 
 The banks block M1 to M4 only, so the write bus, the read spine and the
 north-bound pixel wires cross them on M5 to M7, and the bus keeps to its
-corridor away from the banks' west-east tracks. The 576 bus wires need 576
-horizontal tracks in the corridor; 40 um holds about 830 M4 tracks (48 nm
-pitch) and 620 M6 tracks (64 nm pitch), so the bus takes under half of them,
-and its west and east pins alternate between M4 and M6. The south edge carries
+corridor away from the banks' west-east tracks. The south band needs its
+40 um, so the corridor takes the 37 um that the 52% outline leaves above the
+bank row. The 576 bus wires need 576 horizontal tracks there; 37 um holds
+about 770 M4 tracks (48 nm pitch) and 578 M6 tracks (64 nm pitch), so the bus
+takes under half of them. Its pins sit on every second track, M6 as far as
+its heights between the supply straps go (268 bits) and M4 for the rest. The south edge carries
 about 350 pins (194 for the AXI4 read port, 108 for AXI4-Lite and irq, 6 clock,
 4 control and 34 test pins), about one per micrometre.
 
