@@ -60,7 +60,8 @@ elab-check:
 # clock generation bench
 # The mux flops have no reset and recover from any start, so they start from
 # random two-state values; from x in four states the token would never resolve.
-CLKGEN_FILES := tests/unit/ctrl/ICGx1_ASAP7_75t_R.sv rtl/dtl_sync.sv rtl/dtl_icg.sv rtl/dtl_clkmux.sv \
+CELL_MODELS := $(foreach group,AO SIMPLE INVBUF,$(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_$(group)_RVT_TT_201020.v)
+CLKGEN_FILES := tests/unit/ctrl/ICGx1_ASAP7_75t_R.sv $(CELL_MODELS) rtl/dtl_sync.sv rtl/dtl_icg.sv rtl/dtl_clkmux.sv \
   rtl/dtl_rst_sync.sv rtl/dtl_coremux.sv rtl/dtl_clkgen.sv tests/clkgen/dtl_clkgen_tb.sv
 CLKGEN_SEEDS ?= 1 2 3
 
