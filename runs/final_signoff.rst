@@ -1,0 +1,57 @@
+=====================================
+Sign-off on the final layout (R6)
+=====================================
+
+The whole sign-off run (``signoff run signoff/toroa_dtl.toml -j 4``) was
+started on the final layout of commit 2572c61: the ECO stage's database,
+DEF and GDS, with the bump file generated from its grid. It ran in perf,
+low and scan_shift at SS, TT and FF. Excerpts of its report:
+
+::
+
+   PASS  lock, size, structure, design, crossings, equiv, placement, lvs,
+         grid, bench, coverage, rtl, parasitics, electrical, slack, corners,
+         macros, power, routing
+   N/A   frozen, rebuilt, antenna      (no ECO configuration, no committed
+                                        views, ASAP7 has no antenna rules)
+   FAIL  ir           0 of 2 items passed
+         fail drop/VDD: 6.6124 % (at most 3), 46.3 mV at u_rdfifo.u_ram.g_half[1].u_ram (194.206, 15.024)
+         fail drop/VSS: 4.889 % (at most 3), 34.2 mV at u_rdfifo.u_ram.g_half[1].u_ram (194.206, 15.024)
+   PASS  slack        51 of 51 items passed
+         note: paths that touch fakeram7_256x256, fakeregfile_64x64 are estimates: the timing views are typical only
+   PASS  lvs          7 of 7 items passed
+         note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+
+Worst slack by mode, from the run's timing reports (ns):
+
+=========== ========== ========== ========== ==========
+mode        setup SS   setup FF   hold SS    hold FF
+=========== ========== ========== ========== ==========
+perf        +0.0517    +0.2836    +0.0350    +0.0100
+low         +0.0829    +0.2836    +0.0350    +0.0100
+scan_shift  +1.3058    +1.6288    +0.0353    +0.0118
+=========== ========== ========== ========== ==========
+
+Before and after
+================
+
+The run before it, on R2, failed three checks that this layout passes:
+
+=============== ====================================================== ==========
+check           R2                                                     R6
+=============== ====================================================== ==========
+electrical      75 ports met logic with no buffer                      pass
+slack           shift-mode hold -0.243 ns, clock mux token synchronizer pass
+                and synchronizer first stages
+ir              VDD 8.60%, and a VSS bump over no VSS strap             VDD 6.61%,
+                                                                       VSS 4.89%
+=============== ====================================================== ==========
+
+The port buffers, the shift-mode bounds on synchronizer first stages and the
+denser M9 under the bumps came from those failures (commit 7409752). The IR
+drop is still over its limit at the south edge, where the read-beat FIFO's
+register files and the standard cells along the edge lie 25 to 30 um from the
+nearest bump row of each rail; its cause is not traced yet.
+
+Open at the time of this record: DRC, gate-level simulation, mutants,
+clocks, sdc, constrained, exceptions, goals and record had not reported.

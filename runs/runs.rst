@@ -1,0 +1,23 @@
+====
+Runs
+====
+
+One row per run that reached a stage. Setup slack (WNS, TNS) is at the slow
+corner with the flow constraints and the flow's own extraction, hold is the
+worst hold slack at the fast corner, both in ps. Area is the standard-cell
+area in um2 without macros, taps and fill. DRC counts the router's markers.
+Each run that decided something has a record in this folder.
+
+===== ========== =============== ========= ========= ========= ========== ===== ========== =============================
+run   commit     stage reached   WNS       TNS       hold      overflow   DRC   area um2   record
+===== ========== =============== ========= ========= ========= ========== ===== ========== =============================
+S1    5a6501e    synthesis       -232.8    -8,044    n/a       n/a        n/a   6,134.6    ``first_synthesis.rst``
+P1    2c2c5a0    placement       -336.1    -4,177    n/a       n/a        n/a   n/a        ``first_layout.rst``
+R1    2339fff    ECO, GDS        -238.0    n/a       -17.6     2 tracks   0     8,127      ``first_layout.rst``
+S2    03144eb    synthesis       +4        0         n/a       n/a        n/a   5,761.9    ``clock_gating.rst``
+R2    1faf7c7    ECO, GDS        +43.7     0         +9.8      1 track    0     7,977      ``clock_tree.rst``
+R3    (tree)     ECO, GDS        +22.0     0         +11.0     3 tracks   0     7,917      ``clock_tree.rst``
+R4    (tree)     ECO, GDS        +52.0     0         +10.4     3 tracks   0     7,816      ``clock_tree.rst``
+R5    (tree)     ECO, GDS        +41.1     0         +11.7     13 tracks  0     n/a        ``clock_tree.rst``
+R6    2572c61    sign-off        +41.9     0         +10.2     6 tracks   0     7,969      ``final_signoff.rst``
+===== ========== =============== ========= ========= ========= ========== ===== ========== =============================
