@@ -32,6 +32,27 @@ low         +0.0829    +0.2836    +0.0350    +0.0100
 scan_shift  +1.3058    +1.6288    +0.0353    +0.0118
 =========== ========== ========== ========== ==========
 
+Placed timing
+=============
+
+At placement (before the clock tree, flow constraints, estimated wires, SS),
+the worst path of each clock apart from the scan lockup latches, whose paths
+the tree settles, read (ps):
+
+=========== ======== =============================================
+clock       slack    start of the worst path
+=========== ======== =============================================
+core_a      +20.4    u_decode.window_offset[67]
+fab_clk     +42.9    u_fetch.u_pages.page_y[0]
+cfg_clk     +253.0   u_clkgen.u_core_rst.u_sync.stage[2]
+cfg_clk_out +612.8   u_regs.s_axil_awready
+pix_clk     +795.2   pix_ready
+=========== ======== =============================================
+
+With the lockup latches, the placement report gives -359.5 ps on core_a
+and -236.6 ps on pix_clk, from scan_lockup_1 and scan_lockup_0 to the SI
+pin behind them; after the tree every mode meets hold and setup.
+
 Before and after
 ================
 

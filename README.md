@@ -38,6 +38,7 @@ estimates.
 
 | target (specification) | limit | measured | source | status |
 |---|---|---|---|---|
+| placed timing at SS, perf, before the tree | within 5% of each period | core +20.4, fab +42.9, cfg +253.0, cfg_clk_out +612.8, pix +795.2 ps | runs/final_signoff.rst | met |
 | setup at SS, 0.63 V, 100 C, perf (core 1.125 GHz, fab 1.0 GHz, cfg, pix 360 MHz) | slack >= 0 | +51.7 ps worst | sign-off slack | met |
 | setup at SS, low (core 562.5 MHz, pix 150 MHz) | slack >= 0 | +82.9 ps worst | sign-off slack | met |
 | setup at SS, scan shift (100 MHz) | slack >= 0 | +1,305.8 ps worst | sign-off slack | met |
