@@ -13,8 +13,8 @@ is placed four times in a west-east row.
 ![layout](runs/layout.png)
 
 The block is **not signed off**. The status table below gives every target of
-the specification against its latest measured figure, and signoff/pending and
-tb/pending list what is open.
+the specification against its latest measured figure, and signoff/pending
+lists what is open.
 
 ## Documents
 
@@ -49,6 +49,7 @@ estimates.
 | insertion delay, cfg_clk | 420 ps | 299.7 ps at SS | own check | met |
 | starting utilization | 52% | 51.99% | own check | met |
 | outline | 2:1, west-east | 334.800 x 167.400 um | own check | met |
+| clock-pin slew at TT (sign-off) | 60 ps | 60.6 ps on 19 of 11,088 pins | sign-off clocks | missed |
 | SLVT share | 32% of cells | 3.52% | own check | met |
 | static IR drop per rail | 3% | VDD 6.61%, VSS 4.89% (estimate) | sign-off ir | missed |
 | decoder throughput on coded tiles | 100% of 4 px/cycle | 99.5% | bench workload | missed by 0.5% |
