@@ -74,5 +74,25 @@ drop is still over its limit at the south edge, where the read-beat FIFO's
 register files and the standard cells along the edge lie 25 to 30 um from the
 nearest bump row of each rail; its cause is not traced yet.
 
-Open at the time of this record: DRC, gate-level simulation, mutants,
-clocks, sdc, constrained, exceptions, goals and record had not reported.
+The run took 76 minutes and ended ``SIGNOFF FAIL toroa_dtl (not signed off):
+25 passed; failed: ir, clocks, goals, record; not applicable: frozen,
+antenna, rebuilt, levels, faults``. The other failures:
+
+::
+
+   FAIL  clocks       21 of 24 items passed
+         fail slew/perf/TT: 60.573 ps (at most 60), u_pixfifo.storage[15][48]$_DFFE_PP_/CLK; 19 of 11088 pins over
+   FAIL  goals        1 of 2 items passed
+         fail bench_decoder_rate_pct: 99.5 (at least 100)
+   ERROR record       0 of 1 items passed
+         error run: runs/signoff.csv has no row for toroa_dtl: run once with --record, and commit it
+   PASS  drc, gatesim, mutants, sdc, constrained, exceptions
+   PASS  mutants      2 of 2 items passed
+         note: survivor 11 (all): rtl/dtl_clkmux.sv:18: u_clkgen.u_coremux.u_gate_scan.en stuck at 1 at pin A2 of u_clkgen.u_fab_root.u_mux
+         note: survivor 105 (control): rtl/dtl_decode.sv:278: the value after 'if (hold) begin' stuck at 0, in the logic of u_decode.skid_last
+         note: survivor 106 (control): rtl/dtl_rdfifo.sv:141: 'rd_bin == 7'd0' stuck at 1, in the logic of u_rdfifo.rd_cleared
+
+Each failure stands in signoff/pending with its figure. The three surviving
+mutants have no better test yet: survivor 11 changes the fab root only
+while scan_clk toggles, which no functional run does; 105 and 106 were not
+analysed.

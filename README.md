@@ -12,7 +12,7 @@ is placed four times in a west-east row.
 
 ![layout](runs/layout.png)
 
-The block is **not signed off**. The status table below gives every target of
+The block is **not signed off**: the last whole sign-off run (R6) ended SIGNOFF FAIL on IR drop, clock-pin slew, the decoder-rate goal and a missing run record. The status table below gives every target of
 the specification against its latest measured figure, and signoff/pending
 lists what is open.
 
@@ -43,7 +43,7 @@ estimates.
 | setup at SS, low (core 562.5 MHz, pix 150 MHz) | slack >= 0 | +82.9 ps worst | sign-off slack | met |
 | setup at SS, scan shift (100 MHz) | slack >= 0 | +1,305.8 ps worst | sign-off slack | met |
 | hold at FF, every mode | slack >= 0 | +10.0 ps worst | sign-off slack | met |
-| setup uncertainty 3% of each period, hold 8 ps; port budgets | as specified | held to the limits file | sign-off sdc | see sign-off |
+| setup uncertainty 3% of each period, hold 8 ps; port budgets | as specified | held to the limits file | sign-off sdc, constrained, exceptions | met |
 | skew within each domain | 80 ps | fab 56.0, core 86.9, cfg 14.5, pix 18.3, scan 83.8 ps at SS | own check | core and scan missed |
 | insertion delay, core (through the mux), fab, pix | 350 ps | core 316.9, fab 273.3, pix 183.6 ps at SS | own check | met |
 | insertion delay, cfg_clk | 420 ps | 299.7 ps at SS | own check | met |
@@ -60,6 +60,7 @@ estimates.
 | pass-through latency | exactly 2 fab_clk cycles | 2 cycles in every run | bench | met |
 | instances | about 50,000 | 36,352 synthesized; 48,693 standard cells placed and routed | synthesis, own check | planned size corrected to about 49,000 |
 | scan shift through every chain | 16 chains | 16 of 16 pass | own check | met |
+| DRC, LVS, routing, equivalence, gate-level simulation, crossings, mutants, coverage | pass | pass | sign-off R6 | met |
 | no control output unknown after reset (four states) | none | RTL passes; synthesized netlist: m_axi_arvalid, pix_valid unknown | own check | netlist missed |
 
 ## Building and testing
