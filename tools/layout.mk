@@ -14,39 +14,64 @@ define layout_stage
 	$(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit -log $(LAYOUT_DIR)/$(1).log flow/$(2).tcl
 endef
 
-$(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(wildcard constraints/*.sdc) $(LAYOUT_FLOW) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl
+# A stage reruns when the content of its inputs changes, the database of the
+# stage before included. Its stamp is rewritten only then.
+FLOORPLAN_INPUTS := $(LAYOUT_NETLIST) $(wildcard constraints/*.sdc) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl
+PDN_INPUTS := $(LAYOUT_DIR)/1_floorplan.odb flow/pdn.tcl
+PLACE_INPUTS := $(LAYOUT_DIR)/2_pdn.odb flow/place.tcl flow/scan_stitch.tcl
+CTS_INPUTS := $(LAYOUT_DIR)/3_place.odb flow/cts.tcl $(LAYOUT_HOOKS)
+CTS_REPAIR_INPUTS := $(LAYOUT_DIR)/4_1_cts.odb flow/cts_repair.tcl flow/reports.tcl
+GRT_INPUTS := $(LAYOUT_DIR)/4_cts.odb flow/global_route.tcl flow/reports.tcl flow/congestion_map.py
+ROUTE_INPUTS := $(LAYOUT_DIR)/5_1_grt.odb flow/route.tcl flow/reports.tcl
+FINISH_INPUTS := $(LAYOUT_DIR)/5_route.odb flow/finish.tcl flow/reports.tcl
+ECO_INPUTS := $(LAYOUT_DIR)/6_final.odb flow/eco.tcl flow/reports.tcl
+
+$(LAYOUT_DIR)/%.sha: FORCE
+	@python3 scripts/stamp.py $@ $(LAYOUT_FLOW) $(filter-out FORCE,$^) --text "$(LAYOUT_TOOL) $(LAYOUT_THREADS) $(LAYOUT_SDC)"
+
+$(LAYOUT_DIR)/1_floorplan.sha: $(FLOORPLAN_INPUTS)
+$(LAYOUT_DIR)/2_pdn.sha: $(PDN_INPUTS)
+$(LAYOUT_DIR)/3_place.sha: $(PLACE_INPUTS)
+$(LAYOUT_DIR)/4_1_cts.sha: $(CTS_INPUTS)
+$(LAYOUT_DIR)/4_cts.sha: $(CTS_REPAIR_INPUTS)
+$(LAYOUT_DIR)/5_1_grt.sha: $(GRT_INPUTS)
+$(LAYOUT_DIR)/5_route.sha: $(ROUTE_INPUTS)
+$(LAYOUT_DIR)/6_final.sha: $(FINISH_INPUTS)
+$(LAYOUT_DIR)/7_eco.sha: $(ECO_INPUTS)
+
+$(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_DIR)/1_floorplan.sha
 	$(call layout_stage,1_floorplan,floorplan)
 
-$(LAYOUT_DIR)/2_pdn.odb: $(LAYOUT_DIR)/1_floorplan.odb $(LAYOUT_FLOW) flow/pdn.tcl
+$(LAYOUT_DIR)/2_pdn.odb: $(LAYOUT_DIR)/2_pdn.sha
 	$(call layout_stage,2_pdn,pdn)
 
-$(LAYOUT_DIR)/3_place.odb: $(LAYOUT_DIR)/2_pdn.odb $(LAYOUT_FLOW) flow/place.tcl flow/scan_stitch.tcl
+$(LAYOUT_DIR)/3_place.odb: $(LAYOUT_DIR)/3_place.sha
 	$(call layout_stage,3_place,place)
 
-$(LAYOUT_DIR)/4_1_cts.odb: $(LAYOUT_DIR)/3_place.odb $(LAYOUT_FLOW) flow/cts.tcl $(LAYOUT_HOOKS)
+$(LAYOUT_DIR)/4_1_cts.odb: $(LAYOUT_DIR)/4_1_cts.sha
 	$(call layout_stage,4_1_cts,cts)
 
-$(LAYOUT_DIR)/4_cts.odb: $(LAYOUT_DIR)/4_1_cts.odb $(LAYOUT_FLOW) flow/cts_repair.tcl flow/reports.tcl
+$(LAYOUT_DIR)/4_cts.odb: $(LAYOUT_DIR)/4_cts.sha
 	$(call layout_stage,4_cts,cts_repair)
 
-$(LAYOUT_DIR)/5_1_grt.odb: $(LAYOUT_DIR)/4_cts.odb $(LAYOUT_FLOW) flow/global_route.tcl flow/reports.tcl
+$(LAYOUT_DIR)/5_1_grt.odb: $(LAYOUT_DIR)/5_1_grt.sha
 	$(call layout_stage,5_1_grt,global_route)
 	@# the router writes no congestion report when nothing overflows
 	@test -f $(LAYOUT_DIR)/5_1_grt_congestion.rpt || : > $(LAYOUT_DIR)/5_1_grt_congestion.rpt
 	python3 flow/congestion_map.py --def $(LAYOUT_DIR)/4_cts.def --report $(LAYOUT_DIR)/5_1_grt_congestion.rpt \
 	  --out $(LAYOUT_DIR)/5_1_grt_congestion.png
 
-$(LAYOUT_DIR)/5_route.odb: $(LAYOUT_DIR)/5_1_grt.odb $(LAYOUT_FLOW) flow/route.tcl flow/reports.tcl
+$(LAYOUT_DIR)/5_route.odb: $(LAYOUT_DIR)/5_route.sha
 	$(call layout_stage,5_route,route)
 
-$(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/5_route.odb $(LAYOUT_FLOW) flow/finish.tcl flow/reports.tcl
+$(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/6_final.sha
 	$(call layout_stage,6_final,finish)
 
 $(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final.odb flow/gds.py
 	$(PYTHON_EXE) flow/gds.py --def $(LAYOUT_DIR)/6_final.def --out $@ > $(LAYOUT_DIR)/6_gds.log 2>&1 || { tail $(LAYOUT_DIR)/6_gds.log; exit 1; }
 
 # scripted ECO round on the finished layout; its database is the hand-off
-$(LAYOUT_DIR)/7_eco.odb: $(LAYOUT_DIR)/6_final.odb flow/eco.tcl flow/reports.tcl
+$(LAYOUT_DIR)/7_eco.odb: $(LAYOUT_DIR)/7_eco.sha
 	$(call layout_stage,7_eco,eco)
 
 $(LAYOUT_DIR)/7_eco.gds: $(LAYOUT_DIR)/7_eco.odb flow/gds.py
