@@ -583,6 +583,30 @@ its heights between the supply straps go (268 bits) and M4 for the rest. The sou
 about 350 pins (194 for the AXI4 read port, 108 for AXI4-Lite and irq, 6 clock,
 4 control and 34 test pins), about one per micrometre.
 
+Power grid
+==========
+
+M1 and M2 carry the cell rails. Straps of both rails run on M5 to M9, and
+the mesh on M8 and M9 is wide because no signal uses those layers.
+
+======= ============ ======== ========== ===============================
+layer   direction    width    pair pitch use
+======= ============ ======== ========== ===============================
+M5      vertical     0.12 um  5.4 um     rails to the upper grid
+M6      horizontal   0.288 um 10.8 um    between M5 and M7
+M7      vertical     0.544 um 10.8 um    between M6 and M8
+M8      horizontal   2.0 um   10.8 um    mesh
+M9      vertical     2.0 um   6.25 um    mesh and bump pads
+======= ============ ======== ========== ===============================
+
+Each bump is a 16 um pad on a 50 um grid per rail (see the integration
+notes), so every pad lies over two M9 straps of its own rail. The line
+banks have their M4 supply pins joined by M5 straps every 4.32 um, which
+meet the core M6 straps. A FIFO macro draws about as much current as a
+bank from a quarter of its width, and a core M7 strap need not cross it, so
+its own grid has M5 straps every 1.08 um, M6 straps every 2.16 um and M7
+straps every 2.16 um up to the M8 mesh.
+
 Clock insertion budget
 ======================
 

@@ -66,9 +66,9 @@ proc repeater {inst} {
 
 proc leaf_nets {net} {
   set leaves {}
-  set pending [list $net]
+  set pending [list [list $net 0]]
   while {[llength $pending]} {
-    set net [lindex $pending 0]
+    lassign [lindex $pending 0] net depth
     set pending [lrange $pending 1 end]
     set has_register 0
     foreach iterm [$net getITerms] {
@@ -79,7 +79,7 @@ proc leaf_nets {net} {
       if {[repeater $inst]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend pending [$output getNet]
+            lappend pending [list [$output getNet] [expr {$depth + 1}]]
           }
         }
       } elseif {[[$inst getMaster] isSequential]} {
@@ -87,7 +87,7 @@ proc leaf_nets {net} {
       }
     }
     if {$has_register} {
-      lappend leaves $net
+      lappend leaves [list $net $depth]
     }
   }
   return $leaves
@@ -109,10 +109,21 @@ proc sink_distance {net x y} {
   return $best
 }
 
+# The tree has leaves at several depths. A copy of a shallow one clocked
+# two SRAMs 45 ps ahead of every register, so only the deepest leaves count.
 proc nearest_leaf {root x y} {
+  set leaves [leaf_nets $root]
+  set deepest 0
+  foreach leaf $leaves {
+    set deepest [expr {max($deepest, [lindex $leaf 1])}]
+  }
   set best NULL
   set best_distance 1e12
-  foreach net [leaf_nets $root] {
+  foreach leaf $leaves {
+    lassign $leaf net depth
+    if {$depth < $deepest} {
+      continue
+    }
     set distance [sink_distance $net $x $y]
     if {$distance < $best_distance} {
       set best $net

@@ -25,14 +25,27 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
-# The macro grid keeps a narrower halo than the rows, so that the core
-# straps still reach the last rail below and above each macro.
-lassign $macro_m5_strap width spacing pitch offset
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters \
-  -orient {R0 MY} -halo [lrepeat 4 $macro_grid_halo]
-add_pdn_stripe -grid macros -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
-add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M6}
+# Macro grids keep a narrower halo than the rows, so that the core straps
+# still reach the last rail below and above each macro.
+set macro_halo [lrepeat 4 $macro_grid_halo]
+
+# line banks
+lassign $bank_m5_strap width spacing pitch offset
+define_pdn_grid -name banks -voltage_domains CORE -macro -cells $bank_master -orient {R0 MY} -halo $macro_halo
+add_pdn_stripe -grid banks -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
+add_pdn_connect -grid banks -layers {M4 M5}
+add_pdn_connect -grid banks -layers {M5 M6}
+
+# read-beat FIFO macros, up to the M8 straps
+define_pdn_grid -name fifos -voltage_domains CORE -macro -cells $fifo_master -orient {R0 MY} -halo $macro_halo
+foreach layer {M5 M6 M7} {
+  lassign [set fifo_[string tolower $layer]_strap] width spacing pitch offset
+  add_pdn_stripe -grid fifos -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+}
+add_pdn_connect -grid fifos -layers {M4 M5}
+add_pdn_connect -grid fifos -layers {M5 M6}
+add_pdn_connect -grid fifos -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+add_pdn_connect -grid fifos -layers {M7 M8}
 
 pdngen
 check_power_grid -net VDD

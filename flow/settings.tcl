@@ -60,14 +60,19 @@ set bus_pitch_tracks 2
 # power grid
 set rail_width 0.018
 set rail_pitch 0.54
-set m5_strap {0.12 0.072 8.1 2.0}
+set m5_strap {0.12 0.072 5.4 2.0}
 set m6_strap {0.288 0.096 10.8 2.0}
-set m7_strap {0.544 0.096 21.6 4.0}
-set m8_strap {1.6 1.0 21.6 6.0}
-# M9 carries the bumps: with a strap of each rail every 12.5 um, every 16 um
-# pad of the 50 um bump grid lies over a strap of its own rail.
-set m9_strap {1.6 1.0 12.5 10.0}
-set macro_m5_strap {0.12 0.072 4.32 1.0}
+set m7_strap {0.544 0.096 10.8 4.0}
+set m8_strap {2.0 1.0 10.8 3.0}
+# M9 carries the bumps: with a strap of each rail every 6.25 um, every 16 um
+# pad of the 50 um bump grid lies over two straps of its own rail.
+set m9_strap {2.0 1.0 6.25 3.0}
+set bank_m5_strap {0.12 0.072 4.32 1.0}
+# The FIFO macros draw as much as a bank from a quarter of its width, and no
+# core M7 strap need cross them, so their grid climbs to M7 by itself.
+set fifo_m5_strap {0.12 0.072 1.08 0.7}
+set fifo_m6_strap {0.288 0.096 2.16 0.5}
+set fifo_m7_strap {0.544 0.096 2.16 0.3}
 set macro_grid_halo 0.5
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
@@ -100,7 +105,9 @@ set max_utilization 0.70
 set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_max_skew 40
-set tree_options {}
+# Leaves of up to 64 registers left a pixel FIFO leaf at 60.6 ps of slew at
+# TT, so clusters are kept smaller and the slew is bounded at the slow corner.
+set tree_options {-sink_clustering_size 40 -max_sink_slew 70}
 set macro_clock_pins {clk wclk rclk}
 set forwarded_clock_port cfg_clk_out
 
