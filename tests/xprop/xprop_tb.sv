@@ -12,6 +12,7 @@ module xprop_tb;
   localparam real FAB_RESET = 16 * FAB_PERIOD;
   localparam real CORE_RESET = 100.0;
   localparam real PIX_RESET = 16 * PIX_PERIOD;
+  localparam real CORE_START_LIMIT = 200.0;
 
   localparam real IDLE_TIME = 5000.0;
 
@@ -103,6 +104,7 @@ module xprop_tb;
                                   s_axil_wready, s_axil_awready, m_axi_rready, m_axi_arvalid};
 
   bit   watching = 1'b0;
+  real  reset_start;
   real  watch_start;
   int   unknown_events [CONTROLS];
   real  first_unknown [CONTROLS];
@@ -110,8 +112,21 @@ module xprop_tb;
   int   cfg_unknown = 0;
   real  cfg_first_unknown = -1.0;
 
-  // resets at their minimum lengths, all from time 0
+  // The start state of the core mux keeps the core clock off for about 20 ns,
+  // longer than the mux takes from any start in silicon. Counted from time 0,
+  // the fab reset would end before the core registers that it synchronizes
+  // had seen a clock, so the lengths count from the first known cfg_clk_out
+  // pulse, which the cfg gate passes only once the core reset has arrived.
   initial begin
+    fork
+      wait (cfg_clk_out === 1'b1);
+      #(CORE_START_LIMIT);
+    join_any
+    disable fork;
+    reset_start = $realtime;
+    $display("resets: all low from 0 ns, minimum lengths from %0.3f ns", reset_start);
+
+    // resets at their minimum lengths, together
     fork
       #(FAB_RESET) fab_rst_n = 1'b1;
       #(CORE_RESET) core_rst_n = 1'b1;
