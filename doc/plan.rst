@@ -436,6 +436,26 @@ UPDATE and ENABLE before the pipe restarts. After a fab or pix reset alone the
 registers keep their values, and the pipe restarts with the active set, or the
 pending set if there is one.
 
+Reset order at power-up
+-----------------------
+
+At power-up the three resets are low together and every clock runs. From any
+start state the core mux passes core_a within the time of a mode switch (about
+11 ns), and the core reset reaches the core registers three core cycles later,
+about 15 ns after power-up. A fab reset of minimum length is released through
+its synchronizer about 18.5 ns after power-up, and a pix reset later still, so
+both domains leave reset with the core values that they synchronize (flush
+request, FIFO pointers, release count, configuration acknowledge) already reset.
+
+A domain that leaves reset before the core registers are reset takes their
+power-up values through its synchronizers and can leave its idle state. The
+flush that the core reset starts still brings it to a known state, because the
+walker then drops, completes any configuration handshake in progress, holds a
+raised ARVALID until it is accepted, and drains. A four-state simulation cannot
+show this recovery, since the walker's state and its configuration request stay
+unknown through the handshake, so the four-state reset check counts the minimum
+lengths from the arrival of the core reset.
+
 Unit interfaces
 ===============
 
