@@ -35,7 +35,7 @@
     {"port": "core_a_clk", "period_ns": 0.8889, "target_ns": 0.8889},
     {"port": "core_b_clk", "period_ns": 1.7778, "target_ns": 1.7778},
     {"port": "pix_clk", "period_ns": 2.7778, "target_ns": 2.7778},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},
   "more_resets": [

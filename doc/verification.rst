@@ -191,8 +191,9 @@ module                           job
 
 The clocks run at the periods of the plan (fab_clk 1.000 ns, core_a_clk 0.889
 ns, core_b_clk 1.778 ns, pix_clk 2.778 ns, or 6.667 ns in LOW) from phase
-offsets chosen so that no two clocks share an edge. ``scan_clk``,
-``scan_mode``, ``scan_en`` and ``scan_in`` are held low. The bench drives every
+offsets chosen so that no two clocks share an edge. ``scan_mode``,
+``scan_en`` and ``scan_in`` are held low, and so is ``scan_clk`` except in
+``modeswitch``, where it runs at 10 ns. The bench drives every
 synchronous input on the falling edge of its clock and samples the outputs on
 the rising edge. The three resets start low together and each is released at
 its minimum length (16 fab_clk cycles, 100 ns and 16 pix_clk cycles). The
@@ -267,7 +268,8 @@ run             case       what it checks
                            clear at the end
 ``modeswitch``  workload   PERF to LOW after two lines, pix_clk at 6.667 ns and a register read
                            in LOW for 3 us, pix_clk back at 2.778 ns and LOW to PERF, printing
-                           ``switch_to_low_ns`` and ``switch_to_perf_ns``, each at most 30 ns
+                           ``switch_to_low_ns`` and ``switch_to_perf_ns``, each at most 30 ns,
+                           all with scan_clk running at 10 ns and scan_mode low
 ``resets``      orient     at 90 degrees, each reset alone with two or more bursts in flight,
                            each alone 300 ns into a 2 us fabric stall, all three together, and
                            each at six phases after a crossing transfer (an R beat for fab_rst_n

@@ -70,6 +70,20 @@ module toroa_dtl_tb;
     end
   end
 
+  // scan_clk runs only where a run asks for it, always with scan_mode low
+  logic scan_clk = 0;
+  bit   scan_clk_running = 0;
+
+  initial begin
+    #0.459;
+    forever begin
+      scan_clk = scan_clk_running;
+      #5.0;
+      scan_clk = 0;
+      #5.0;
+    end
+  end
+
   // design ports
   logic         core_clk_sel = 0;
   logic         fab_rst_n = 0;
@@ -120,7 +134,7 @@ module toroa_dtl_tb;
     .core_a_clk     (core_a_clk),
     .core_b_clk     (core_b_clk),
     .pix_clk        (pix_clk),
-    .scan_clk       (1'b0),
+    .scan_clk       (scan_clk),
     .cfg_clk_out    (cfg_clk_out),
     .core_clk_sel   (core_clk_sel),
     .fab_rst_n      (fab_rst_n),
@@ -563,6 +577,11 @@ module toroa_dtl_tb;
     logic [31:0] value;
     time_limit_ns = 40000.0;
     u_pixel.strict = 1;
+
+    // scan_clk runs at its test rate through the whole run. With scan_mode low
+    // no root may pass it, and an edge it adds to fab_clk fails the
+    // pass-through and fabric checks.
+    scan_clk_running = 1;
     expect_frame(1 << 0);
     start_config(0);
     wait_lines(2);
