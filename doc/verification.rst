@@ -368,3 +368,20 @@ the short phases before that. ::
       rtl/dtl_sync.sv rtl/dtl_icg.sv rtl/dtl_clkmux.sv rtl/dtl_rst_sync.sv rtl/dtl_coremux.sv \
       rtl/dtl_clkgen.sv tests/clkgen/dtl_clkgen_tb.sv
     build/clkgen/obj/Vdtl_clkgen_tb +seed=1 +verilator+rand+reset+2 +verilator+seed+1
+
+Unit benches
+------------
+
+The unit benches drive one unit alone, so they also check the internal
+interfaces of the plan, which the top-level testbench cannot see.
+``tests/unit/fifo`` runs the read-beat FIFO (``KIND=0``) and the descriptor
+FIFO (``KIND=1``) with random traffic and clear handshakes between clocks of
+random periods. It checks the data, the full depth and both ``cleared``
+levels. The read side's ``rd_cleared`` must stay low while the entries popped
+since its clear leave its own pointer away from zero, and high only once the
+write pointer it has seen is zero too. ``tests/unit/decode`` checks every
+group of the decoder, ``px_last`` and ``px_frame_start`` included, with random
+``px_ready``. Both build and run in Verilator::
+
+    make -C tests/unit/fifo
+    make -C tests/unit/decode

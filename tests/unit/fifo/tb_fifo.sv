@@ -110,6 +110,18 @@ module tb_fifo;
     end
   end
 
+  // The read pointer runs up to STAGES entries ahead of the pops, so it is
+  // zero only at a clear, or at a wrap when the pops are within STAGES of one.
+  int rd_pointer_model = 0;
+
+  always @(posedge rd_clk) begin
+    if (rd_clear || rd_rst) begin
+      rd_pointer_model <= 0;
+    end else if (rd_valid && rd_ready) begin
+      rd_pointer_model <= (rd_pointer_model + 1) % POINTER;
+    end
+  end
+
   int rd_clear_cycles = 0;
   int wr_pointer_stable = 0;
   int last_pointer_seen = 0;
@@ -126,6 +138,9 @@ module tb_fifo;
     last_pointer_seen = wr_pointer_model;
     if (rd_cleared && (wr_pointer_model != 0) && (wr_pointer_stable > 4)) begin
       fail("rd_cleared high while the write pointer is not zero");
+    end
+    if (rd_cleared && (rd_pointer_model != 0) && (rd_pointer_model < POINTER - STAGES)) begin
+      fail($sformatf("rd_cleared high with %0d read since the clear", rd_pointer_model));
     end
   end
 
