@@ -377,11 +377,51 @@ interfaces of the plan, which the top-level testbench cannot see.
 ``tests/unit/fifo`` runs the read-beat FIFO (``KIND=0``) and the descriptor
 FIFO (``KIND=1``) with random traffic and clear handshakes between clocks of
 random periods. It checks the data, the full depth and both ``cleared``
-levels. The read side's ``rd_cleared`` must stay low while the entries popped
-since its clear leave its own pointer away from zero, and high only once the
-write pointer it has seen is zero too. ``tests/unit/decode`` checks every
+levels. The read side's ``rd_cleared`` must be low whenever its own pointer,
+known from the pops since its clear, or the write pointer it has seen is away
+from zero. ``tests/unit/decode`` checks every
 group of the decoder, ``px_last`` and ``px_frame_start`` included, with random
 ``px_ready``. Both build and run in Verilator::
 
     make -C tests/unit/fifo
     make -C tests/unit/decode
+
+Surviving mutants
+-----------------
+
+A mutant that survives the top-level runs gets a test that fails on it, or a
+written reason why no port can show it. The three survivors of the last whole
+sign-off run are answered as follows.
+
+====== ======================================== ==============================================
+mutant change                                   caught by
+====== ======================================== ==============================================
+11     A2 of the fab root mux                   ``modeswitch``: with scan_clk running and
+       (``u_clkgen.u_fab_root.u_mux``) stuck    scan_mode low, the extra fab_clk edges fail the
+       at 1                                     pass-through and fabric checks at once
+105    ``skid_last`` of the decoder stuck at 0  decoder unit bench (``px_last`` lost on a
+                                                held last group); no port shows it
+106    ``rd_bin == 0`` in the read-beat FIFO's  FIFO unit bench, ``KIND=0`` (``rd_cleared``
+       ``rd_cleared`` stuck at 1                high with entries read since the clear); no
+                                                port shows it
+====== ======================================== ==============================================
+
+Mutant 11 shows only while scan_clk is high with scan_mode low. The plan lets
+scan_mode alone choose the roots and gives scan_clk no period in PERF and LOW,
+so the block must ignore a running scan_clk there.
+
+Mutant 105 changes nothing at the ports. The gather lowers ``px_ready`` only
+while its input stage holds the first group of a tile in front of a full pair
+store, or while the decoder offers the first group of a frame whose
+configuration has not arrived. The pair store being filled changes only after
+a tile's last group, so the stage can stall only on a first group. The
+decoder's skid register then takes the second or third group of the tile and
+never its last, and ``skid_last`` is always 0 in the block.
+
+Mutant 106 changes nothing at the ports. The flush controller reads
+``rd_cleared`` only while ``flush_req`` is high, and ``core_flush``, which
+clears the read side, is high whenever ``flush_req`` is. The read pointer is
+therefore zero from the second cycle of every flush. In the first cycle both
+drained levels are still low, because the far sides raise them only after
+seeing the new request, so the release condition fails whatever
+``rd_cleared`` reads.
