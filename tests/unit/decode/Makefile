@@ -15,11 +15,13 @@ run-2: $(BUILD)/pixels2/Vtb_decode
 	$< +verilator+seed+$(SEED) +tiles=$(TILES)
 
 $(BUILD)/pixels%/Vtb_decode: $(RTL) tb_decode.sv
+	@mkdir -p $(BUILD)
 	verilator --binary --timing -j 2 -Wno-fatal -Wno-WIDTH --unroll-count 1 --top-module tb_decode \
 	  -GDECODE_PIXELS=$* --Mdir $(BUILD)/pixels$* $(RTL) tb_decode.sv
 
 # any width but 2 and 4 must stop elaboration
 width-check:
+	@mkdir -p $(BUILD)
 	@for width in 3 5 6; do \
 	  if verilator --lint-only -GDECODE_PIXELS=$$width --top-module dtl_decode $(RTL) \
 	       > $(BUILD)/width$$width.log 2>&1; then \
