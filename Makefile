@@ -4,7 +4,7 @@ SIGNOFF_CONFIG := signoff/toroa_dtl.toml
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 MODES := perf low scan_shift
 
-.PHONY: all cases lint bench clkgen-test elab-check synth equiv early bumps signoff pin-order FORCE
+.PHONY: all cases lint bench unit-tests clkgen-test elab-check synth equiv early bumps signoff pin-order FORCE
 all: synth
 
 include tools/tools.mk
@@ -20,6 +20,14 @@ lint: lint-tool
 # testbench on the RTL
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 4 --out $(BUILD)/signoff/bench
+
+# unit benches, each unit alone
+unit-tests:
+	tools/unit/core.sh
+	tools/unit/ctrl.sh
+	$(MAKE) --no-print-directory -C tests/unit/decode
+	$(MAKE) --no-print-directory -C tests/unit/fifo
+	$(MAKE) --no-print-directory -C tests/unit/fetch
 
 # synthesis, cell report and timing per mode
 $(SYNTH_DIR)/inputs.sha: FORCE

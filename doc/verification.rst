@@ -381,10 +381,13 @@ levels. The read side's ``rd_cleared`` must be low whenever its own pointer,
 known from the pops since its clear, or the write pointer it has seen is away
 from zero. ``tests/unit/decode`` checks every
 group of the decoder, ``px_last`` and ``px_frame_start`` included, with random
-``px_ready``. Both build and run in Verilator::
-
-    make -C tests/unit/fifo
-    make -C tests/unit/decode
+``px_ready``. ``tests/unit/fetch`` drives the walker against a fabric model
+with burst limits, a full FIFO, admission waits, flushes, error responses and
+a fab reset. These three build and run in Verilator. The gather, reader,
+pixel FIFO, register, flush and clock-generation benches under
+``tests/unit/core`` and ``tests/unit/ctrl`` run in the project's simulator
+over three seeds. ``make unit-tests`` runs all of them, and CI runs it on
+every landing.
 
 Surviving mutants
 -----------------
