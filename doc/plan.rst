@@ -226,10 +226,11 @@ kinds it issued: header beats are kept by the walker, tile beats go to the
 read-beat FIFO. Header beats never enter the read-beat FIFO.
 
 The header reads run ahead of the tile reads by up to eight pages inside the
-admitted bands, so that a page's header has normally arrived by the time its
-first tile is issued. Each tile read pushes one descriptor (frame start mark,
-coded flag, beat count) into the descriptor FIFO; the walker stops issuing when
-either FIFO path or the outstanding-burst limit is full.
+admitted bands, not counting the page whose tiles are being read, so that a
+page's header has normally arrived by the time its first tile is issued. Each
+tile read pushes one descriptor (frame start mark, coded flag, beat count) into
+the descriptor FIFO; the walker stops issuing when either FIFO path or the
+outstanding-burst limit is full.
 
 ``RREADY`` is low only while a tile beat waits in the walker's input register
 for the full read-beat FIFO; a beat offered behind it, header or tile, waits
@@ -561,6 +562,13 @@ descriptor         64 tiles   a descriptor stays until the decoder takes it, 100
                               decoder waited 1.5% of cycles (workload run)
 pixel              16 x 2 px  44 ns at 720 Mpixel/s: the reader's line turnaround and
                               the missing core cycles of a mode switch (about 10 ns)
+header queue       8 pages    a page is held from its header read until the walker
+                              starts its tiles; at 90 and 270 degrees a band takes four
+                              tiles of a page, so eight pages are 32 tiles, 114 ns at
+                              the decoder rate, against 104 to 130 ns (mean 109) from
+                              header read to fill at 100 ns of fabric latency; holding
+                              a page until its last tile read left seven pages and the
+                              decoder waited 1.2% of cycles (workload run)
 ================== ========== ==========================================================
 
 Outstanding bursts

@@ -117,7 +117,6 @@ module dtl_fetch (
   logic [1:0]  tile_beats_minus_1;
   logic        tile_frame_start;
   logic        tile_frame_end;
-  logic        tile_page_end;
 
   logic        can_issue;
   logic        header_issue;
@@ -359,8 +358,7 @@ module dtl_fetch (
     .head_first   (head_first),
     .head_last    (head_last),
     .head_nibbles (head_nibbles),
-    .pop          (head_pop),
-    .retire       (tile_issue && tile_page_end)
+    .pop          (head_pop)
   );
 
   dtl_fetch_tiles u_tiles (
@@ -383,7 +381,6 @@ module dtl_fetch (
     .tile_beats_minus_1 (tile_beats_minus_1),
     .tile_frame_start   (tile_frame_start),
     .tile_frame_end     (tile_frame_end),
-    .tile_page_end      (tile_page_end),
     .tile_take          (tile_issue)
   );
 

@@ -20,8 +20,7 @@ module dtl_fetch_headers (
   output logic         head_first,
   output logic         head_last,
   output logic [31:0]  head_nibbles,
-  input  logic         pop,
-  input  logic         retire
+  input  logic         pop
 );
 
   logic [15:0] index   [8];
@@ -38,6 +37,8 @@ module dtl_fetch_headers (
   logic [31:0] kept;
 
   // occupancy
+  // a page leaves at pop, because the tile walker keeps its own copy of the
+  // record from then on, so all eight entries serve pages ahead of it
   always_ff @(posedge clk) begin
     if (rst || clear) begin
       write_pointer <= '0;
@@ -49,7 +50,7 @@ module dtl_fetch_headers (
       write_pointer <= write_pointer + 3'(push);
       fill_pointer  <= fill_pointer + 3'(fill);
       read_pointer  <= read_pointer + 3'(pop);
-      used          <= used + 4'(push) - 4'(retire);
+      used          <= used + 4'(push) - 4'(pop);
       filled        <= filled + 4'(fill) - 4'(pop);
     end
   end

@@ -20,7 +20,6 @@ module dtl_fetch_tiles (
   output logic [1:0]  tile_beats_minus_1,
   output logic        tile_frame_start,
   output logic        tile_frame_end,
-  output logic        tile_page_end,
   input  logic        tile_take
 );
 
@@ -83,6 +82,5 @@ module dtl_fetch_tiles (
   assign tile_beats_minus_1 = nibble[3] ? nibble[1:0] : 2'd3;
   assign tile_frame_start   = first && (step == 3'd0);
   assign tile_frame_end     = last && step_last;
-  assign tile_page_end      = step_last;
 
 endmodule

@@ -281,6 +281,9 @@ module tb_fetch;
   int  release_gap = 3;
   bit  cfg_enabled = 1'b1;
 
+  // eight pages ahead and the page that the tile walker holds
+  localparam int HEADER_PAGES = 9;
+
   // coverage
   int  max_lookahead = 0;
   int  max_outstanding_seen = 0;
@@ -451,7 +454,7 @@ module tb_fetch;
               fail($sformatf("band %0d read with only %0d lines released", head.band, released_driven));
             end
             headers_raised++;
-            if (headers_raised - pages_done > 8) begin
+            if (headers_raised - pages_done > HEADER_PAGES) begin
               fail($sformatf("header read %0d pages ahead of the tile reads", headers_raised - pages_done));
             end
             if (headers_raised - pages_done > max_lookahead) max_lookahead = headers_raised - pages_done;
@@ -852,7 +855,7 @@ module tb_fetch;
 
     fab_cycles(200);
     check(toggles == error_bursts, $sformatf("%0d error toggles for %0d bursts with errors", toggles, error_bursts));
-    check(max_lookahead == 8, $sformatf("header lookahead reached %0d pages", max_lookahead));
+    check(max_lookahead == HEADER_PAGES, $sformatf("header lookahead reached %0d pages", max_lookahead));
     check(qos_urgent_checked > 0 && qos_normal_checked > 0,
           $sformatf("QoS checked %0d urgent and %0d normal", qos_urgent_checked, qos_normal_checked));
 
