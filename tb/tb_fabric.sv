@@ -22,6 +22,7 @@ module tb_fabric (
   localparam int MAX_HEADERS = 8192;
   localparam int MAX_TILES = 32768;
   localparam int MAX_BURSTS = 64;
+  localparam int READ_FIFO_BEATS = 64;
 
   // settings from the bench top
   real         latency_ns = 100.0;
@@ -117,6 +118,8 @@ module tb_fabric (
   real beat_time [$];
   real beat_pixels [$];
   real beat_all [$];
+  bit  beat_refused [$];
+  bit  tile_refused = 0;
 
   function automatic int unsigned next_random();
     seed ^= seed << 13;
@@ -427,6 +430,7 @@ module tb_fabric (
         fail($sformatf("header beat at %h refused with no tile beat before it", burst_addr[0]));
       end
       if (!rready && burst_kind.size() > 0 && burst_kind[0] == 1) begin
+        tile_refused = 1;
         if (refuse_first < 0.0 || $realtime - refuse_last > refuse_gap_ns) begin
           refuse_first = $realtime;
         end
@@ -442,6 +446,8 @@ module tb_fabric (
           beat_time.push_back($realtime);
           beat_pixels.push_back(tile_pixels);
           beat_all.push_back(real'(beat_count));
+          beat_refused.push_back(tile_refused);
+          tile_refused = 0;
         end
         finish_beat();
       end
@@ -461,9 +467,9 @@ module tb_fabric (
     end
   endfunction
 
-  // tile pixels per ns over the longest stretch of tile beats, less its ends
+  // tile pixels per ns over the longest stretch of tile beats
   function automatic void sustained_rate(input real gap_ns, input real trim_ns, output real window_ns,
-                                         output real pixels, output real beats);
+                                         output real pixels, output real beats, output bit full_ends);
     int first;
     int best_first;
     int best_last;
@@ -472,6 +478,7 @@ module tb_fabric (
     window_ns = 0.0;
     pixels = 0.0;
     beats = 0.0;
+    full_ends = 0;
     if (beat_time.size() < 2) return;
     first = 0;
     best_first = 0;
@@ -485,13 +492,59 @@ module tb_fabric (
         first = i;
       end
     end
+
+    // between two beats refused for a full read-beat FIFO the beats arrive as
+    // the decoder takes them, and the port's fill of the FIFO stays outside
     start = best_first;
-    while (start < best_last && beat_time[start] < beat_time[best_first] + trim_ns) start++;
+    while (start < best_last && !beat_refused[start]) start++;
     stop = best_last;
-    while (stop > start && beat_time[stop] > beat_time[best_last] - trim_ns) stop--;
+    while (stop > start && !beat_refused[stop]) stop--;
+    full_ends = beat_refused[start] && beat_refused[stop] && stop > start && start - READ_FIFO_BEATS >= best_first;
+
+    // with no full FIFO the walker or the fabric set the rate, so only the
+    // fabric latency and the tail are left out
+    if (!full_ends) begin
+      start = best_first;
+      while (start < best_last && beat_time[start] < beat_time[best_first] + trim_ns) start++;
+      stop = best_last;
+      while (stop > start && beat_time[stop] > beat_time[best_last] - trim_ns) stop--;
+    end
+
     window_ns = beat_time[stop] - beat_time[start];
     pixels = beat_pixels[stop] - beat_pixels[start];
     beats = beat_all[stop] - beat_all[start];
+
+    // a full FIFO hands the decoder the beat accepted 64 beats earlier, so
+    // each refused beat gives the decoder's pixel count at its time, and a
+    // slope fitted through them all keeps the FIFO's mix of tile lengths,
+    // which differs at the two ends, out of the rate
+    if (full_ends) begin
+      real count;
+      real sum_time;
+      real sum_pixels;
+      real sum_time_time;
+      real sum_time_pixels;
+      real time_ns;
+      real taken;
+      count = 0.0;
+      sum_time = 0.0;
+      sum_pixels = 0.0;
+      sum_time_time = 0.0;
+      sum_time_pixels = 0.0;
+      for (int i = start; i <= stop; i++) begin
+        if (beat_refused[i]) begin
+          time_ns = beat_time[i] - beat_time[start];
+          taken = beat_pixels[i - READ_FIFO_BEATS] - beat_pixels[start - READ_FIFO_BEATS];
+          count += 1.0;
+          sum_time += time_ns;
+          sum_pixels += taken;
+          sum_time_time += time_ns * time_ns;
+          sum_time_pixels += time_ns * taken;
+        end
+      end
+      pixels = window_ns * (count * sum_time_pixels - sum_time * sum_pixels)
+               / (count * sum_time_time - sum_time * sum_time);
+    end
   endfunction
 
   function automatic logic [127:0] read_beat(input logic [39:0] address);

@@ -16,7 +16,9 @@ module toroa_dtl_tb;
   localparam logic [11:0] FETCH       = 12'h038;
 
   localparam logic [31:0] ID_VALUE = 32'h5444_0001;
-  localparam real PLANNED_PIXELS_PER_NS = 4.0 / 0.8889;
+  localparam real CORE_A_HIGH_NS = 0.444;
+  localparam real CORE_A_LOW_NS = 0.445;
+  localparam real PLANNED_PIXELS_PER_NS = 4.0 / (CORE_A_HIGH_NS + CORE_A_LOW_NS);
 
   // fetch settings of the bench
   localparam logic [31:0] FETCH_BENCH = 32'h0234_c130;
@@ -44,9 +46,9 @@ module toroa_dtl_tb;
     #0.291;
     forever begin
       core_a_clk = 1;
-      #0.444;
+      #(CORE_A_HIGH_NS);
       core_a_clk = 0;
-      #0.445;
+      #(CORE_A_LOW_NS);
     end
   end
 
@@ -457,12 +459,17 @@ module toroa_dtl_tb;
   // runs
   // rate of tile pixels on the read data channel over its longest busy stretch
   task automatic report_rate(input string figure);
-    real window;
-    real pixels;
-    real beats;
-    u_fabric.sustained_rate(50.0, 200.0, window, pixels, beats);
+    real   window;
+    real   pixels;
+    real   beats;
+    bit    full_ends;
+    string ends;
+    u_fabric.sustained_rate(50.0, 200.0, window, pixels, beats, full_ends);
     $display("%s window: %0.1f ns, %0.1f tile pixels, %0.0f beats (%0.3f beats per ns); rready low for %0.1f ns at most",
              figure, window, pixels, beats, beats / window, u_fabric.refuse_best_ns);
+    ends = "trimmed by 200 ns at each end, no tile beat refused";
+    if (full_ends) ends = "between tile beats refused for a full read-beat FIFO";
+    $display("%s window %s", figure, ends);
     if (window < 1000.0) fail($sformatf("sustained window of %0.1f ns is under 1 us", window));
     else $display("FIGURE %s %0.1f", figure, 100.0 * pixels / window / PLANNED_PIXELS_PER_NS);
   endtask
