@@ -314,15 +314,17 @@ Figures
 
 The rates are measured on the R channel, because the bench sees nothing
 inside the block. Each accepted beat of a tile of ``c`` beats counts ``16/c``
-pixels (header beats count none). The sustained window is the longest stretch
-in which tile beats come no more than 50 ns apart, less its first and last
-200 ns, which hold the fabric latency and the tail. Inside the window the walker
-can run at most 32 tiles ahead of the decoder (one descriptor each), and the
-read-beat FIFO holds RREADY low when it is full, so the beats arrive at the rate
-that the decoder takes them unless the port itself is full. The figure is 100
-times the pixel rate over 4 pixels per 0.8889 ns. The bench also prints the
-window's port use in beats per ns, which tells a decoder-bound window (below
-one) from a port-bound one (one).
+pixels (header beats count none). The sustained window lies inside the
+longest stretch in which tile beats come no more than 50 ns apart, and runs
+from the first to the last tile beat refused for a full read-beat FIFO. While
+the FIFO is full the decoder takes the beat accepted 64 beats earlier, so the
+rate is the slope fitted through those lagged pixel counts, which keeps the
+FIFO's mix of tile lengths out of the figure. A stretch with no refused beat
+is bound by the port or the walker, and then the window is the stretch less
+its first and last 200 ns. The figure is 100 times the rate over 4 pixels per
+cycle of the bench's core clock (0.889 ns), and the bench says which window it
+used. It also prints the window's port use in beats per ns, which tells a
+decoder-bound window (below one) from a port-bound one (one).
 
 ``scanout_rate_pct`` is 100 times the transfers of the first whole frame over
 the pix_clk cycles with ``pix_ready`` high from its sof to its last transfer.
