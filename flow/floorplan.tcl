@@ -31,6 +31,13 @@ set b [expr {2.0 * $m * ($a + 1.0)}]
 set c [expr {4.0 * $m * $m - $core_target}]
 set die_height [expr {($b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
 set row_count [expr {int(ceil(($die_height - 2.0 * $m) / $row_height))}]
+
+# The outline is fixed at RTL freeze, so a later netlist moves only the
+# utilization, which the layout check holds to the starting value.
+if {$row_count != $frozen_rows} {
+  puts "floorplan: the netlist's area gives $row_count rows, the frozen outline keeps $frozen_rows"
+}
+set row_count $frozen_rows
 set die_height [expr {$row_count * $row_height + 2.0 * $m}]
 set die_width [expr {$a * $die_height}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, die %.3f x %.3f um, %d rows" \

@@ -23,6 +23,8 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG* *_SL}
 
 # floorplan
 set start_utilization 0.52
+# outline of the RTL freeze, 334.8 x 167.4 um
+set frozen_rows 612
 set die_aspect 2.0
 set core_margin 1.08
 set south_band 40.0
