@@ -20,4 +20,5 @@ R3    (tree)     ECO, GDS        +22.0     0         +11.0     3 tracks   0     
 R4    (tree)     ECO, GDS        +52.0     0         +10.4     3 tracks   0     7,816      ``clock_tree.rst``
 R5    (tree)     ECO, GDS        +41.1     0         +11.7     13 tracks  0     n/a        ``clock_tree.rst``
 R6    2572c61    sign-off        +41.9     0         +10.2     6 tracks   0     7,969      ``final_signoff.rst``
+R7    5a52b35    ECO, GDS        +27.9     0         +12.8     0 tracks   0     8,128      ``power_grid.rst``
 ===== ========== =============== ========= ========= ========= ========== ===== ========== =============================
