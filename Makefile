@@ -61,7 +61,7 @@ bumps: $(LAYOUT_DIR)/2_pdn.odb
 # whole sign-off on the final layout, then the project's own checks
 signoff: final
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 4 --out $(BUILD)/signoff/toroa_dtl || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_ARGS) --out $(BUILD)/signoff/toroa_dtl || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
