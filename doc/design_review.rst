@@ -19,7 +19,7 @@ R1   high     A per-frame line number picked the slot. With  Running line and ba
               last lines of the frame being shown, and a     crossing as a free-running 8-bit Gray count     model self-test of the slot rule over frame
               per-frame Gray count wrapped 3,199 to 0 with   compared by difference.                         heights that are not a multiple of 11.
               three bits changing.
-R2   high     Four-beat coded tiles need 1.125 beats per ns  The port bound (3.31 data beats a tile at        Bench ``workload`` prints
+R2   high     Four-beat coded tiles need 1.125 beats per ns  The port bound (3.31 data beats a tile at       Bench ``workload`` prints
               at 4 pixels a cycle against the port's 1.0,    90/270 degrees, 3.43 at 0/180) is stated beside ``decoder_rate_pct`` on a coded mix inside
               so the decoder target cannot be met on them.   the rate target; four-beat tiles are a limit    the bound; ``fourbeat`` prints the fetch-bound
                                                              of the port.                                    rate.
@@ -28,8 +28,8 @@ R3   high     "DECODE_PIXELS nearest 50,000" chose 5, which  Only 2 and 4 are ac
               loop and outruns the port.                     corrected, never padded.
 R4   high     A reset of one domain cleared only its own     Any one-domain reset flushes the whole pipe:    Bench ``resets``: each reset alone with bursts
               FIFO side, so old bursts, beats and            the walker drains bursts by RLAST, both FIFO    outstanding and during a stall, all together,
-              descriptors became the restarted frame's data. sides clear by handshake, restart waits for    at minimum length, at a sweep of phases, an
-                                                             every domain to report drained.                 access in the first cycle after each reset.
+              descriptors became the restarted frame's       sides clear by handshake, restart waits for     at minimum length, at a sweep of phases, an
+              data.                                          every domain to report drained.                 access in the first cycle after each reset.
 R5   medium   The descriptor holds only the coded flag and   A header stage parses the next tile's header    Decoder unit test with back-to-back coded tiles
               beat count, so the per-tile residual width     from its first beat while the current tile      of different widths at full rate; bench
               was not known in time; decoding it on arrival  drains; the pointer loop adds a per-tile        ``workload``.
@@ -71,4 +71,28 @@ S4   high     A flush ignored an ARVALID waiting for ARREADY Pending ARs are hel
               and a pixel offered on a port not in reset,    as outstanding; the pix side holds an offered   stall with ARVALID high, and during pix_ready
               so an old burst's beats became the new page    transfer until pix_ready takes it, then         low with pix_valid high; AXI assertions in
               header and an offered pixel was withdrawn.     flushes.                                        the fabric model.
+==== ======== ============================================== =============================================== =================================================
+
+Findings of later runs
+======================
+
+==== ======== ============================================== =============================================== =================================================
+id   severity failing case                                   fix                                             test or run
+==== ======== ============================================== =============================================== =================================================
+L1   medium   The header queue kept a page until its last    A page's entry is freed when the tile walker    Bench ``workload``: decoder_rate_pct reads
+              tile read, so seven pages, not the eight of    takes its record, so eight pages look ahead.    100.0 (99.5 before); the walker's unit bench
+              the plan, looked ahead of the tile reads. At                                                   expects eight pages ahead of the held one.
+              90 degrees a header then came late every
+              eight pages and the decoder lost 1.2% of its
+              cycles.
+L2   high     A FIFO macro draws as much as a bank on a      The FIFO macros get their own grid up to the    Sign-off ir on R7: 1.29% and 1.09%.
+              quarter of its width, through two M5 straps    M8 mesh; the core grid's M5, M7, M8 and M9
+              and no M7 strap: 6.6% drop on VDD.             straps are denser or wider.
+L3   medium   SRAM clock pins on copies of a shallow leaf    Copies come from the deepest leaves only.       Own clock check: core_clk skew 37.4 ps at SS.
+              arrived 45 ps ahead of every register: 86.9
+              ps of core_clk skew.
+L4   low      With scan_mode low, a running scan_clk must    Already so in the RTL; the plan's clock table   Bench ``modeswitch`` runs scan_clk at 10 ns
+              not reach any root. No run drove scan_clk      gives scan_clk no period in PERF and LOW.       with scan_mode low.
+              there, so a fault on the fab root's scan
+              input went unseen.
 ==== ======== ============================================== =============================================== =================================================

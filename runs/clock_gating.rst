@@ -1,6 +1,6 @@
-====================================
+=====================================
 Clock gating and the second synthesis
-====================================
+=====================================
 
 The first synthesis inferred no clock gate. Its own analysis does not trace
 a clock through the root multiplexers and gates of the clock generation, so

@@ -62,9 +62,9 @@ The run before it, on R2, failed three checks that this layout passes:
 check           R2                                                     R6
 =============== ====================================================== ==========
 electrical      75 ports met logic with no buffer                      pass
-slack           shift-mode hold -0.243 ns, clock mux token synchronizer pass
-                and synchronizer first stages
-ir              VDD 8.60%, and a VSS bump over no VSS strap             VDD 6.61%,
+slack           shift-mode hold -0.243 ns, clock mux token              pass
+                synchronizer and synchronizer first stages
+ir              VDD 8.60%, and a VSS bump over no VSS strap            VDD 6.61%,
                                                                        VSS 4.89%
 =============== ====================================================== ==========
 
@@ -72,7 +72,7 @@ The port buffers, the shift-mode bounds on synchronizer first stages and the
 denser M9 under the bumps came from those failures (commit 7409752). The IR
 drop is still over its limit at the south edge, where the read-beat FIFO's
 register files and the standard cells along the edge lie 25 to 30 um from the
-nearest bump row of each rail; its cause is not traced yet.
+nearest bump row of each rail. Its cause was traced on R7 (runs/power_grid.rst).
 
 The run took 76 minutes and ended ``SIGNOFF FAIL toroa_dtl (not signed off):
 25 passed; failed: ir, clocks, goals, record; not applicable: frozen,
