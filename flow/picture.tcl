@@ -9,5 +9,10 @@ foreach macro $macro_masters {
 }
 read_def $::env(PICTURE_DEF)
 
-save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  -display_option {Nets/Signal false} $::env(PICTURE_PNG)
+# Fill cells cover every free site and would hide the placement, so they
+# are left out with the wires.
+save_image -resolution 0.25 \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
+  -display_option [list "Instances/Physical/Fill cell" false] \
+  $::env(PICTURE_PNG)
