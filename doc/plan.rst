@@ -24,6 +24,13 @@ starting utilization with the 22,812.2 um2 of macros gives a die of
 integration notes (doc/integration.rst). Later RTL changes need a reason
 from a report, a review finding or a failing test.
 
+One change followed. The decoder-rate goal of the workload run read 99.5%,
+because the header queue looked seven pages ahead instead of eight (finding
+L1), and the queue now frees a page when the tile walker takes its record
+(commit f79cc1e). Synthesis then gives 35,827 cells and 5,734.6 um2 of
+standard cells. The outline and pin order stay as frozen, so the starting
+utilization is 51.94%.
+
 Data formats
 ============
 
