@@ -66,9 +66,9 @@ proc repeater {inst} {
 
 proc leaf_nets {net} {
   set leaves {}
-  set pending [list [list $net 0]]
+  set pending [list $net]
   while {[llength $pending]} {
-    lassign [lindex $pending 0] net depth
+    set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
     set has_register 0
     foreach iterm [$net getITerms] {
@@ -79,7 +79,7 @@ proc leaf_nets {net} {
       if {[repeater $inst]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend pending [list [$output getNet] [expr {$depth + 1}]]
+            lappend pending [$output getNet]
           }
         }
       } elseif {[[$inst getMaster] isSequential]} {
@@ -87,10 +87,65 @@ proc leaf_nets {net} {
       }
     }
     if {$has_register} {
-      lappend leaves [list $net $depth]
+      lappend leaves $net
     }
   }
   return $leaves
+}
+
+# clock arrival at every register pin, from the tree as built
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set register_arrival [dict create]
+foreach pin [all_registers -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {[string is double -strict $arrival] && abs($arrival) < 1e20} {
+    dict set register_arrival [get_full_name $pin] $arrival
+  }
+}
+
+proc leaf_arrival {net} {
+  set latest ""
+  foreach iterm [$net getITerms] {
+    set key [string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+    if {[dict exists $::register_arrival $key]} {
+      set arrival [dict get $::register_arrival $key]
+      if {$latest eq "" || $arrival > $latest} {
+        set latest $arrival
+      }
+    }
+  }
+  return $latest
+}
+
+# Leaves of one root differ in depth and load. A copy of a shallow leaf's
+# driver clocked two SRAMs 45 ps ahead of every register, and copies fed from
+# a leaf 67 um away came 20 ps after its registers. So the leaf is chosen by
+# its registers' arrival plus about 0.3 ps a micrometre of wire to the pin,
+# aimed at the median arrival of the root, and the leaves are listed before
+# the first copy joins the tree.
+set wire_ps_per_um 0.3
+set timed_leaves [dict create]
+proc timed_leaves_of {root} {
+  set name [$root getName]
+  if {[dict exists $::timed_leaves $name]} {
+    return [dict get $::timed_leaves $name]
+  }
+  set timed {}
+  foreach net [leaf_nets $root] {
+    set arrival [leaf_arrival $net]
+    if {$arrival ne ""} {
+      lappend timed [list $net $arrival]
+    }
+  }
+  if {![llength $timed]} {
+    error "no timed register leaf below $name"
+  }
+  set sorted [lsort -real -index 1 $timed]
+  set median [lindex $sorted [expr {[llength $sorted] / 2}] 1]
+  puts [format "clock tree: %s has %d leaves, median arrival %.1f ps" $name [llength $timed] $median]
+  dict set ::timed_leaves $name [list $median $timed]
+  return [list $median $timed]
 }
 
 # Distance from a point to the nearest register pin of a leaf, where the
@@ -109,35 +164,31 @@ proc sink_distance {net x y} {
   return $best
 }
 
-# The tree has leaves at several depths. A copy of a shallow one clocked
-# two SRAMs 45 ps ahead of every register, so only the deepest leaves count.
 proc nearest_leaf {root x y} {
-  set leaves [leaf_nets $root]
-  set deepest 0
-  foreach leaf $leaves {
-    set deepest [expr {max($deepest, [lindex $leaf 1])}]
-  }
+  lassign [timed_leaves_of $root] median timed
   set best NULL
   set best_distance 1e12
-  foreach leaf $leaves {
-    lassign $leaf net depth
-    if {$depth < $deepest} {
-      continue
-    }
+  set best_cost 1e12
+  foreach leaf $timed {
+    lassign $leaf net arrival
     set distance [sink_distance $net $x $y]
-    if {$distance < $best_distance} {
+    set estimate [expr {$arrival + $::wire_ps_per_um * [ord::dbu_to_microns $distance]}]
+    set cost [expr {abs($estimate - $median)}]
+    if {$cost < $best_cost - 1.0 || ($cost < $best_cost + 1.0 && $distance < $best_distance)} {
       set best $net
       set best_distance $distance
+      set best_cost $cost
+      set best_estimate $estimate
     }
   }
-  return [list $best $best_distance]
+  return [list $best $best_distance $best_estimate]
 }
 
 # A copy of the leaf driver nearest a point, fed from the same net and
 # placed at the point, drives a load of its own at the depth of the registers.
 proc add_leaf_copy {root x y name} {
   set block [ord::get_db_block]
-  lassign [nearest_leaf $root $x $y] leaf distance
+  lassign [nearest_leaf $root $x $y] leaf distance estimate
   if {$leaf eq "NULL"} {
     error "no register leaf below [$root getName] for $name"
   }
@@ -155,8 +206,8 @@ proc add_leaf_copy {root x y name} {
   }
   $driver setLocation $x $y
   $driver setPlacementStatus PLACED
-  puts [format "clock tree: %s from the input of %s, %.1f um away" $name [$leaf_driver getName] \
-    [ord::dbu_to_microns $distance]]
+  puts [format "clock tree: %s from the input of %s, %.1f um away, about %.1f ps" $name [$leaf_driver getName] \
+    [ord::dbu_to_microns $distance] $estimate]
   return $net
 }
 
