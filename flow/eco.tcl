@@ -1,16 +1,23 @@
 source [file join [file dirname [info script]] settings.tcl]
-read_db $layout_dir/6_final.odb
+
+# A round reads the database of the stage before and writes its own. The
+# shift round times the scan_shift constraints at the fast corner alone.
+set eco_input [setting_from_env ECO_INPUT 6_final]
+set eco_stage [setting_from_env ECO_STAGE 7_eco]
+set eco_sdc [setting_from_env ECO_SDC $sdc_file]
+
+read_db $layout_dir/$eco_input.odb
 source $flow_dir/setup.tcl
 source $flow_dir/reports.tcl
 set ::clock_tree_built 1
-read_sdc $sdc_file
+read_sdc $eco_sdc
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
-time_extracted $layout_dir/7_eco.spef
-write_timing_report $layout_dir/7_eco_pre_timing.rpt
+time_extracted $layout_dir/${eco_stage}.spef
+write_timing_report $layout_dir/${eco_stage}_pre_timing.rpt
 
 # Pins and places of every signal net, to find the nets that the edits touch.
 proc net_footprints {} {
@@ -74,21 +81,21 @@ dict for {name pins} $after {
 }
 puts "eco: $rerouted nets to route again"
 global_route -end_incremental
-detailed_route -output_drc $layout_dir/7_eco_drc.rpt -verbose 1
+detailed_route -output_drc $layout_dir/${eco_stage}_drc.rpt -verbose 1
 set markers [detailed_route_num_drvs]
-check_antennas -report_file $layout_dir/7_eco_antenna.rpt
+check_antennas -report_file $layout_dir/${eco_stage}_antenna.rpt
 
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-write_db $layout_dir/7_eco.odb
-write_def $layout_dir/7_eco.def
-write_verilog -remove_cells [concat $tap_master $fill_cells] $layout_dir/7_eco.v
+write_db $layout_dir/${eco_stage}.odb
+write_def $layout_dir/${eco_stage}.def
+write_verilog -remove_cells [concat $tap_master $fill_cells] $layout_dir/${eco_stage}.v
 if {$markers > 0} {
   error "eco route left $markers markers"
 }
 
-time_extracted $layout_dir/7_eco.spef
-write_timing_report $layout_dir/7_eco_timing.rpt
-write_clock_report $layout_dir/7_eco_clocks.rpt
+time_extracted $layout_dir/${eco_stage}.spef
+write_timing_report $layout_dir/${eco_stage}_timing.rpt
+write_clock_report $layout_dir/${eco_stage}_clocks.rpt

@@ -13,9 +13,16 @@ if {[ord::get_db_block] eq "NULL"} {
 }
 
 # timing views, slow and fast
-define_corners slow fast
+# A session that must time a divided clock as sign-off does loads one corner
+# only, because with both loaded its latency at the fast corner takes the slow
+# delays up to its gate.
+set report_corners [setting_from_env LAYOUT_CORNERS $report_corners]
+define_corners {*}$report_corners
 set lib_dir $platform_dir/lib/NLDM
 foreach {corner tag} {slow SS fast FF} {
+  if {$corner ni $report_corners} {
+    continue
+  }
   foreach vt {RVT LVT SLVT} {
     foreach group {AO_%_nldm_211120.lib.gz INVBUF_%_nldm_220122.lib.gz OA_%_nldm_211120.lib.gz SIMPLE_%_nldm_211120.lib.gz SEQ_%_nldm_220123.lib} {
       read_liberty -corner $corner $lib_dir/asap7sc7p5t_[string map [list % ${vt}_$tag] $group]
