@@ -24,7 +24,8 @@ CTS_REPAIR_INPUTS := $(LAYOUT_DIR)/4_1_cts.odb flow/cts_repair.tcl flow/reports.
 GRT_INPUTS := $(LAYOUT_DIR)/4_cts.odb flow/global_route.tcl flow/reports.tcl flow/congestion_map.py
 ROUTE_INPUTS := $(LAYOUT_DIR)/5_1_grt.odb flow/route.tcl flow/reports.tcl
 FINISH_INPUTS := $(LAYOUT_DIR)/5_route.odb flow/finish.tcl flow/reports.tcl
-ECO_INPUTS := $(LAYOUT_DIR)/6_final.odb flow/eco.tcl flow/reports.tcl
+SHIFT_INPUTS := $(LAYOUT_DIR)/6_final.odb flow/eco.tcl flow/reports.tcl constraints/scan_shift.sdc constraints/environment.sdc
+ECO_INPUTS := $(LAYOUT_DIR)/7_1_shift.odb flow/eco.tcl flow/reports.tcl
 
 $(LAYOUT_DIR)/%.sha: FORCE
 	@python3 scripts/stamp.py $@ $(LAYOUT_FLOW) $(filter-out FORCE,$^) --text "$(LAYOUT_TOOL) $(LAYOUT_THREADS) $(LAYOUT_SDC)"
@@ -37,6 +38,7 @@ $(LAYOUT_DIR)/4_cts.sha: $(CTS_REPAIR_INPUTS)
 $(LAYOUT_DIR)/5_1_grt.sha: $(GRT_INPUTS)
 $(LAYOUT_DIR)/5_route.sha: $(ROUTE_INPUTS)
 $(LAYOUT_DIR)/6_final.sha: $(FINISH_INPUTS)
+$(LAYOUT_DIR)/7_1_shift.sha: $(SHIFT_INPUTS)
 $(LAYOUT_DIR)/7_eco.sha: $(ECO_INPUTS)
 
 $(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_DIR)/1_floorplan.sha
@@ -70,9 +72,15 @@ $(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/6_final.sha
 $(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final.odb flow/gds.py
 	$(PYTHON_EXE) flow/gds.py --def $(LAYOUT_DIR)/6_final.def --out $@ > $(LAYOUT_DIR)/6_gds.log 2>&1 || { tail $(LAYOUT_DIR)/6_gds.log; exit 1; }
 
-# scripted ECO round on the finished layout; its database is the hand-off
+# Scripted ECO rounds on the finished layout: hold in shift at the fast
+# corner alone, then hold in the functional modes. The second database is
+# the hand-off.
+$(LAYOUT_DIR)/7_1_shift.odb: $(LAYOUT_DIR)/7_1_shift.sha
+	ECO_INPUT=6_final ECO_STAGE=7_1_shift ECO_SDC=constraints/scan_shift.sdc LAYOUT_CORNERS=fast \
+	  $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit -log $(LAYOUT_DIR)/7_1_shift.log flow/eco.tcl
+
 $(LAYOUT_DIR)/7_eco.odb: $(LAYOUT_DIR)/7_eco.sha
-	$(call layout_stage,7_eco,eco)
+	ECO_INPUT=7_1_shift $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit -log $(LAYOUT_DIR)/7_eco.log flow/eco.tcl
 
 $(LAYOUT_DIR)/7_eco.gds: $(LAYOUT_DIR)/7_eco.odb flow/gds.py
 	$(PYTHON_EXE) flow/gds.py --def $(LAYOUT_DIR)/7_eco.def --out $@ > $(LAYOUT_DIR)/7_gds.log 2>&1 || { tail $(LAYOUT_DIR)/7_gds.log; exit 1; }
