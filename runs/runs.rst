@@ -21,4 +21,11 @@ R4    (tree)     ECO, GDS        +52.0     0         +10.4     3 tracks   0     
 R5    (tree)     ECO, GDS        +41.1     0         +11.7     13 tracks  0     n/a        ``clock_tree.rst``
 R6    2572c61    sign-off        +41.9     0         +10.2     6 tracks   0     7,969      ``final_signoff.rst``
 R7    5a52b35    ECO, GDS        +27.9     0         +12.8     0 tracks   0     8,128      ``power_grid.rst``
+R8    d31c8bb    sign-off        +30.8     0         n/a       n/a        0     n/a        ``shift_hold.rst``
+R9    4c18e10    ECO, GDS        +15.4     0         +10.0     0 tracks   0     8,125      ``shift_hold.rst``
+R10   82962eb    sign-off        +15.4     0         +9.9      0 tracks   0     8,151      ``shift_hold.rst``
 ===== ========== =============== ========= ========= ========= ========== ===== ========== =============================
+
+``signoff.csv`` holds the main figures of the last whole sign-off run. It is
+written by ``signoff run --record`` (``make signoff SIGNOFF_ARGS=--record``),
+and later runs are held to it within 2%.
