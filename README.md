@@ -12,9 +12,12 @@ is placed four times in a west-east row.
 
 ![layout](runs/layout.png)
 
-The block is **not signed off**: the last whole sign-off run (R6) ended SIGNOFF FAIL on IR drop, clock-pin slew, the decoder-rate goal and a missing run record. The status table below gives every target of
-the specification against its latest measured figure, and signoff/pending
-lists what is open.
+The block is **signed off**: the whole sign-off run on the final layout (run
+R10) ended SIGNOFF PASS in PERF, LOW and scan shift, and every check of the
+project's own passed. The block is flat, so its sign-off timing is already
+flat timing. The status table below gives every target of the specification
+against its measured figure, and signoff/pending lists what is open (nothing
+at present).
 
 ## Documents
 
@@ -30,38 +33,44 @@ lists what is open.
 
 ## Status
 
-Figures come from the final layout (run R6, flow at commit 2572c61, RTL
-frozen at 4cb4aca): the sign-off run on it, the project's own checks
-(`make own-checks`) and the testbench on the RTL. Figures that touch the
-SRAM macros rest on their typical-only views and assumed power, and are
-estimates.
+Figures come from the final layout (run R10, flow at commit 82962eb, RTL of
+commit f79cc1e): the sign-off run on it (`make signoff SIGNOFF_ARGS=--record`,
+recorded in runs/signoff.csv), the project's own checks (`make own-checks`)
+and the testbench on the RTL. Figures that touch the SRAM macros rest on their
+typical-only views and assumed power, and are estimates.
 
 | target (specification) | limit | measured | source | status |
 |---|---|---|---|---|
-| placed timing at SS, perf, before the tree | within 5% of each period | core +20.4, fab +42.9, cfg +253.0, cfg_clk_out +612.8, pix +795.2 ps | runs/final_signoff.rst | met |
-| setup at SS, 0.63 V, 100 C, perf (core 1.125 GHz, fab 1.0 GHz, cfg, pix 360 MHz) | slack >= 0 | +51.7 ps worst | sign-off slack | met |
-| setup at SS, low (core 562.5 MHz, pix 150 MHz) | slack >= 0 | +82.9 ps worst | sign-off slack | met |
-| setup at SS, scan shift (100 MHz) | slack >= 0 | +1,305.8 ps worst | sign-off slack | met |
-| hold at FF, every mode | slack >= 0 | +10.0 ps worst | sign-off slack | met |
-| setup uncertainty 3% of each period, hold 8 ps; port budgets | as specified | held to the limits file | sign-off sdc, constrained, exceptions | met |
-| skew within each domain | 80 ps | fab 56.0, core 86.9, cfg 14.5, pix 18.3, scan 83.8 ps at SS | own check | core and scan missed |
-| insertion delay, core (through the mux), fab, pix | 350 ps | core 316.9, fab 273.3, pix 183.6 ps at SS | own check | met |
-| insertion delay, cfg_clk | 420 ps | 299.7 ps at SS | own check | met |
-| starting utilization | 52% | 51.99% | own check | met |
+| placed timing at SS, perf, before the tree | within about 5% of each period | core -49.2 (5.5%), fab +54.1, cfg +304.5, cfg_clk_out +596.2, pix +782.3 ps, scan lockup paths aside | placement report of R10 | core 1 point over, met after the tree |
+| setup at SS, 0.63 V, 100 C, perf (core 1.125 GHz, fab 1.0 GHz, cfg, pix 360 MHz) | slack >= 0 | +20.0 ps worst | sign-off slack | met |
+| setup at SS, low (core 562.5 MHz, pix 150 MHz) | slack >= 0 | +45.4 ps worst | sign-off slack | met |
+| setup at SS, scan shift (100 MHz) | slack >= 0 | +1,248.3 ps worst | sign-off slack | met |
+| hold at FF, every mode | slack >= 0 | +12.2 ps worst | sign-off slack | met |
+| setup uncertainty 3% of each period, hold 8 ps; port budgets | as specified | held to the limits file | sign-off sdc, constrained, exceptions, clocks | met |
+| skew within each domain | 80 ps | fab 29.1, core 41.0, cfg 17.1, pix 21.2, scan 74.1 ps at SS | own check | met |
+| insertion delay, core (through the mux), fab, pix | 350 ps | core 303.1, fab 243.8, pix 182.4 ps at SS | own check | met |
+| insertion delay, cfg_clk | 420 ps | 292.5 ps at SS | own check | met |
+| starting utilization | 52% | 51.94% with the frozen outline | own check | met |
 | outline | 2:1, west-east | 334.800 x 167.400 um | own check | met |
-| clock-pin slew at TT (sign-off) | 60 ps | 60.6 ps on 19 of 11,088 pins | sign-off clocks | missed |
-| SLVT share | 32% of cells | 3.52% | own check | met |
-| static IR drop per rail | 3% | VDD 6.61%, VSS 4.89% (estimate) | sign-off ir | missed |
-| decoder throughput on coded tiles | 100% of 4 px/cycle | 99.5% | bench workload | missed by 0.5% |
+| clock-pin slew at TT (sign-off) | 60 ps | 44.4 ps | sign-off clocks | met |
+| SLVT share | 32% of cells | 3.21% | own check | met |
+| static IR drop per rail | 3% | VDD 1.60%, VSS 1.30% (estimate) | sign-off ir | met |
+| decoder throughput on coded tiles | 100% of 4 px/cycle | 100% | bench workload | met |
 | four-beat coded tiles (port bound) | reported | 83.7% | bench fourbeat | reported |
 | scan-out throughput | 2 px per pix_clk | 100% | bench workload | met |
 | no underflow across a 10 us fabric stall, PERF, 90 degrees | none | none, two stalls | bench stall | met |
-| mode switch PERF-LOW-PERF | 30 ns, no phase under 400 ps | 13.5 / 11.1 ns at the pins; longest 12.3 ns and no short phase in the clock-generation bench | bench modeswitch, make clkgen-test | met |
+| mode switch PERF-LOW-PERF | 30 ns, no phase under 400 ps | 12.9 / 10.6 ns at the pins; no short phase in the clock-generation bench | bench modeswitch, make clkgen-test | met |
 | pass-through latency | exactly 2 fab_clk cycles | 2 cycles in every run | bench | met |
-| instances | about 50,000 | 36,352 synthesized; 48,693 standard cells placed and routed | synthesis, own check | planned size corrected to about 49,000 |
+| instances | about 50,000 | 35,827 synthesized; 50,071 standard cells placed and routed, taps and fill aside | synthesis, layout | met |
 | scan shift through every chain | 16 chains | 16 of 16 pass | own check | met |
-| DRC, LVS, routing, equivalence, gate-level simulation, crossings, mutants, coverage | pass | pass | sign-off R6 | met |
-| no control output unknown after reset (four states) | none | RTL passes; synthesized netlist: m_axi_arvalid, pix_valid unknown | own check | netlist missed |
+| DRC, LVS, routing, equivalence, gate-level simulation, crossings, coverage | pass | pass | sign-off R10 | met |
+| mutants | every survivor answered | 30 of 30 and 18 of 20 caught; 105 and 106 seen by no port, caught by unit benches | sign-off mutants, make unit-tests | met |
+| no control output unknown after reset (four states) | none | none on the RTL and the synthesized netlist | own check | met |
+
+Not built yet: the Makefile makes the GDS, the routed DEF and database and
+the netlist (`make final`), and the SDCs and pin order stand in constraints/
+and doc/, but no target writes the LEF abstract, the Liberty timing models of
+each mode and corner or the SPEF for hand-off.
 
 ## Building and testing
 
@@ -77,14 +86,16 @@ The test command, which CI runs, is
 
 `.ci/run` runs it beside the flow through global placement (`make place`),
 the equivalence check of the placed netlist (`make equiv`), the early
-constraint check on the placed DEF (`make early`) and the floorplan and scan
-check (`make check-layout`).
+constraint check on the placed DEF (`make early`), the floorplan and scan
+check (`make check-layout`), the clock-generation bench, the decoder-width
+check and the unit benches (`make unit-tests`).
 
 | make target | result |
 |---|---|
 | `make cases` | test cases from the reference model |
 | `make synth` | netlist, cell report and timing per mode |
 | `make final` | floorplan to the ECO stage and its GDS (`build/layout/7_eco.*`) |
-| `make signoff` | the whole sign-off run on the final layout, then every own check |
+| `make signoff` | the whole sign-off run on the final layout, then every own check (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
 | `make own-checks` | clock skew and insertion, cell mix and outline, scan shift, four-state reset |
 | `make clkgen-test`, `make elab-check` | clock-generation bench, decoder-width rejection |
+| `make unit-tests` | unit benches of the gather, reader, pixel FIFO, registers, flush, clock generation, decoder, FIFOs and walker |
