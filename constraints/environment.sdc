@@ -10,7 +10,11 @@ set_timing_derate -early -cell_delay 0.90 $sram_cells
 set_timing_derate -late -cell_delay 1.10 $sram_cells
 
 # drive and load
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Timing models for the top are written without the input drivers, because a
+# driver on a clock port would add its delay to every arc of the model.
+if {![info exists ::timing_model_views] || !$::timing_model_views} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5.0 [all_outputs]
 
 source /opt/signoff/sdc.tcl
