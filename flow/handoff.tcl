@@ -1,0 +1,25 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+# One mode at one corner a session, because with several corners loaded the
+# fast model would take slow clock-to-output delays.
+set mode [setting_from_env HANDOFF_MODE perf]
+set handoff_dir [setting_from_env HANDOFF_DIR $project_dir/build/handoff]
+read_db $layout_dir/7_eco.odb
+source $flow_dir/setup.tcl
+set corner [lindex $report_corners 0]
+set tag [dict get {slow SS fast FF} $corner]
+
+set ::clock_tree_built 1
+set ::timing_model_views 1
+read_sdc $project_dir/constraints/$mode.sdc
+set_propagated_clock [all_clocks]
+
+# extracted wires
+set spef_file $handoff_dir/toroa_dtl_${mode}_$tag.spef
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $spef_file
+read_spef $spef_file
+file delete $spef_file
+
+write_timing_model -corner $corner -library_name toroa_dtl_${mode}_$tag $handoff_dir/toroa_dtl_${mode}_$tag.lib
+write_sdc $handoff_dir/toroa_dtl_${mode}_$tag.sdc
