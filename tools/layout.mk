@@ -105,3 +105,30 @@ layout-picture: $(LAYOUT_DIR)/3_place.png $(LAYOUT_DIR)/7_eco.png
 
 check-layout: $(LAYOUT_DIR)/3_place.odb
 	python3 scripts/check_layout.py $(LAYOUT_DIR)/3_place.def --settings flow/settings.tcl
+
+# hand-off views of the final layout: GDS, netlist, LEF abstract, SPEF, and a
+# Liberty model and SDC for each mode at each corner, one session each
+HANDOFF_DIR ?= build/handoff
+HANDOFF_MODES := perf low scan_shift
+HANDOFF_MODELS := $(foreach mode,$(HANDOFF_MODES),$(foreach tag,SS FF,$(HANDOFF_DIR)/toroa_dtl_$(mode)_$(tag).lib))
+
+$(HANDOFF_DIR)/toroa_dtl_%.lib: $(LAYOUT_DIR)/7_eco.odb flow/handoff.tcl $(LAYOUT_FLOW) $(wildcard constraints/*.sdc)
+	@mkdir -p $(@D)
+	stem=$*; tag=$${stem##*_}; corner=slow; [ $$tag = FF ] && corner=fast; \
+	  HANDOFF_MODE=$${stem%_*} LAYOUT_CORNERS=$$corner HANDOFF_DIR=$(HANDOFF_DIR) \
+	  $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit -log $(HANDOFF_DIR)/$*.log flow/handoff.tcl
+
+$(HANDOFF_DIR)/toroa_dtl.lef: $(LAYOUT_DIR)/7_eco.odb flow/abstract.tcl
+	@mkdir -p $(@D)
+	HANDOFF_DIR=$(HANDOFF_DIR) $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit -log $(HANDOFF_DIR)/abstract.log flow/abstract.tcl
+
+$(HANDOFF_DIR)/toroa_dtl.gds: $(LAYOUT_DIR)/7_eco.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/toroa_dtl.v: $(LAYOUT_DIR)/7_eco.odb
+	@mkdir -p $(@D)
+	cp $(LAYOUT_DIR)/7_eco.v $@
+
+.PHONY: handoff
+handoff: $(HANDOFF_DIR)/toroa_dtl.gds $(HANDOFF_DIR)/toroa_dtl.v $(HANDOFF_DIR)/toroa_dtl.lef $(HANDOFF_MODELS)
