@@ -67,10 +67,12 @@ typical-only views and assumed power, and are estimates.
 | mutants | every survivor answered | 30 of 30 and 18 of 20 caught; 105 and 106 seen by no port, caught by unit benches | sign-off mutants, make unit-tests | met |
 | no control output unknown after reset (four states) | none | none on the RTL and the synthesized netlist | own check | met |
 
-Not built yet: the Makefile makes the GDS, the routed DEF and database and
-the netlist (`make final`), and the SDCs and pin order stand in constraints/
-and doc/, but no target writes the LEF abstract, the Liberty timing models of
-each mode and corner or the SPEF for hand-off.
+`make handoff` writes the hand-off views of the final layout to
+build/handoff: the GDS, the netlist, the LEF abstract, the SPEF, and a
+Liberty timing model and SDC for each mode at SS and FF, each written in a
+session of its own and without input drivers. The models leave out path
+exceptions given with -through or -to, so they can be tighter than the
+block. The pin order is in the integration notes.
 
 ## Building and testing
 
@@ -95,6 +97,7 @@ check and the unit benches (`make unit-tests`).
 | `make cases` | test cases from the reference model |
 | `make synth` | netlist, cell report and timing per mode |
 | `make final` | floorplan to the ECO stage and its GDS (`build/layout/7_eco.*`) |
+| `make handoff` | GDS, netlist, LEF abstract, SPEF, Liberty and SDC per mode and corner (`build/handoff`) |
 | `make signoff` | the whole sign-off run on the final layout, then every own check (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
 | `make own-checks` | clock skew and insertion, cell mix and outline, scan shift, four-state reset |
 | `make clkgen-test`, `make elab-check` | clock-generation bench, decoder-width rejection |
