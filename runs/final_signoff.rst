@@ -1,6 +1,6 @@
-=====================================
-Sign-off on the final layout (R6)
-=====================================
+==============
+Sign-off on R6
+==============
 
 The whole sign-off run (``signoff run signoff/toroa_dtl.toml -j 4``) was
 started on the final layout of commit 2572c61: the ECO stage's database,
