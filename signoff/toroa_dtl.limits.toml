@@ -117,3 +117,17 @@ min = 100.0
 [[goal]]
 figure = "bench_scanout_rate_pct"
 min = 100.0
+
+# mode switch PERF to LOW and back within 30 ns
+[[goal]]
+figure = "bench_switch_to_low_ns"
+max = 30.0
+
+[[goal]]
+figure = "bench_switch_to_perf_ns"
+max = 30.0
+
+# outline fixed at RTL freeze: 334.800 x 167.400 um, 2:1, from 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 56045.6
