@@ -106,6 +106,20 @@ layout-picture: $(LAYOUT_DIR)/3_place.png $(LAYOUT_DIR)/7_eco.png
 check-layout: $(LAYOUT_DIR)/3_place.odb
 	python3 scripts/check_layout.py $(LAYOUT_DIR)/3_place.def --settings flow/settings.tcl
 
+# Placed timing after a trial setup repair with ideal clocks, at the slow
+# corner alone. It writes reports only, so no stage depends on it.
+$(LAYOUT_DIR)/3_place_estimate.rpt: $(LAYOUT_DIR)/3_place.odb flow/place_estimate.tcl $(LAYOUT_FLOW)
+	LAYOUT_CORNERS=slow $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit \
+	  -log $(LAYOUT_DIR)/3_place_estimate.log flow/place_estimate.tcl
+
+.PHONY: place-estimate path-report
+place-estimate: $(LAYOUT_DIR)/3_place_estimate.rpt
+
+# one setup path of a stage at the slow corner alone, named by PATH_STAGE,
+# PATH_FROM and PATH_TO (see scripts/path_stages.tcl)
+path-report:
+	LAYOUT_CORNERS=slow $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit scripts/path_stages.tcl
+
 # hand-off views of the final layout: GDS, netlist, LEF abstract, SPEF, and a
 # Liberty model and SDC for each mode at each corner, one session each
 HANDOFF_DIR ?= build/handoff
