@@ -306,27 +306,35 @@ module toroa_dtl_tb;
     end
   endtask
 
+  // FETCH.OUTSTANDING is taken as 1 when 0 and as 48 above 48
+  logic [31:0] fetch_setting = FETCH_BENCH;
+
+  task automatic set_outstanding(input int value);
+    fetch_setting[5:0] = 6'(value);
+    u_fabric.outstanding_limit = value < 1 ? 1 : value > 48 ? 48 : value;
+  endtask
+
   // register access
-  task automatic write_config(input int k, input logic [31:0] fetch = FETCH_BENCH);
+  task automatic write_config(input int k);
     u_lite.write(SRC_BASE_LO, cfg_src[k][31:0]);
     u_lite.write(SRC_BASE_HI, {24'h0, cfg_src[k][39:32]});
     u_lite.write(HDR_BASE_LO, cfg_hdr[k][31:0]);
     u_lite.write(HDR_BASE_HI, {24'h0, cfg_hdr[k][39:32]});
     u_lite.write(SIZE, {8'h0, 8'(cfg_pages_y[k]), 8'h0, 8'(cfg_pages_x[k])});
     u_lite.write(MODE, {27'h0, 1'(cfg_mirror[k]), 2'h0, 2'(cfg_rotation[k])});
-    u_lite.write(FETCH, fetch);
+    u_lite.write(FETCH, fetch_setting);
   endtask
 
   // first frame in the programming order
-  task automatic start_config(input int k, input logic [31:0] fetch = FETCH_BENCH);
-    write_config(k, fetch);
+  task automatic start_config(input int k);
+    write_config(k);
     u_lite.write(CTRL, 32'h2);
     u_lite.write(CTRL, 32'h1);
   endtask
 
   // later frames keep enable set
-  task automatic update_config(input int k, input logic [31:0] fetch = FETCH_BENCH);
-    write_config(k, fetch);
+  task automatic update_config(input int k);
+    write_config(k);
     u_lite.write(CTRL, 32'h3);
   endtask
 
@@ -531,10 +539,9 @@ module toroa_dtl_tb;
     per_band = cfg_rotation[0][0] ? cfg_pages_y[0] : cfg_pages_x[0];
     expect_frame(1 << 0);
     expect_frame(1 << 1);
-    start_config(0, FETCH_DEFAULT_LIMIT);
-    u_fabric.outstanding_limit = 32;
+    start_config(0);
     wait_started(1);
-    update_config(1, FETCH_DEFAULT_LIMIT);
+    update_config(1);
 
     // stall just after the admission of band 3, then of band 9 in the last band of frame 0
     wait (u_fabric.header_count > 3 * per_band);
@@ -1039,6 +1046,8 @@ module toroa_dtl_tb;
 
   // main sequence
   initial begin
+    real latency;
+    int  outstanding;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if ($test$plusargs("trace")) u_fabric.trace = 1;
     void'($value$plusargs("cases=%s", case_root));
@@ -1053,6 +1062,25 @@ module toroa_dtl_tb;
     u_fabric.expect_prot = FETCH_BENCH[26:24];
     u_fabric.expect_qos_normal = FETCH_BENCH[11:8];
     u_fabric.expect_qos_urgent = FETCH_BENCH[15:12];
+
+    // fabric latency and FETCH.OUTSTANDING of the run
+    if ($value$plusargs("fabric_latency_ns=%f", latency)) begin
+      if (latency <= 0.0) begin
+        fail($sformatf("fabric latency of %0.3f ns", latency));
+        finish_run();
+      end
+      u_fabric.latency_ns = latency;
+    end
+    outstanding = test_name == "stall" ? int'(FETCH_DEFAULT_LIMIT[5:0]) : int'(FETCH_BENCH[5:0]);
+    if ($value$plusargs("outstanding=%d", outstanding)) begin
+      if (outstanding < 0 || outstanding > 63) begin
+        fail($sformatf("FETCH.OUTSTANDING of %0d does not fit its 6 bits", outstanding));
+        finish_run();
+      end
+    end
+    set_outstanding(outstanding);
+    $display("fabric latency %0.1f ns, FETCH.OUTSTANDING %0d, at most %0d bursts in flight", u_fabric.latency_ns,
+             outstanding, u_fabric.outstanding_limit);
 
     case (test_name)
       "workload", "modeswitch": load_case("workload");
