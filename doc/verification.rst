@@ -345,8 +345,12 @@ instantiates, the two memory macros and the RTL and bench files of
 
 Other plusargs are ``+seed=N`` (random ``pix_ready``, ARREADY and pass-through
 words), ``+cases=DIR`` (another case root) and ``+trace`` (one line per read
-request). A build with ``--x-initial unique``, run with ``+verilator+rand+reset+2``,
-starts the block from random flop values.
+request). ``+fabric_latency_ns=L`` sets the fabric latency (100 ns by default),
+and ``+outstanding=N`` the FETCH.OUTSTANDING field that the bench programs (48,
+and 32 in ``stall``), which the bursts-in-flight check follows as the register
+takes it. Each run prints the latency and the limit that it uses. A build with
+``--x-initial unique``, run with ``+verilator+rand+reset+2``, starts the block
+from random flop values.
 
 Clock generation
 ----------------
