@@ -26,6 +26,10 @@ R9    4c18e10    ECO, GDS        +15.4     0         +10.0     0 tracks   0     
 R10   82962eb    sign-off        +15.4     0         +9.9      0 tracks   0     8,151      ``shift_hold.rst``
 ===== ========== =============== ========= ========= ========= ========== ===== ========== =============================
 
+Bench runs that decided something have records here too.
+``fabric_latency.rst`` gives the fabric latency that the frozen design
+tolerates.
+
 ``signoff.csv`` holds the main figures of the last whole sign-off run. It is
 written by ``signoff run --record`` (``make signoff SIGNOFF_ARGS=--record``),
 and later runs are held to it within 2%.
