@@ -256,6 +256,28 @@ flight at 3.3 beats a tile needs about 31 bursts, within the reset limit of 32.
 Coded tiles of four beats are fetch-bound at about 84% of the decoder rate at
 90 degrees, a limit of the port and not of the decoder.
 
+Shorter coded tiles need more bursts in flight for the same latency, because
+the walker issues one burst a tile and a header burst every four tiles at 90
+degrees, 0.35 bursts per ns at the decoder rate. The largest fabric latency
+that the frozen design tolerates was measured with the testbench's fabric
+model, which gives every burst the same latency (run record Fabric latency
+tolerance):
+
+=========================== ========== ============== ==============
+bound held                  bench run  OUTSTANDING 32 OUTSTANDING 48
+=========================== ========== ============== ==============
+decoder_rate_pct at 100     workload   75 ns          105 ns
+no output gap after a stall stall      255 ns         305 ns
+=========================== ========== ============== ==============
+
+The top level must keep two assumptions. The fabric latency must stay at or
+below 105 ns with FETCH.OUTSTANDING programmed to 48, because on coded tiles
+the reset value of 32 holds the decoder rate only up to 75 ns (86.2% at 100
+ns). A 10 us fabric stall then leaves no gap in the output, since the stall
+run has none up to 255 ns at the reset value and 305 ns at 48. At 48 the
+walker never had more than 42 bursts in flight, so the loss above 105 ns comes
+from its header lookahead and not from the limit.
+
 Prefetch window and QoS
 -----------------------
 
@@ -584,7 +606,8 @@ Outstanding bursts
 At 100 ns of fabric latency and one beat per ns, 100 beats must be in flight.
 At 3.3 beats a tile and a header beat every four tiles this is about 31
 bursts, so the FETCH.OUTSTANDING reset value is 32. The register accepts up to
-48 for a longer fabric latency (up to about 150 ns).
+48, which coded tiles need at 100 ns because they are shorter. The latency
+that each setting tolerates is given under Fabric latency and the port bound.
 
 Floorplan
 =========
