@@ -252,7 +252,9 @@ beat. At the port's 16 bytes per ns the decoder's 4 pixels per 1.125 GHz cycle
 (281 Mtile/s) can be fed only while tiles average at most 3.56 beats including
 header beats: 3.31 data beats at 90 and 270 degrees (one header beat per four
 tiles) and 3.43 at 0 and 180 degrees (one per eight). Keeping 100 beats in
-flight at 3.3 beats a tile needs about 31 bursts, within the reset limit of 32.
+flight at 3.3 beats a tile needs about 31 bursts by this count. The measured bound
+below shows that the reset limit of 32 is not enough on coded tiles at 100
+ns, and the workload programs 48.
 Coded tiles of four beats are fetch-bound at about 84% of the decoder rate at
 90 degrees, a limit of the port and not of the decoder.
 
