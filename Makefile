@@ -4,7 +4,7 @@ SIGNOFF_CONFIG := signoff/toroa_dtl.toml
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 MODES := perf low scan_shift
 
-.PHONY: all cases lint bench unit-tests clkgen-test elab-check synth equiv early bumps signoff pin-order FORCE
+.PHONY: all cases lint bench unit-tests clkgen-test elab-check synth equiv early bumps signoff release pin-order FORCE
 all: synth
 
 include tools/tools.mk
@@ -59,9 +59,17 @@ bumps: $(LAYOUT_DIR)/2_pdn.odb
 	python3 scripts/bumps.py --def $(LAYOUT_DIR)/2_pdn.def -o signoff/toroa_dtl.bumps.toml
 
 # whole sign-off on the final layout, then the project's own checks
-signoff: final
+signoff: final handoff
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_ARGS) --out $(BUILD)/signoff/toroa_dtl || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+# release: the whole sign-off with the release bars on the final layout and
+# its hand-off views, recorded, then every own check
+release: final handoff
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 4 --release --record $(SIGNOFF_ARGS) --out $(BUILD)/signoff/toroa_dtl || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 

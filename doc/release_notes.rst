@@ -1,0 +1,58 @@
+=============
+Release notes
+=============
+
+Release 1.0
+===========
+
+Release 1.0 is the first hand-off of Toroa-DTL to chip integration. Its
+layout is the final layout of run R10, rebuilt from a clean checkout, and its
+figures are those of the release run recorded in the run table. From this
+release on, rtl/, constraints/ and flow/ change only with a new entry on this
+page.
+
+Changes since the RTL freeze
+----------------------------
+
+The RTL was frozen at commit 4cb4aca, and the outline and pin order were
+given with the integration notes at commit 27f02c2.
+
+================================================ ========= ==========================================================
+change                                           commit    reason
+================================================ ========= ==========================================================
+header queue frees a page when the tile walker   f79cc1e   the queue looked 7 pages ahead instead of 8, and the
+takes its record                                           decoder lost 1.2% of its cycles on coded tiles
+power grid through the FIFO macros, wider mesh   5a52b35   static IR drop read 6.6% on VDD and 4.9% on VSS at the
+                                                           read-beat FIFO macros
+floorplan keeps the outline of the freeze        d31c8bb   the netlist's area only moves the utilization, and the
+                                                           outline and pin order stay as given
+SRAM clock copies aimed at the median arrival    4c18e10   scan_clk skew read 81.0 ps against the limit of 80 ps
+ECO round for shift-mode hold at the fast corner 19c865a   17 shift-mode hold paths failed sign-off, which the flow
+alone                                                      did not see with both corners loaded
+input drivers left out when timing models are    6003085   a driver on the clock port was counted into every arc of
+written                                                    the models, which made hold at the top look better
+placed-timing estimate after a trial repair      b09300b   report only, written beside the placed database
+================================================ ========= ==========================================================
+
+None of the flow changes moved a pin or the outline. The testbench gained
+settings for the fabric latency and FETCH.OUTSTANDING, and the scan clock now
+runs through the mode-switch test.
+
+Hand-off views
+--------------
+
+``make handoff`` builds every view from the final layout into build/handoff,
+with a manifest that gives each file's size, checksum, mode, corner and the
+commit it was built from. The LEF abstract and the Liberty timing models are
+also committed under views/, and sign-off proves them equal to the ones built
+from the layout. The integration notes list the views and the assumptions
+that go with them.
+
+Known limitations
+-----------------
+
+The open items of this release are listed in the README, each with its figure
+and the run that gave it. Those that bind the top level are the fabric latency
+of at most 105 ns with FETCH.OUTSTANDING programmed to 48, the bump pattern
+behind the IR-drop figure, and the SRAM views, which are typical only, so that
+every figure that includes the SRAMs is an estimate.
