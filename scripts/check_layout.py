@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import bisect
 import fnmatch
 import gzip
 import os
@@ -52,6 +53,7 @@ def read_lef_pins(paths):
         opener = gzip.open if path.endswith('.gz') else open
         master = None
         pin = None
+        shape_layer = None
         with opener(path, 'rt') as lef:
             for line in lef:
                 words = line.split()
@@ -65,16 +67,19 @@ def read_lef_pins(paths):
                 elif words[0] == 'SIZE':
                     master['size'] = (float(words[1]), float(words[3]))
                 elif words[0] == 'PIN':
-                    pin = {'direction': None, 'use': 'SIGNAL', 'rect': None, 'layer': None}
+                    pin = {'direction': None, 'use': 'SIGNAL', 'rect': None, 'layer': None, 'shapes': []}
                     master['pins'][words[1]] = pin
                 elif pin is not None and words[0] == 'DIRECTION':
                     pin['direction'] = words[1]
                 elif pin is not None and words[0] == 'USE':
                     pin['use'] = words[1]
-                elif pin is not None and words[0] == 'LAYER' and pin['layer'] is None:
-                    pin['layer'] = words[1]
-                elif pin is not None and words[0] == 'RECT' and pin['rect'] is None:
-                    pin['rect'] = tuple(float(w) for w in words[1:5])
+                elif pin is not None and words[0] == 'LAYER':
+                    pin['layer'] = pin['layer'] or words[1]
+                    shape_layer = words[1]
+                elif pin is not None and words[0] == 'RECT':
+                    rect = tuple(float(w) for w in words[1:5])
+                    pin['rect'] = pin['rect'] or rect
+                    pin['shapes'].append((shape_layer, rect))
                 elif words[0] == 'END' and len(words) > 1 and pin is not None and words[1] in master['pins']:
                     pin = None
                 elif words[0] == 'OBS':
@@ -98,7 +103,7 @@ def statements(lines):
 def read_def(path):
     layout = {
         'components': {}, 'pins': {}, 'nets': {}, 'rows': [], 'tracks': {},
-        'special_layers': defaultdict(set), 'units': None, 'die': None,
+        'special_layers': defaultdict(set), 'special': {}, 'units': None, 'die': None,
     }
     section = None
     with open(path) as handle:
@@ -160,6 +165,13 @@ def read_def(path):
             elif section == 'SPECIALNETS':
                 name = words[1]
                 layout['special_layers'][name].update(re.findall(r'(?:ROUTED|NEW) (M\d+)', statement))
+                use = re.search(r'\+ USE (\S+)', statement)
+                vias = re.findall(r'(?:ROUTED|NEW) (M\d+) \d+ (?:\+ SHAPE \w+ )?\( (-?\d+) (-?\d+) \) ([A-Za-z]\S*)', statement)
+                layout['special'][name] = {
+                    'use': use.group(1) if use else None,
+                    'connections': re.findall(r'\( (\S+) (\S+) \)', statement.split(' + ')[0]),
+                    'vias': [(layer, int(x), int(y)) for layer, x, y, _ in vias],
+                }
     return layout
 
 
@@ -282,6 +294,7 @@ def check_macros(check, layout, settings):
     if not tracks:
         raise CheckError('no M4 tracks in the DEF')
     start, step = tracks[0]
+    x_grid = round(float(setting(settings, 'macro_x_grid')) * layout.dbu)
     for name in macros:
         component = layout.components[name]
         box = layout.box(name)
@@ -297,6 +310,7 @@ def check_macros(check, layout, settings):
             if (center_y - start) % step:
                 off_track.append(pin_name)
         check.expect(not off_track, f'{plain(name)} signal pins on M4 tracks ({len(off_track)} off)')
+        check.expect(component['x'] % x_grid == 0, f'{plain(name)} at x = {layout.um(component["x"]):.3f} um on the site grid')
         for other in macros:
             if other < name:
                 check.expect(not overlaps(box, layout.box(other)), f'{plain(name)} clear of {plain(other)}')
@@ -546,6 +560,93 @@ def check_layers(check, layout, settings, floorplan_tcl, pdn_tcl):
     check.expect(stripes, 'power grid script adds stripes')
 
 
+def pin_box(layout, name, rect):
+    component = layout.components[name]
+    width, height = layout.size(component['master'])
+    left, bottom, right, top = rect
+    orient = component['orient']
+    if orient in ('FN', 'S'):
+        left, right = width - right, width - left
+    if orient in ('FS', 'S'):
+        bottom, top = height - top, height - bottom
+    if orient not in ('N', 'FN', 'FS', 'S'):
+        raise CheckError(f'{plain(name)}: supply pins in orientation {orient} are not traced')
+    x, y = component['x'], component['y']
+    return (x + round(left * layout.dbu), y + round(bottom * layout.dbu), x + round(right * layout.dbu), y + round(top * layout.dbu))
+
+
+def check_supply(check, layout, settings):
+    special = layout.data['special']
+    supply_nets = {'POWER': [n for n, s in special.items() if s['use'] == 'POWER'],
+                   'GROUND': [n for n, s in special.items() if s['use'] == 'GROUND']}
+    for use, nets in supply_nets.items():
+        check.expect(len(nets) == 1, f'one {use.lower()} net ({" ".join(nets) or "none"})')
+    if not all(supply_nets.values()):
+        raise CheckError('no power or ground net to trace')
+
+    # block pins of the supply nets
+    for use, nets in supply_nets.items():
+        net = nets[0]
+        pins = [n for n, p in layout.pins.items() if p['net'] == net and p['use'] == use]
+        check.expect(pins and ('PIN', pins[0]) in special[net]['connections'], f'{net} has a block pin ({len(pins)} found)')
+
+    # DEF joins a pin to a net by name, or to every pin of that name through '*'
+    net_of = {}
+    wildcard = {}
+    for net_name, net in list(special.items()) + list(layout.nets.items()):
+        for owner, pin in net['connections']:
+            if owner == '*':
+                wildcard[pin] = net_name
+            elif owner != 'PIN':
+                net_of[(owner, pin)] = net_name
+    bank_master = setting(settings, 'bank_master')
+    fifo_master = setting(settings, 'fifo_master')
+    off = {'macro': [], 'cell': []}
+    total = {'macro': 0, 'cell': 0}
+    for name, component in layout.components.items():
+        kind = 'macro' if component['master'] in (bank_master, fifo_master) else 'cell'
+        master = layout.masters.get(component['master'])
+        if master is None:
+            raise CheckError(f'master {component["master"]} is not in the LEF files')
+        for pin_name, pin in master['pins'].items():
+            if pin['use'] not in supply_nets:
+                continue
+            total[kind] += 1
+            net = net_of.get((name, pin_name), wildcard.get(pin_name))
+            if net != supply_nets[pin['use']][0]:
+                off[kind].append(f'{plain(name)}/{pin_name} on {net or "nothing"}')
+    for kind in ('macro', 'cell'):
+        check.expect(total[kind] and not off[kind],
+                     f'{total[kind] - len(off[kind])} of {total[kind]} {kind} supply pins on their supply net'
+                     + (f' ({", ".join(off[kind][:3])})' if off[kind] else ''))
+
+    # Every shape of a macro supply pin must carry a via of the grid, because
+    # the macro grids connect to the pins and nothing else does.
+    vias = defaultdict(list)
+    for net_name, net in special.items():
+        for layer, x, y in net['vias']:
+            vias[(net_name, layer)].append((y, x))
+    for points in vias.values():
+        points.sort()
+    for name, component in layout.components.items():
+        if component['master'] not in (bank_master, fifo_master):
+            continue
+        bare = []
+        shapes = 0
+        for pin_name, pin in layout.masters[component['master']]['pins'].items():
+            if pin['use'] not in supply_nets:
+                continue
+            for layer, rect in pin['shapes']:
+                shapes += 1
+                box = pin_box(layout, name, rect)
+                points = vias[(supply_nets[pin['use']][0], layer)]
+                low = bisect.bisect_left(points, (box[1], box[0]))
+                high = bisect.bisect_right(points, (box[3], box[2]))
+                if not any(box[0] <= x <= box[2] for _, x in points[low:high]):
+                    bare.append(pin_name)
+        check.expect(shapes and not bare, f'{plain(name)} supply pins reach the grid ({len(bare)} of {shapes} shapes without a via)')
+
+
 def check_taps(check, layout, settings):
     tap = setting(settings, 'tap_master')
     by_row = defaultdict(list)
@@ -583,6 +684,7 @@ def main():
         flow_dir = os.path.dirname(args.settings)
         check_layers(check, layout, settings, os.path.join(flow_dir, 'floorplan.tcl'), os.path.join(flow_dir, 'pdn.tcl'))
         check_taps(check, layout, settings)
+        check_supply(check, layout, settings)
     except (CheckError, OSError, KeyError, ValueError, IndexError) as error:
         check.expect(False, f'check could not run: {error!r}')
     return check.report()
