@@ -4,7 +4,7 @@ SIGNOFF_CONFIG := signoff/toroa_dtl.toml
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 MODES := perf low scan_shift
 
-.PHONY: all cases lint bench unit-tests clkgen-test elab-check synth equiv early bumps signoff pin-order FORCE
+.PHONY: all cases lint bench unit-tests clkgen-test elab-check synth equiv early ci-faults bumps signoff pin-order FORCE
 all: synth
 
 include tools/tools.mk
@@ -53,6 +53,10 @@ equiv: $(EQ_DIR)/passed
 EARLY_INPUT ?= $(LAYOUT_DIR)/3_place.def
 early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) --out $(BUILD)/ci/early -j 4
+
+# planted faults that CI through placement must stop, on the placed design
+ci-faults: $(LAYOUT_DIR)/3_place.odb
+	LAYOUT_COMMAND="$(LAYOUT_TOOL) -threads $(LAYOUT_THREADS)" tests/ci_faults/run.sh
 
 # bump feed points from the floorplan's power grid
 bumps: $(LAYOUT_DIR)/2_pdn.odb
