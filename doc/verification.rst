@@ -430,3 +430,109 @@ therefore zero from the second cycle of every flush. In the first cycle both
 drained levels are still low, because the far sides raise them only after
 seeing the new request, so the release condition fails whatever
 ``rd_cleared`` reads.
+
+CI through placement
+====================
+
+CI builds the layout through global placement (``make place``) and then runs
+three steps on the placed design: the equivalence check of its netlist
+(``make equiv``), the early sign-off on its DEF (``make early``) and the
+layout check (``make check-layout``, ``scripts/check_layout.py``), which holds
+the DEF to ``flow/settings.tcl``. The placement stage itself stops when
+``constraints/flow.sdc`` leaves an endpoint or a clock pin untimed once the
+scan chains are stitched. The specification asks CI to fail on four kinds of
+error, and each is stopped as follows.
+
+=============================== ======================================== ==============================================
+kind                            stopped by                               check
+=============================== ======================================== ==============================================
+unconstrained endpoint          placement stage, for ``flow.sdc``;       ``check_setup`` in ``flow/place.tcl``;
+                                early sign-off, for each mode's SDC      ``constrained`` (endpoints, output_delay)
+constraint that matches nothing early sign-off                           ``sdc`` (read), ``exceptions`` (paths)
+illegal macro                   check-layout                             macro rules below
+unconnected supply              check-layout                             supply rules below
+=============================== ======================================== ==============================================
+
+The placement stage does not stop a constraint that matches nothing, because
+the timer only warns that the object is not found and drops the constraint.
+The early sign-off judges neither macros nor supplies (its placement check
+covers taps alone), so check-layout carries both until the whole sign-off run,
+whose ``macros`` and ``grid`` checks judge them again on the final layout.
+
+Layout rules
+------------
+
+Each of the eight banks and two FIFO macros must be placed in R0 or MY, lie
+inside the core, have its origin on the 0.054 um site grid in x and its signal
+pins on M4 tracks, and overlap no other macro. No cell and no row may lie in
+the 1.0 um halo of a macro, and the bank pairs face their channels (west bank
+MY, east bank R0).
+
+VDD and VSS must be the only power and ground nets, each with its block pin.
+Every power pin of every macro and cell must be on VDD and every ground pin on
+VSS, either by name or through the ``*`` wildcard of the special net. Every
+shape of a macro's VDD and VSS pins must carry a via of its own net, because
+the macro grids reach the macros only there. A supply pin taken off its net in
+the database is visible in the DEF, because the writer then lists every
+connection by name, without that pin, in place of ``( * VDD )``. This was seen
+once by disconnecting the VDD pin of a bank in OpenROAD and writing the DEF
+again.
+
+Planted faults
+--------------
+
+``make ci-faults`` (``tests/ci_faults/run.sh``) plants each fault in a copy
+of the placed design or of the constraints, runs the step that must stop it,
+and requires that step to fail with the line that names the fault. It needs
+``make place`` first and takes 10 to 13 minutes, most of it in the two early
+sign-off runs. The bad DEFs are written from ``build/layout/3_place.def`` by
+``tests/ci_faults/bad_def.py``, and the bad constraints are the two patches in
+``tests/ci_faults``, applied to a copy of ``constraints/``. The early sign-off
+reads a copy of the configuration that lists the PERF mode alone, which holds
+each run to about five minutes. Its report then also fails on what leaving
+LOW and scan shift out breaks (``scan_en`` and ``scan_mode`` held in every
+mode, no clock on ``scan_clk``, limits that bind no mode), so only the line that names the fault
+counts. The good placed design passes check-layout (179 items), and the early
+sign-off with all three modes ends SIGNOFF PARTIAL on it.
+
+The lines below were printed by one run of ``make ci-faults`` on the placed
+design of run R10.
+
+===================== ============================================ ==================== ================================================
+case                  bad input                                    stopped by           line printed
+===================== ============================================ ==================== ================================================
+unconstrained_output  ``pix_eol`` left out of the pixel outputs'   placement stage      ``constraints leave endpoints or clock pins
+                      output delays (``ports.sdc``)                                     untimed``
+unconstrained_output  same                                         early sign-off       ``fail endpoints/perf: 1 endpoints are
+                                                                                        unconstrained: pix_eol``
+unmatched_exception   a Gray-pointer bound on                      early sign-off       ``fail read/perf: ...crossings.sdc:52: instance
+                      ``u_scanout.release_grey*``, which matches                        'u_scanout.release_grey*' not found``
+                      no cell (``crossings.sdc``)
+unmatched_exception   same                                         early sign-off       ``fail paths: 1 of 21 exceptions match no path
+                                                                                        in any mode``
+macro_overlap         bank 1 moved 5.4 um east of bank 0's origin  check-layout         ``u_banks.g_bank[1].u_ram.u_ram clear of
+                                                                                        u_banks.g_bank[0].u_ram.u_ram``
+macro_off_site        bank 2 moved 0.027 um east                   check-layout         ``u_banks.g_bank[2].u_ram.u_ram at x = 87.993 um
+                                                                                        on the site grid``
+macro_off_track       bank 2 moved 0.024 um north                  check-layout         ``u_banks.g_bank[2].u_ram.u_ram signal pins on M4
+                                                                                        tracks (523 off)``
+macro_outside_core    FIFO macro 0 moved to the die's south edge   check-layout         ``u_rdfifo.u_ram.g_half[0].u_ram inside the
+                                                                                        core``
+macro_orientation     bank 5 turned to R180                        check-layout         ``u_banks.g_bank[5].u_ram.u_ram orientation S is
+                                                                                        R0 or MY``
+macro_keepout         a scan flop moved 0.54 um west of bank 0     check-layout         ``no cell in a macro halo (1 found:
+                                                                                        u_banks.load_pending[0]$_SDFF_PP0_)``
+supply_macro_pin      bank 0's VDD pin off the VDD net             check-layout         ``19 of 20 macro supply pins on their supply net
+                                                                                        (u_banks.g_bank[0].u_ram.u_ram/VDD on nothing)``
+supply_cell_pin       a scan flop's VSS pin off the VSS net        check-layout         ``96877 of 96878 cell supply pins on their supply
+                                                                                        net (...load_pending[0]$_SDFF_PP0_/VSS on
+                                                                                        nothing)``
+supply_macro_grid     VDD grid vias over bank 3 removed            check-layout         ``u_banks.g_bank[3].u_ram.u_ram supply pins reach
+                                                                                        the grid (109 of 219 shapes without a via)``
+===================== ============================================ ==================== ================================================
+
+Some errors are not planted. A macro turned by 90 degrees fails the
+orientation rule, and its supply pins are then not traced, which also fails.
+That a cell's supply pin touches its rail is left to the legal placement on
+the rows and to the whole sign-off run. The power grid stage runs
+``check_power_grid`` on VDD and VSS, which was not tried on a broken grid.

@@ -101,4 +101,5 @@ check and the unit benches (`make unit-tests`).
 | `make signoff` | the whole sign-off run on the final layout, then every own check (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
 | `make own-checks` | clock skew and insertion, cell mix and outline, scan shift, four-state reset |
 | `make clkgen-test`, `make elab-check` | clock-generation bench, decoder-width rejection |
+| `make ci-faults` | planted faults that CI through placement must stop, after `make place` (doc/verification.rst) |
 | `make unit-tests` | unit benches of the gather, reader, pixel FIFO, registers, flush, clock generation, decoder, FIFOs and walker |
