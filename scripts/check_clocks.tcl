@@ -91,6 +91,18 @@ proc clock_sinks {clock} {
     }
     lappend sinks $pin
   }
+
+  # The register-file macros' write clocks have timing checks but no arc out,
+  # so the timer does not count them as register clock pins.
+  set names [lmap pin $sinks {get_full_name $pin}]
+  foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fake*"] -filter "direction == input"] {
+    if {![string match *clk [get_name $pin]] || [get_full_name $pin] in $names} {
+      continue
+    }
+    if {[get_name $clock] in [lmap reached [get_property $pin clocks] {get_name $reached}]} {
+      lappend sinks $pin
+    }
+  }
   return $sinks
 }
 

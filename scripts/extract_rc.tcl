@@ -23,6 +23,16 @@ if {$routed == 0} {
   exit 1
 }
 
+# The technology LEF gives the cuts no resistance. The platform's RC script
+# sets them, as sign-off's extraction does, and takes its units from a cell
+# library, so one is read first.
+read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+source $platform_dir/setRC.tcl
+if {[[[ord::get_db_tech] findLayer V1] getResistance] <= 0} {
+  puts "ERROR the cut layers have no resistance"
+  exit 1
+}
+
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $spef_file
