@@ -4,6 +4,5 @@ read_db $layout_dir/7_eco.odb
 
 write_abstract_lef -bloat_occupied_layers $handoff_dir/toroa_dtl.lef
 
-# one set of extraction rules serves every corner
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $handoff_dir/toroa_dtl.spef
+# netlist with taps, fill and decap, for tools that want every placed cell
+write_verilog $handoff_dir/toroa_dtl_physical.v

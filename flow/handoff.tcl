@@ -14,12 +14,9 @@ set ::timing_model_views 1
 read_sdc $project_dir/constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 
-# extracted wires
-set spef_file $handoff_dir/toroa_dtl_${mode}_$tag.spef
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $spef_file
-read_spef $spef_file
-file delete $spef_file
+# Extracted wires of the hand-off SPEF at this corner, which is extracted from
+# the routed DEF as sign-off extracts it.
+read_spef $handoff_dir/toroa_dtl_$tag.spef
 
 write_timing_model -corner $corner -library_name toroa_dtl_${mode}_$tag $handoff_dir/toroa_dtl_${mode}_$tag.lib
 write_sdc $handoff_dir/toroa_dtl_${mode}_$tag.sdc
