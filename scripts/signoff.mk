@@ -119,3 +119,29 @@ own-checks-selftest:
 	  else echo "selftest clock slew: a 5 ps limit did not fail"; exit 1; fi
 	tools/scan_sim.sh --selftest $(FINAL_NETLIST) $(SELFTEST_DIR)/scan
 	tools/xprop_sim.sh --selftest $(SYNTH_NETLIST) $(SELFTEST_DIR)/xprop
+
+# clock insertion and the forwarded clock for the integration notes, one
+# mode and corner a session, on the sign-off run's parasitics
+FIGURES_DIR := $(CHECKS_DIR)/figures
+FIGURES_DEF ?= $(FINAL_DEF)
+FIGURES_SPEF ?= $(BUILD)/signoff/toroa_dtl/parasitics/SS.spef
+FIGURES_SESSIONS := $(foreach mode,$(CLOCK_MODES),$(foreach corner,slow fast,$(mode)-$(corner)))
+
+.PHONY: clock-figures worst-paths
+clock-figures: scripts/clock_figures.tcl scripts/timing_session.tcl scripts/clock_table.py $(wildcard constraints/*.sdc)
+	@test -f $(FIGURES_SPEF) || { echo "no parasitics at $(FIGURES_SPEF)"; exit 1; }
+	@mkdir -p $(FIGURES_DIR)
+	@rm -f $(FIGURES_DIR)/*.log
+	@printf '%s\n' $(FIGURES_SESSIONS) | xargs -P 2 -I {} sh -c '\
+	  mode=$${1%-*}; corner=$${1##*-}; \
+	  TIMING_DEF=$(FIGURES_DEF) TIMING_SPEF=$(FIGURES_SPEF) TIMING_MODE=$$mode TIMING_CORNER=$$corner \
+	  timeout 3600 openroad -no_splash -exit -threads 2 scripts/clock_figures.tcl > $(FIGURES_DIR)/$$1.log 2>&1; \
+	  echo "$$1 exit $$?"' sh {}
+	python3 scripts/clock_table.py $(FIGURES_DIR) --spef "$(FIGURES_SPEF)" -o runs/clock_figures_table.rst
+
+# worst setup paths at SS in perf, with the paths of the pointer loop and the macros
+worst-paths: scripts/worst_paths.tcl scripts/timing_session.tcl scripts/path_table.py
+	@test -f $(FIGURES_SPEF) || { echo "no parasitics at $(FIGURES_SPEF)"; exit 1; }
+	TIMING_DEF=$(FIGURES_DEF) TIMING_SPEF=$(FIGURES_SPEF) TIMING_MODE=perf TIMING_CORNER=slow TIMING_OUT=$(CHECKS_DIR)/paths \
+	  timeout 3600 openroad -no_splash -exit -threads 2 scripts/worst_paths.tcl > $(CHECKS_DIR)/paths.log 2>&1 || { tail $(CHECKS_DIR)/paths.log; exit 1; }
+	python3 scripts/path_table.py $(CHECKS_DIR)/paths --count 20
