@@ -188,5 +188,10 @@ FF corner were read only where named above. The next steps above were not
 tried. The skew of the flops alone, without the lockup latches, was not
 measured, and the missing rising transition at the scan gate was observed
 but not traced into the views. The 79.7 ps reading leaves 0.3 ps under the
-specification's 80 ps and is the sign-off SPEF's, where the project's own
-check reads 74.1 ps.
+specification's 80 ps.
+
+Following this record, the clock check extracts with the cut resistances set
+and counts the register files' write clock pins (commit 49f041a). Its SPEF
+now equals the sign-off extraction, and on R10 it reads 79.7 ps of scan_clk
+skew, 40.8 ps of fab_clk skew (the write clocks included) and 310.6 ps of
+core insertion at SS, where it read 74.1, 29.1 and 303.1 ps before.
