@@ -117,8 +117,7 @@ each capture register is clocked earlier than its launch register (36 ps
 and 62 ps). In the shifter's case the launch register sits behind the clock
 gate ``clockgate$_900`` and the capture register on an ungated leaf. The
 tree builder does not aim for useful skew, and this skew works against both
-paths. The own check reads 41.0 ps of core skew with the derates taken
-off. On the shifter the derates on the unshared part of both clock paths add
+paths. The own clock check reads 40.8 ps of core skew at SS. On the shifter the derates on the unshared part of both clock paths add
 about 22 ps, and the CRPR returns 19 ps.
 
 The placed estimate counts nothing that the routed analysis leaves out. It
