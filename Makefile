@@ -70,10 +70,12 @@ signoff: final handoff
 	exit $$status
 
 # release: the whole sign-off with the release bars on the final layout and
-# its hand-off views, recorded, then every own check
+# its hand-off views, then every own check. A release compares its figures
+# with runs/signoff.csv, which a run of its own records (SIGNOFF_ARGS=--record
+# on make signoff).
 release: final handoff
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 4 --release --record $(SIGNOFF_ARGS) --out $(BUILD)/signoff/toroa_dtl || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 4 --release $(SIGNOFF_ARGS) --out $(BUILD)/signoff/toroa_dtl || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
