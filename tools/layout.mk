@@ -120,61 +120,20 @@ place-estimate: $(LAYOUT_DIR)/3_place_estimate.rpt
 path-report:
 	LAYOUT_CORNERS=slow $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit scripts/path_stages.tcl
 
-# hand-off views of the final layout: GDS, database and DEF, netlists, LEF
-# abstract, SPEF, a Liberty model and SDC for each mode at each corner (one
-# session each), the sign-off constraints, and a manifest
+# hand-off views written by the layout tool: a timing model for each mode at
+# each corner (one session each, on the hand-off SPEF), the LEF abstract and
+# the netlists. scripts/handoff.mk finishes and checks them.
 HANDOFF_DIR ?= build/handoff
-HANDOFF_MODES := perf low scan_shift
-HANDOFF_MODELS := $(foreach mode,$(HANDOFF_MODES),$(foreach tag,SS FF,$(HANDOFF_DIR)/toroa_dtl_$(mode)_$(tag).lib))
-HANDOFF_FILES := toroa_dtl.gds toroa_dtl.odb toroa_dtl.def toroa_dtl.v toroa_dtl_physical.v toroa_dtl.lef \
-  toroa_dtl_SS.spef toroa_dtl_FF.spef $(notdir $(HANDOFF_MODELS)) $(notdir $(HANDOFF_MODELS:.lib=.sdc)) \
-  $(addprefix constraints/,$(notdir $(wildcard constraints/*.sdc)))
+HANDOFF_WORK ?= $(HANDOFF_DIR)/work
 
-$(HANDOFF_DIR)/toroa_dtl_%.lib: $(LAYOUT_DIR)/7_eco.odb flow/handoff.tcl $(LAYOUT_FLOW) $(wildcard constraints/*.sdc) scripts/view_header.py \
-  $(HANDOFF_DIR)/toroa_dtl_SS.spef $(HANDOFF_DIR)/toroa_dtl_FF.spef
+$(HANDOFF_WORK)/toroa_dtl_%.lib: $(LAYOUT_DIR)/7_eco.odb flow/handoff.tcl $(LAYOUT_FLOW) $(wildcard constraints/*.sdc) \
+    $(HANDOFF_DIR)/toroa_dtl_SS.spef $(HANDOFF_DIR)/toroa_dtl_FF.spef
 	@mkdir -p $(@D)
 	stem=$*; tag=$${stem##*_}; corner=slow; [ $$tag = FF ] && corner=fast; \
-	  HANDOFF_MODE=$${stem%_*} LAYOUT_CORNERS=$$corner HANDOFF_DIR=$(HANDOFF_DIR) \
-	  $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit -log $(HANDOFF_DIR)/$*.log flow/handoff.tcl
-	python3 scripts/view_header.py $(HANDOFF_DIR)/toroa_dtl_$*.sdc
-	python3 scripts/view_header.py $@
+	  HANDOFF_MODE=$${stem%_*} LAYOUT_CORNERS=$$corner HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) \
+	  $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit -log $(HANDOFF_WORK)/$*.log flow/handoff.tcl
 
-# The kit has one set of extraction rules, so the SS (maximum RC) and FF
-# (minimum RC) files are equal. OpenROAD extracts them, because laypnr's
-# extraction of the same DEF and rules gave other capacitances on 52,818 of
-# 53,268 nets than the sign-off extraction, and OpenROAD's equals it.
-EXTRACT_TOOL ?= openroad
-$(HANDOFF_DIR)/toroa_dtl_SS.spef: $(LAYOUT_DIR)/7_eco.odb scripts/extract_rc.tcl
-	@mkdir -p $(@D)
-	CHECK_DEF=$(LAYOUT_DIR)/7_eco.def CHECK_SPEF=$@.tmp \
-	  $(EXTRACT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit -log $(HANDOFF_DIR)/extract.log scripts/extract_rc.tcl
-	mv $@.tmp $@
-
-$(HANDOFF_DIR)/toroa_dtl_FF.spef: $(HANDOFF_DIR)/toroa_dtl_SS.spef
-	cp $< $@
-
-$(HANDOFF_DIR)/toroa_dtl.lef: $(LAYOUT_DIR)/7_eco.odb flow/abstract.tcl scripts/view_header.py
-	@mkdir -p $(@D)
-	HANDOFF_DIR=$(HANDOFF_DIR) $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit -log $(HANDOFF_DIR)/abstract.log flow/abstract.tcl
-	python3 scripts/view_header.py $@
-
-$(HANDOFF_DIR)/toroa_dtl_physical.v: $(HANDOFF_DIR)/toroa_dtl.lef
-	@test -s $@ || { echo "$@ was not written"; exit 1; }
-
-$(HANDOFF_DIR)/toroa_dtl.gds: $(LAYOUT_DIR)/7_eco.gds
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF_DIR)/toroa_dtl.odb $(HANDOFF_DIR)/toroa_dtl.def $(HANDOFF_DIR)/toroa_dtl.v: $(HANDOFF_DIR)/toroa_dtl.%: $(LAYOUT_DIR)/7_eco.odb
-	@mkdir -p $(@D)
-	cp $(LAYOUT_DIR)/7_eco.$* $@
-
-$(HANDOFF_DIR)/constraints/%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF_DIR)/manifest.tsv: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) scripts/manifest.py
-	python3 scripts/manifest.py $(HANDOFF_DIR) $(HANDOFF_FILES) -o $@
-
-.PHONY: handoff
-handoff: $(HANDOFF_DIR)/manifest.tsv
+$(HANDOFF_WORK)/toroa_dtl.lef $(HANDOFF_DIR)/toroa_dtl.v $(HANDOFF_DIR)/toroa_dtl_physical.v &: $(LAYOUT_DIR)/7_eco.odb flow/abstract.tcl
+	@mkdir -p $(HANDOFF_WORK)
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) \
+	  $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit -log $(HANDOFF_WORK)/abstract.log flow/abstract.tcl
