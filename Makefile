@@ -4,12 +4,13 @@ SIGNOFF_CONFIG := signoff/toroa_dtl.toml
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 MODES := perf low scan_shift
 
-.PHONY: all cases lint bench unit-tests clkgen-test elab-check synth equiv early ci-faults bumps signoff release views pin-order FORCE
+.PHONY: all cases lint bench unit-tests clkgen-test elab-check synth equiv early ci-faults bumps signoff release pin-order FORCE
 all: synth
 
 include tools/tools.mk
 include tools/layout.mk
 -include scripts/signoff.mk
+include scripts/handoff.mk
 
 # test cases from the reference model
 cases:
@@ -78,12 +79,6 @@ release: final handoff
 	signoff run $(SIGNOFF_CONFIG) -j 4 --release $(SIGNOFF_ARGS) --out $(BUILD)/signoff/toroa_dtl || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
-
-# release views, committed: the LEF abstract and the timing models from make
-# handoff, which sign-off holds equal to the ones built from the layout
-views: handoff
-	@mkdir -p views
-	cp $(HANDOFF_DIR)/toroa_dtl.lef $(HANDOFF_MODELS) views/
 
 # pin order for the integration notes, from the final layout
 pin-order: $(LAYOUT_DIR)/7_eco.odb scripts/pin_order.py

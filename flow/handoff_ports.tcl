@@ -1,0 +1,61 @@
+source [file join [file dirname [info script]] settings.tcl]
+set mode [setting_from_env HANDOFF_MODE perf]
+set handoff_dir [setting_from_env HANDOFF_DIR $project_dir/build/handoff]
+set work_dir [setting_from_env HANDOFF_WORK $handoff_dir/work]
+
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt $vt_tags {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $macro_masters {
+  read_lef $platform_dir/lef/$macro.lef
+}
+read_def $layout_dir/7_eco.def
+source $flow_dir/setup.tcl
+set corner [lindex $report_corners 0]
+set tag [dict get {slow SS fast FF} $corner]
+set name toroa_dtl_${mode}_$tag
+
+# The block is timed as sign-off times it, with the SPEF read ahead of the
+# constraints, but without input drivers, as the models are written.
+set spef_file $handoff_dir/toroa_dtl_$tag.spef
+read_spef $spef_file
+set ::clock_tree_built 1
+set ::timing_model_views 1
+read_sdc $project_dir/constraints/$mode.sdc
+set_propagated_clock [all_clocks]
+write_sdc $work_dir/$name.block.sdc
+
+# clock arrivals
+report_worst_slack -max
+report_worst_slack -min
+# Port budgets count from the clock arrival at a reference register, which
+# is no pin of the model, so its early and late arrival go to the port SDC.
+proc clock_arrival {pin side} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise $side]
+  return [format %.3f [sta::time_sta_ui [$path arrival]]]
+}
+set channel [open $work_dir/$name.block.sdc]
+set references [lsort -unique [regexp -all -inline {\-clock \[get_clocks \{[^\}]+\}\][^\n]*-reference_pin \[get_pins \{[^\}]+\}\]} [read $channel]]]
+close $channel
+set channel [open $work_dir/$name.latency w]
+foreach words $references {
+  regexp {get_clocks \{([^\}]+)\}.*get_pins \{([^\}]+)\}} $words -> clock name_of_pin
+  set pin [get_pins $name_of_pin]
+  puts $channel [list $name_of_pin $clock [clock_arrival $pin min] [clock_arrival $pin max]]
+}
+
+# The model's setup arcs subtract the clock arrival at their register, which
+# a bound with -ignore_clock_latency would leave out. The latest arrival at
+# any register is kept to tighten those bounds.
+set latest 0.0
+foreach pin [all_registers -clock_pins] {
+  if {![catch {clock_arrival $pin max} arrival]} {
+    set latest [expr {max($latest, $arrival)}]
+  }
+}
+puts $channel [list latest_register_arrival [format %.3f $latest]]
+close $channel
+
+source $project_dir/scripts/port_groups.tcl
+write_port_slacks $work_dir/$name.block.tsv $mode $tag
