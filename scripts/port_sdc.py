@@ -98,7 +98,6 @@ def main():
     # the clocks on inner pins, which the model does not have.
     kept_clocks = set(port_clocks)
     derived = {}
-    divided = {}
     for name, (master, edges, target) in generated.items():
         if not target.startswith("[get_ports"):
             continue
@@ -113,15 +112,10 @@ def main():
             sys.exit(f"port_sdc: {name} divides more than once")
         source = bracket_name(port_clocks[master], "ports")
         shape = f"-edges {{{all_edges[0]}}}" if all_edges else "-combinational"
-        if all_edges:
-            first, _, third = (int(edge) for edge in all_edges[0].split())
-            divided[name] = (master, (third - first) // 2)
         derived[name] = (f"create_generated_clock -name {name} -source [get_ports {{{source}}}] "
                          f"-master_clock [get_clocks {{{master}}}] {shape} {target}")
         kept_clocks.add(name)
 
-    divided_inputs = {name: [] for name in divided}
-    divided_outputs = {name: [] for name in divided}
     lines = [args.header]
     for command in commands(args.block_sdc):
         words = command.split()
@@ -148,11 +142,8 @@ def main():
             reference = REFERENCE.search(command)
             if not clocks <= kept_clocks:
                 sys.exit(f"port_sdc: port delay against an inner clock: {command}")
-            (clock,) = clocks
-            if clock in divided:
-                ports = re.findall(r"\[get_ports \{[^}]+\}\]", command)
-                (divided_inputs if words[0] == "set_input_delay" else divided_outputs)[clock] += ports
             if reference:
+                (clock,) = clocks
                 early, late = latency[(reference.group(1), clock)]
                 side = "-max" if "-max" in words else "-min"
                 delay = float(words[1])
@@ -177,20 +168,6 @@ def main():
                 lines.append(narrowed)
             continue
         sys.exit(f"port_sdc: command not handled: {words[0]}")
-
-    # The model clocks the registers behind a divided clock on every edge of
-    # its master, so their ports get the divided clock's cycle back.
-    for clock, (master, ratio) in divided.items():
-        inputs = " ".join(sorted(set(divided_inputs[clock])))
-        outputs = " ".join(sorted(set(divided_outputs[clock])))
-        spans = []
-        if inputs:
-            spans.append(f"-end -from [list {inputs}] -to [get_clocks {{{master}}}]")
-        if outputs:
-            spans.append(f"-start -from [get_clocks {{{master}}}] -to [list {outputs}]")
-        for span in spans:
-            lines.append(f"set_multicycle_path -setup {ratio} {span}")
-            lines.append(f"set_multicycle_path -hold {ratio - 1} {span}")
 
     with open(args.output, "w") as handle:
         handle.write("\n".join(lines) + "\n")
