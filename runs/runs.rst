@@ -30,6 +30,9 @@ Bench runs that decided something have records here too.
 ``fabric_latency.rst`` gives the fabric latency that the frozen design
 tolerates.
 
+The hand-off views of R10 and the check of their timing models against the
+block are recorded in ``handoff_views.rst``.
+
 ``signoff.csv`` holds the main figures of the last whole sign-off run. It is
 written by ``signoff run --record`` (``make signoff SIGNOFF_ARGS=--record``),
 and later runs are held to it within 2%.
