@@ -2,6 +2,26 @@
 Release notes
 =============
 
+After release 1.0
+=================
+
+These changes follow release 1.0 and belong to the next release. Its whole
+sign-off run with the release bars has not been made yet.
+
+========================================== ======== ==========================================================
+change                                     commit   reason
+========================================== ======== ==========================================================
+timing models with the reference           23d58d8  timed as one instance against the block, the 1.0 models
+registers' arrivals in a port SDC, and              were looser at every output (about 5%, the writer leaves
+derated clock-to-output arcs                        the derates out of clock-to-output arcs) and at the fab
+                                                    and pix inputs (8.5 to 8.9 ps)
+hand-off rules in scripts/handoff.mk, and  844f1c8  the model check and the abstract check of the run record
+make handoff-check                                  Hand-off views and model check
+========================================== ======== ==========================================================
+
+No layout stage changed. The layout, its GDS and netlists are those of
+release 1.0, and only the committed models in views/ differ.
+
 Release 1.0
 ===========
 
@@ -50,6 +70,11 @@ that go with them.
 
 Known limitations
 -----------------
+
+The timing models of release 1.0 are looser than the block at every output
+by about 5% of the clock-to-output delay and at the fab and pix inputs by
+8.5 to 8.9 ps at setup, so a top level timed with them must use the
+corrected models of the next release (views/ on main).
 
 The open items of this release are listed in the README, each with its figure
 and the run that gave it. Those that bind the top level are the fabric latency
