@@ -24,11 +24,18 @@ R7    5a52b35    ECO, GDS        +27.9     0         +12.8     0 tracks   0     
 R8    d31c8bb    sign-off        +30.8     0         n/a       n/a        0     n/a        ``shift_hold.rst``
 R9    4c18e10    ECO, GDS        +15.4     0         +10.0     0 tracks   0     8,125      ``shift_hold.rst``
 R10   82962eb    sign-off        +15.4     0         +9.9      0 tracks   0     8,151      ``shift_hold.rst``
+1.0   af2b058    release         +15.4     0         +9.9      0 tracks   0     8,151      ``release_1_0.rst``
 ===== ========== =============== ========= ========= ========= ========== ===== ========== =============================
 
 Bench runs that decided something have records here too.
 ``fabric_latency.rst`` gives the fabric latency that the frozen design
 tolerates.
+
+Run 1.0 is R10 rebuilt from a clean checkout and signed off with the release
+bars; its sign-off and the record run on the same layout both passed. The
+closure record of R10 (hold buffers, placed timing) is in
+``closure_record.rst``, its worst paths and scan_clk skew in
+``worst_paths.rst`` and its clock figures in ``clock_figures.rst``.
 
 The hand-off views of R10 and the check of their timing models against the
 block are recorded in ``handoff_views.rst``.

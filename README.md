@@ -12,12 +12,29 @@ is placed four times in a west-east row.
 
 ![layout](runs/layout.png)
 
-The block is **signed off**: the whole sign-off run on the final layout (run
-R10) ended SIGNOFF PASS in PERF, LOW and scan shift, and every check of the
-project's own passed. The block is flat, so its sign-off timing is already
-flat timing. The status table below gives every target of the specification
-against its measured figure, and signoff/pending lists what is open (nothing
-at present).
+## Release 1.0
+
+Release 1.0 is commit af2b058. `make release` on a clean checkout rebuilt
+the netlist, the final layout and its hand-off views from an empty build
+folder (begun at the commit before, which differs only in the release
+recipe), and ran the whole sign-off with the release bars in PERF, LOW and
+scan shift, then every check of the project's own. The sign-off ended
+SIGNOFF PASS and every own check passed (run record Release 1.0). The
+layout is that of run R10, rebuilt unchanged, and its figures were recorded
+by a sign-off run of their own in runs/signoff.csv. Later commits change the
+hand-off scripts and the committed timing models, under a new entry in
+doc/release_notes.rst, and documents and run records. No layout stage has
+changed since, and rtl/, constraints/ and flow/ change only with such an
+entry.
+
+Closed in this release: every target of the specification in the status
+table, the hand-off views (LEF abstract and timing models committed in
+views/ and held equal by sign-off), and the closure record of the final
+layout (runs/closure_record.rst). The model check after the release found
+the 1.0 timing models looser than the block; main holds corrected models
+for the next release (doc/release_notes.rst). What is open or thin is listed under Open
+items below. The block is flat, so its sign-off timing is already flat
+timing, and signoff/pending lists nothing.
 
 ## Documents
 
@@ -27,29 +44,30 @@ at present).
 | doc/interface.rst | ports and registers, with the outcome wherever requests meet |
 | doc/design_review.rst | review findings and the test or run that covers each |
 | doc/verification.rst | reference model, test cases and testbench runs |
-| doc/integration.rst | pin order, bump pitch and abutment of the four copies |
+| doc/integration.rst | pin order, abutment, clocks, fabric latency, power, supplies and hand-off views for the top level |
+| doc/release_notes.rst | changes since the RTL freeze, hand-off views and known limitations of each release |
 | runs/runs.rst | table of runs and a record of each run that decided something |
 | tools/README.rst | the synthesis, layout, simulation and equivalence tools, their versions and which step each runs |
 
 ## Status
 
-Figures come from the final layout (run R10, flow at commit 82962eb, RTL of
-commit f79cc1e): the sign-off run on it (`make signoff SIGNOFF_ARGS=--record`,
-recorded in runs/signoff.csv), the project's own checks (`make own-checks`)
-and the testbench on the RTL. Figures that touch the SRAM macros rest on their
-typical-only views and assumed power, and are estimates.
+Figures come from the release 1.0 run on the final layout (run R10, rebuilt
+at commit af2b058): the sign-off run (`make release`; the same figures
+recorded by `make signoff SIGNOFF_ARGS=--record` in runs/signoff.csv), the
+project's own checks run by it, and the testbench on the RTL. Figures that touch the SRAM macros rest on their typical-only views
+and assumed power, and are estimates.
 
 | target (specification) | limit | measured | source | status |
 |---|---|---|---|---|
-| placed timing at SS, perf, before the tree | within about 5% of each period | core -49.2 (5.5%), fab +54.1, cfg +304.5, cfg_clk_out +596.2, pix +782.3 ps, scan lockup paths aside | placement report of R10 | core 1 point over, met after the tree |
+| placed timing at SS, perf, before the tree | within about 5% of each period | core -49.2 (5.5%) as placed, +33.4 after a trial setup repair; fab +54.1, cfg +304.5, cfg_clk_out +596.2, pix +782.3 ps, scan lockup paths aside | placement report and `make place-estimate` of R10 | met with the trial repair; 0.5 point over as placed (cause in the closure record) |
 | setup at SS, 0.63 V, 100 C, perf (core 1.125 GHz, fab 1.0 GHz, cfg, pix 360 MHz) | slack >= 0 | +20.0 ps worst | sign-off slack | met |
 | setup at SS, low (core 562.5 MHz, pix 150 MHz) | slack >= 0 | +45.4 ps worst | sign-off slack | met |
 | setup at SS, scan shift (100 MHz) | slack >= 0 | +1,248.3 ps worst | sign-off slack | met |
 | hold at FF, every mode | slack >= 0 | +12.2 ps worst | sign-off slack | met |
 | setup uncertainty 3% of each period, hold 8 ps; port budgets | as specified | held to the limits file | sign-off sdc, constrained, exceptions, clocks | met |
-| skew within each domain | 80 ps | fab 29.1, core 41.0, cfg 17.1, pix 21.2, scan 74.1 ps at SS | own check | met |
-| insertion delay, core (through the mux), fab, pix | 350 ps | core 303.1, fab 243.8, pix 182.4 ps at SS | own check | met |
-| insertion delay, cfg_clk | 420 ps | 292.5 ps at SS | own check | met |
+| skew within each domain | 80 ps | fab 40.8, core 40.8, cfg 20.2, pix 21.9, scan 79.7 ps at SS | own check | met, scan by 0.3 ps |
+| insertion delay, core (through the mux), fab, pix | 350 ps | core 313.0, fab 263.7, pix 188.0 ps at SS | own check | met |
+| insertion delay, cfg_clk | 420 ps | 303.1 ps at SS | own check | met |
 | starting utilization | 52% | 51.94% with the frozen outline | own check | met |
 | outline | 2:1, west-east | 334.800 x 167.400 um | own check | met |
 | clock-pin slew at TT (sign-off) | 60 ps | 44.4 ps | sign-off clocks | met |
@@ -63,16 +81,30 @@ typical-only views and assumed power, and are estimates.
 | pass-through latency | exactly 2 fab_clk cycles | 2 cycles in every run | bench | met |
 | instances | about 50,000 | 35,827 synthesized; 50,071 standard cells placed and routed, taps and fill aside | synthesis, layout | met |
 | scan shift through every chain | 16 chains | 16 of 16 pass | own check | met |
-| DRC, LVS, routing, equivalence, gate-level simulation, crossings, coverage | pass | pass | sign-off R10 | met |
+| DRC, LVS, routing, equivalence, gate-level simulation, crossings, coverage | pass | pass | release 1.0 sign-off | met |
 | mutants | every survivor answered | 30 of 30 and 18 of 20 caught; 105 and 106 seen by no port, caught by unit benches | sign-off mutants, make unit-tests | met |
 | no control output unknown after reset (four states) | none | none on the RTL and the synthesized netlist | own check | met |
 
-`make handoff` writes the hand-off views of the final layout to
-build/handoff: the GDS, the netlist, the LEF abstract, the SPEF, and a
-Liberty timing model and SDC for each mode at SS and FF, each written in a
-session of its own and without input drivers. The models leave out path
-exceptions given with -through or -to, so they can be tighter than the
-block. The pin order is in the integration notes.
+## Open items
+
+Each item below is open or thin on release 1.0. Figures name their run.
+
+| item | figure | run or record |
+|---|---|---|
+| setup margin, perf at SS | +20.0 ps (2.2% of the period); 16 of the 20 worst paths are the decoder's field extraction, whose launch registers sit behind one inferred clock gate and are clocked about 63 ps after their capture registers | sign-off; Worst setup paths and scan_clk skew |
+| scan_clk skew in scan shift | 79.7 ps against 80 ps, between a pix-tree lockup latch and the core tree's far corner | own check; Worst setup paths and scan_clk skew |
+| placed timing as placed | -49.2 ps (5.5%) before any setup repair; +33.4 ps after a trial repair, 13.4 ps above the sign-off figure | Closure record (placed timing before the tree) |
+| fabric latency | the decoder rate holds up to 105 ns only with FETCH.OUTSTANDING programmed to 48; at the reset value of 32 it holds to 75 ns and reads 86.2% at the plan's 100 ns | Fabric latency tolerance |
+| timing models of release 1.0 | looser than the block at every output (about 5%) and at the fab and pix inputs (8.5 to 8.9 ps); corrected in views/ on main after the release, whose own release run has not been made | Hand-off views and model check |
+| timing models on main | wb_in hold at SS 1.025 ps looser than the block (limit of `make handoff-check` 1 ps, which fails); the AXI4-Lite groups are a core cycle tighter (-536 ps setup at perf SS), so a top closing those ports on the models sees misses the block has not; exceptions given with -through or -to are left out (none ends at a port) | Hand-off views and model check |
+| mutants 105 and 106 | survive the top-level bench in every sign-off run; no port can see them, and the unit benches catch them | sign-off mutants; verification notes |
+| SRAM views | typical only, with assumed power: SRAM paths, IR drop (VDD 1.60%, VSS 1.30%) and power (87.65 mW) are estimates | sign-off |
+| the layout tool's extraction | differs from sign-off's on 52,818 of 53,268 nets, so the flow's own slack reads +15.4 ps where sign-off reads +20.0 ps, and the ECO rounds repair on it; the hand-off SPEF and the own checks use OpenROAD's extraction, which equals sign-off's | Hand-off views and model check |
+| scan_clk at the core mux's scan gate | the timer passes only the falling transition, so 9,132 core sinks are timed on it, in the own check too; not traced into the cell views | Worst setup paths and scan_clk skew |
+
+The hold buffers of the two ECO rounds (2,040 and 670) are accounted for in
+the closure record, and the rounds repair different endpoints; nothing is
+open there.
 
 ## Building and testing
 
@@ -97,7 +129,11 @@ check and the unit benches (`make unit-tests`).
 | `make cases` | test cases from the reference model |
 | `make synth` | netlist, cell report and timing per mode |
 | `make final` | floorplan to the ECO stage and its GDS (`build/layout/7_eco.*`) |
-| `make handoff` | GDS, netlist, LEF abstract, SPEF, Liberty and SDC per mode and corner (`build/handoff`) |
+| `make handoff` | GDS, routed database and DEF, netlists, LEF abstract, SPEF, Liberty and port SDC per mode and corner, sign-off SDC, manifest (`build/handoff`) |
+| `make views` | copies the LEF abstract and the six Liberty models from build/handoff to views/ (committed; sign-off holds them equal) |
+| `make handoff-check` | each model against the block per port group, and the abstract against the routed DEF |
+| `make release` | the final layout, its hand-off views, the whole sign-off with `--release`, then every own check |
+| `make place-estimate`, `make path-report` | placed timing after a trial repair; one setup path at a stage |
 | `make signoff` | the whole sign-off run on the final layout, then every own check (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
 | `make own-checks` | clock skew and insertion, cell mix and outline, scan shift, four-state reset |
 | `make clkgen-test`, `make elab-check` | clock-generation bench, decoder-width rejection |
