@@ -57,5 +57,56 @@ foreach pin [all_registers -clock_pins] {
 puts $channel [list latest_register_arrival [format %.3f $latest]]
 close $channel
 
+# Ports timed against a clock generated on a port (cfg_clk_out) reach
+# registers whose clock the model does not have: it times them on the master
+# clock's edges. The clocks of the registers that each such port reaches, or
+# is launched from, go to the port SDC, which gives back the cycles of a
+# port whose registers all run on one divided clock.
+proc register_clocks {port direction} {
+  set names {}
+  if {$direction eq "input"} {
+    set ends [find_timing_paths -from $port -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+    foreach path_end $ends {
+      lappend names [get_name [get_property $path_end endpoint_clock]]
+    }
+  } else {
+    set ends [find_timing_paths -to $port -path_delay max -group_path_count 100000 -endpoint_path_count 100000 -unique_paths_to_endpoint]
+    foreach path_end $ends {
+      lappend names [get_name [get_property $path_end startpoint_clock]]
+    }
+  }
+  return [lsort -unique $names]
+}
+set port_clocks {}
+foreach clock [all_clocks] {
+  if {[get_property $clock is_generated]} {
+    foreach source [get_property $clock sources] {
+      if {[$source is_top_level_port]} {
+        lappend port_clocks [get_name $clock]
+      }
+    }
+  }
+}
+set channel [open $work_dir/$name.block.sdc]
+set delays [regexp -all -inline {set_(?:input|output)_delay [^\n]*-clock \[get_clocks \{[^\}]+\}\][^\n]*} [read $channel]]
+close $channel
+set divided_ports {}
+foreach line $delays {
+  regexp {get_clocks \{([^\}]+)\}} $line -> clock
+  if {$clock ni $port_clocks} {
+    continue
+  }
+  foreach {-> port_name} [regexp -all -inline {get_ports \{([^\}]+)\}} $line] {
+    dict set divided_ports $port_name $clock
+  }
+}
+set channel [open $work_dir/$name.registers w]
+dict for {port_name clock} $divided_ports {
+  set port [get_ports $port_name]
+  set direction [expr {[get_property $port direction] eq "input" ? "input" : "output"}]
+  puts $channel [list $port_name $direction $clock {*}[register_clocks $port $direction]]
+}
+close $channel
+
 source $project_dir/scripts/port_groups.tcl
 write_port_slacks $work_dir/$name.block.tsv $mode $tag

@@ -60,7 +60,8 @@ $(HANDOFF_DIR)/toroa_dtl_%.lib: $(HANDOFF_WORK)/toroa_dtl_%.lib $(HANDOFF_WORK)/
 	  --header "$(call HANDOFF_HEADER,flow/handoff.tcl and scripts/model_derate.py)"
 
 $(HANDOFF_DIR)/toroa_dtl_%.sdc: $(HANDOFF_WORK)/toroa_dtl_%.block.tsv scripts/port_sdc.py
-	python3 scripts/port_sdc.py $(HANDOFF_WORK)/toroa_dtl_$*.block.sdc $(HANDOFF_WORK)/toroa_dtl_$*.latency -o $@ \
+	python3 scripts/port_sdc.py $(HANDOFF_WORK)/toroa_dtl_$*.block.sdc $(HANDOFF_WORK)/toroa_dtl_$*.latency \
+	  $(HANDOFF_WORK)/toroa_dtl_$*.registers -o $@ \
 	  --header "# $(call HANDOFF_HEADER,flow/handoff_ports.tcl and scripts/port_sdc.py): ports of the timing model"
 
 $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_VIEWS) scripts/manifest.py

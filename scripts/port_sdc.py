@@ -61,6 +61,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("block_sdc")
     parser.add_argument("latency")
+    parser.add_argument("registers")
     parser.add_argument("-o", "--output", required=True)
     parser.add_argument("--header", required=True)
     args = parser.parse_args()
@@ -116,6 +117,50 @@ def main():
                          f"-master_clock [get_clocks {{{master}}}] {shape} {target}")
         kept_clocks.add(name)
 
+    # The model clocks the registers behind a divided clock on its master's
+    # edges. A port that the block times against a divided port clock, and
+    # whose registers all run on one divided clock, gets that clock's cycles
+    # back by a multicycle path; a port that also reaches other registers
+    # keeps one master cycle, which is tighter. Its setup check also takes
+    # the uncertainty of the registers' clock, as in the block.
+    uncertainty = {}
+    for command in commands(args.block_sdc):
+        words = command.split()
+        if words[0] == "set_clock_uncertainty" and len(words) == 4:
+            uncertainty[(words[3], words[1])] = words[2]
+
+    def ratio_to_port_clock(name):
+        ratio = 1
+        while name not in port_clocks:
+            if name not in generated:
+                return None, None
+            master, edges, _ = generated[name]
+            if edges:
+                first, second, third = (int(edge) for edge in edges.split())
+                if second - first != 1 or (third - first) % 2:
+                    sys.exit(f"port_sdc: divided clock not understood: {name} edges {edges}")
+                ratio *= (third - first) // 2
+            name = master
+        return name, ratio
+
+    spans = {}
+    for line in open(args.registers):
+        words = line.split()
+        if len(words) < 3 or words[1] not in ("input", "output"):
+            sys.exit(f"port_sdc: unparsed register clock line: {line.strip()}")
+        port, direction, clock = words[:3]
+        clocks = [name.strip("{}") for name in words[3:]]
+        if clock not in derived:
+            sys.exit(f"port_sdc: {port} is timed against {clock}, which is no generated port clock")
+        if len(clocks) != 1:
+            continue
+        master, ratio = ratio_to_port_clock(clocks[0])
+        if master is None or ratio == 1:
+            continue
+        if master != ratio_to_port_clock(clock)[0]:
+            sys.exit(f"port_sdc: {port} reaches {clocks[0]}, which is not timed from the master of {clock}")
+        spans.setdefault((direction, clock, clocks[0], master, ratio), []).append(port)
+
     lines = [args.header]
     for command in commands(args.block_sdc):
         words = command.split()
@@ -168,6 +213,25 @@ def main():
                 lines.append(narrowed)
             continue
         sys.exit(f"port_sdc: command not handled: {words[0]}")
+
+    for (direction, clock, register_clock, master, ratio), ports in sorted(spans.items()):
+        listed = " ".join(f"[get_ports {{{port}}}]" for port in sorted(ports))
+        if direction == "input":
+            span = f"-end -from [list {listed}] -to [get_clocks {{{master}}}]"
+        else:
+            span = f"-start -from [get_clocks {{{master}}}] -to [list {listed}]"
+        relation = "reach only" if direction == "input" else "are launched only from"
+        lines.append(f"# {len(ports)} {direction}s on {clock} {relation} {register_clock} registers: "
+                     f"{ratio} cycles of {master}")
+        lines.append(f"set_multicycle_path -setup {ratio} {span}")
+        lines.append(f"set_multicycle_path -hold {ratio - 1} {span}")
+        if direction == "input":
+            for side in ("setup", "hold"):
+                value = uncertainty.get((register_clock, "-" + side))
+                if value is None:
+                    sys.exit(f"port_sdc: no {side} uncertainty of {register_clock}")
+                lines.append(f"set_clock_uncertainty -{side} {value} -from [get_clocks {{{clock}}}] "
+                             f"-to [get_clocks {{{master}}}]")
 
     with open(args.output, "w") as handle:
         handle.write("\n".join(lines) + "\n")
