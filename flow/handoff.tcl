@@ -21,4 +21,23 @@ read_sdc $project_dir/constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 read_spef $spef_file
 
+# Sign-off's slews at outputs that a held input meets, from the block
+# session (flow/handoff_ports.tcl), where the two timers differ.
+set channel [open $work_dir/$name.slews]
+foreach line [split [read $channel] \n] {
+  if {[string trim $line] eq ""} {
+    continue
+  }
+  if {[llength $line] != 5} {
+    error "handoff: slew line not understood: $line"
+  }
+  lassign $line name_of_pin max_rise max_fall min_rise min_fall
+  set pin [get_pins $name_of_pin]
+  set_assigned_transition -rise -max $max_rise $pin
+  set_assigned_transition -fall -max $max_fall $pin
+  set_assigned_transition -rise -min $min_rise $pin
+  set_assigned_transition -fall -min $min_fall $pin
+}
+close $channel
+
 write_timing_model -corner $corner -library_name $name $work_dir/$name.lib

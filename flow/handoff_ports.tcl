@@ -26,6 +26,43 @@ read_sdc $project_dir/constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 write_sdc $work_dir/$name.block.sdc
 
+# Slews where a held input meets a switching output. Sign-off's timer
+# gives such an output the slowest slew of all its input arcs, those from
+# held inputs included; the model writer's timer gives held nets no slew and
+# leaves their arcs out, which made the fab and pix clock roots up to 5 ps
+# faster there and the models' fab_clk hold arcs 1 ps looser than the block.
+# The model session takes these slews as given.
+proc held_pin {pin} {
+  expr {[sta::pin_sim_logic_value $pin] in {0 1}}
+}
+set held_outputs {}
+foreach net [get_nets *] {
+  set pins [get_pins -quiet -of_objects $net]
+  if {![llength $pins] || ![held_pin [lindex $pins 0]]} {
+    continue
+  }
+  foreach pin $pins {
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    foreach output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
+      if {![held_pin $output] && [llength [get_timing_edges -from $pin -to $output]]} {
+        dict set held_outputs [get_full_name $output] 1
+      }
+    }
+  }
+}
+set channel [open $work_dir/$name.slews w]
+foreach name_of_pin [lsort [dict keys $held_outputs]] {
+  set pin [get_pins $name_of_pin]
+  set slews {}
+  foreach property {slew_max_rise slew_max_fall slew_min_rise slew_min_fall} {
+    lappend slews [format %.4f [get_property $pin $property]]
+  }
+  puts $channel [list $name_of_pin {*}$slews]
+}
+close $channel
+
 # clock arrivals
 report_worst_slack -max
 report_worst_slack -min

@@ -88,7 +88,7 @@ handoff-check: $(foreach stem,$(HANDOFF_STEMS),$(HANDOFF_CHECK_DIR)/toroa_dtl_$(
     scripts/model_table.py \
     scripts/check_abstract.py $(HANDOFF_DIR)/toroa_dtl.lef $(HANDOFF_DIR)/toroa_dtl.def
 	python3 scripts/check_abstract.py $(HANDOFF_DIR)/toroa_dtl.lef $(HANDOFF_DIR)/toroa_dtl.def
-	python3 scripts/model_table.py --limit 1.0 -o $(HANDOFF_CHECK_DIR)/models.rst \
+	python3 scripts/model_table.py --limit 0.2 -o $(HANDOFF_CHECK_DIR)/models.rst \
 	  --block $(HANDOFF_BLOCK_TIMING) \
 	  --model $(foreach stem,$(HANDOFF_STEMS),$(HANDOFF_CHECK_DIR)/toroa_dtl_$(stem).model.tsv)
 
