@@ -126,8 +126,10 @@ path-report:
 HANDOFF_DIR ?= build/handoff
 HANDOFF_WORK ?= $(HANDOFF_DIR)/work
 
+# The block session (scripts/handoff.mk) writes the slews that the model
+# session takes from sign-off's timer.
 $(HANDOFF_WORK)/toroa_dtl_%.lib: $(LAYOUT_DIR)/7_eco.odb flow/handoff.tcl $(LAYOUT_FLOW) $(wildcard constraints/*.sdc) \
-    $(HANDOFF_DIR)/toroa_dtl_SS.spef $(HANDOFF_DIR)/toroa_dtl_FF.spef
+    $(HANDOFF_DIR)/toroa_dtl_SS.spef $(HANDOFF_DIR)/toroa_dtl_FF.spef $(HANDOFF_WORK)/toroa_dtl_%.block.tsv
 	@mkdir -p $(@D)
 	stem=$*; tag=$${stem##*_}; corner=slow; [ $$tag = FF ] && corner=fast; \
 	  HANDOFF_MODE=$${stem%_*} LAYOUT_CORNERS=$$corner HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) \
