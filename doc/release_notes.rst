@@ -2,25 +2,36 @@
 Release notes
 =============
 
-After release 1.0
-=================
+Release 1.1
+===========
 
-These changes follow release 1.0 and belong to the next release. Its whole
-sign-off run with the release bars has not been made yet.
+Release 1.1 corrects the timing models of release 1.0. No layout stage
+changed: the layout, its GDS and netlists are those of release 1.0 (run
+R10), and only the models committed in views/, their port SDC and the
+scripts that write them differ. Its release run is recorded in the run table
+(run record Release 1.1).
 
-========================================== ======== ==========================================================
-change                                     commit   reason
-========================================== ======== ==========================================================
-timing models with the reference           23d58d8  timed as one instance against the block, the 1.0 models
-registers' arrivals in a port SDC, and              were looser at every output (about 5%, the writer leaves
-derated clock-to-output arcs                        the derates out of clock-to-output arcs) and at the fab
-                                                    and pix inputs (8.5 to 8.9 ps)
-hand-off rules in scripts/handoff.mk, and  844f1c8  the model check and the abstract check of the run record
-make handoff-check                                  Hand-off views and model check
-========================================== ======== ==========================================================
+============================================ ======== ==========================================================
+change                                       commit   reason
+============================================ ======== ==========================================================
+timing models with the reference registers'  23d58d8  timed as one instance against the block, the 1.0 models
+arrivals in a port SDC, and derated                   were looser at every output (about 5%, the writer leaves
+clock-to-output arcs                                  the derates out of clock-to-output arcs) and at the fab
+                                                      and pix inputs (8.5 to 8.9 ps)
+hand-off rules in scripts/handoff.mk, and    844f1c8  the model check and the abstract check of the run record
+make handoff-check                                    Hand-off views and model check
+AXI4-Lite ports of the models get two core   9b103ef  the models timed the cfg_clk registers on every core
+cycles and cfg_clk's uncertainty in the               edge, so those ports were a core cycle tighter than the
+port SDC (flow/handoff_ports.tcl)                     block (-536 ps setup slack at perf SS)
+models take sign-off's slews where a held    a3cc459  the writer's timer gives held nets no slew, so the fab
+input meets a switching output                        and pix clock roots read up to 5 ps faster and the models
+(flow/handoff.tcl, flow/handoff_ports.tcl)            were up to 1.0 ps looser at fab_clk hold and outputs
+============================================ ======== ==========================================================
 
-No layout stage changed. The layout, its GDS and netlists are those of
-release 1.0, and only the committed models in views/ differ.
+The models of this release are nowhere looser than the block by more than
+0.125 ps, and tighter where they cannot credit the clock path that the
+AXI4-Lite registers share with cfg_clk_out (20 to 36 ps) and at the
+latency-free bounds of the asynchronous and scan pins.
 
 Release 1.0
 ===========
@@ -73,8 +84,8 @@ Known limitations
 
 The timing models of release 1.0 are looser than the block at every output
 by about 5% of the clock-to-output delay and at the fab and pix inputs by
-8.5 to 8.9 ps at setup, so a top level timed with them must use the
-corrected models of the next release (views/ on main).
+8.5 to 8.9 ps at setup, so a top level timed with them must use the models
+of release 1.1.
 
 The open items of this release are listed in the README, each with its figure
 and the run that gave it. Those that bind the top level are the fabric latency
