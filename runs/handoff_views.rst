@@ -10,7 +10,7 @@ hold slack per port group is compared with the block's own, timed in the same
 mode and at the same corner on the routed DEF with the hand-off SPEF, one
 corner a session. Both sides are timed without input drivers, as the models
 are written. The check fails where a model is looser than the block by more
-than 1 ps in any group.
+than 0.2 ps in any group (1 ps until commit a3cc459).
 
 Parasitics
 ==========
@@ -47,11 +47,39 @@ five groups, for three reasons.
   early derate to the early groups (those with an sdf_cond) and its late
   derate to the others. Outputs then agree within 0.9 ps.
 * Divided clock. The model times the registers behind cfg_clk on every
-  core clock edge, which gives the AXI4-Lite ports one core cycle instead of
-  two. A multicycle path of 2 on those ports was tried and dropped: some of
-  them reach core clock registers, which the model cannot tell apart, and
-  the low-mode models then came out up to 33.2 ps looser at setup (low FF
-  s_axil_in). The ports are left at one core cycle, which is tighter.
+  core clock edge, which gave the AXI4-Lite ports one core cycle instead of
+  two (-536 ps setup slack at perf SS). A multicycle path of 2 on all of
+  them came out up to 33.2 ps looser than the block at setup (low FF
+  s_axil_in), and was dropped at first, on the guess that some of those
+  ports reach core clock registers. They do not: the block session now
+  lists the clocks of the registers that each port on cfg_clk_out reaches
+  or is launched from, and in perf and low all 61 inputs with a path reach
+  cfg_clk registers only, and all 38 outputs with a path come from them.
+  The 33.2 ps were the clock uncertainty: the model's capture clock is the
+  core clock (26.67 ps at perf, 53.34 ps at low) where the block's is
+  cfg_clk (53.33 and 106.67 ps). The port SDC now gives those ports the
+  multicycle path and the inputs cfg_clk's setup and hold uncertainty
+  (scripts/port_sdc.py, from the list in flow/handoff_ports.tcl); a port that
+  reached other registers too would keep one core cycle.
+* Held inputs. On the fab_clk ports the model's hold arcs were about 1 ps
+  smaller than the block's (139.67 against 140.66 ps for
+  ``m_axi_rdata[80]``), and every output about 0.5 to 0.9 ps faster. The
+  same path timed in the writer's session and in sign-off's timer showed
+  the cause: sign-off's timer gives an output the slowest slew of all its
+  input arcs, those from inputs held by case analysis included, and the
+  writer's timer gives held nets no slew and leaves their arcs out. At the
+  fab clock root mux (AO22), whose held select (112 ps, an INVx1 on four
+  far loads) and scan_clk inputs are slow, the late rise slew reads 29.5 ps
+  in sign-off's timer and 24.6 ps in the writer's, so the writer's fab and
+  pix clocks arrive about 1 ps early. The block session now lists each
+  output that a held input meets (eight in perf: the fab and pix root
+  muxes, the core clock OR, the three reset scan muxes and two others) with
+  sign-off's slews, and the model session assigns them
+  (set_assigned_transition in flow/handoff.tcl). m_axi_rdata[80] hold then
+  reads 40.77 ps in the model against 40.70 in the block. The model writer
+  of OpenROAD, which shares sign-off's timer, was tried as well: its models
+  have scalar tables, leave the derates out of every arc (m_axi_in 15 ps
+  looser at hold) and relate cfg_clk_out to itself, so it was not taken.
 
 Latency-free bounds (set_max_delay -ignore_clock_latency) from input ports
 were 16 to 185 ps loose, because the model's setup arcs subtract the clock
@@ -75,95 +103,109 @@ fail: the model as first written, under a port SDC that took the layout
 tool's reference registers and, for outputs, the early arrival for -max
 delays (corrected with the reference registers).
 
+The second comparison, perf at SS, is the models of release 1.0's fixes
+(commit 0836c07) against those with sign-off's slews at held-input outputs
+(commit 4be31bc), with the same port SDC. At a limit of 0.2 ps the check
+fails on the first in six groups and passes on the second:
+
+==================== ============================ =========================
+perf at SS           setup, model minus block     hold, model minus block
+==================== ============================ =========================
+m_axi_in             -0.7 before, -0.7 after      +1.0 before, +0.1 after
+m_axi_out            +0.5 before, -0.4 after      -0.3 before, -0.3 after
+pix_out              +0.6 before, -0.3 after      -0.2 before, -0.2 after
+pix_ready            -0.5 before, -0.5 after      +0.6 before, -0.3 after
+wb_in                -0.4 before, -0.4 after      +1.0 before, +0.1 after
+wb_out               +0.9 before, -0.0 after      -0.1 before, -0.1 after
+==================== ============================ =========================
+
 Results
 =======
 
 Figures are in ps, and a positive difference is a looser model ("extra": the
 model has a check that the block has not). The table is written by
 scripts/model_table.py to build/handoff_check/models.rst, from the views of
-commit 0836c07.
+commit 4be31bc.
 
 
 ========== ====== ========== =========== =========== ========== ========== ========== =========
 mode       corner group      setup block setup model setup diff hold block hold model hold diff
 ========== ====== ========== =========== =========== ========== ========== ========== =========
-perf       SS     m_axi_in   56.323      55.604      -0.7       40.700     41.690     +1.0
-perf       SS     m_axi_out  204.356     204.850     +0.5       190.792    190.491    -0.3
-perf       SS     s_axil_in  361.436     -536.161    -897.6     59.868     27.774     -32.1
-perf       SS     s_axil_out 560.717     -359.696    -920.4     151.339    120.098    -31.2
-perf       SS     pix_out    1237.850    1238.441    +0.6       156.803    156.610    -0.2
-perf       SS     pix_ready  836.003     835.478     -0.5       69.089     69.717     +0.6
-perf       SS     wb_in      175.437     175.084     -0.4       58.195     59.220     +1.0
-perf       SS     wb_out     189.620     190.496     +0.9       154.428    154.313    -0.1
+perf       SS     m_axi_in   56.323      55.584      -0.7       40.700     40.770     +0.1
+perf       SS     m_axi_out  204.356     203.920     -0.4       190.792    190.471    -0.3
+perf       SS     s_axil_in  361.436     326.080     -35.4      59.868     27.764     -32.1
+perf       SS     s_axil_out 560.717     529.191     -31.5      151.339    120.095    -31.2
+perf       SS     pix_out    1237.850    1237.552    -0.3       156.803    156.598    -0.2
+perf       SS     pix_ready  836.003     835.458     -0.5       69.089     68.827     -0.3
+perf       SS     wb_in      175.437     175.064     -0.4       58.195     58.320     +0.1
+perf       SS     wb_out     189.620     189.596     -0.0       154.428    154.293    -0.1
 perf       SS     async      842.485     562.703     -279.8     none       none
-perf       SS     scan_in    1778.135    1666.723    -111.4     none       none
-perf       SS     scan_out   1689.025    1403.599    -285.4     none       none
-perf       FF     m_axi_in   272.867     272.766     -0.1       18.464     18.793     +0.3
-perf       FF     m_axi_out  351.585     351.515     -0.1       96.289     96.174     -0.1
-perf       FF     s_axil_in  602.167     -279.930    -882.1     16.833     -3.081     -19.9
-perf       FF     s_axil_out 700.655     -208.137    -908.8     67.745     48.181     -19.6
-perf       FF     pix_out    1430.717    1430.638    -0.1       68.576     68.452     -0.1
-perf       FF     pix_ready  1209.802    1209.309    -0.5       26.327     26.658     +0.3
-perf       FF     wb_in      326.567     326.616     +0.0       14.238     14.553     +0.3
-perf       FF     wb_out     338.828     338.810     -0.0       75.439     75.389     -0.0
+perf       SS     scan_in    1778.135    1666.703    -111.4     none       none
+perf       SS     scan_out   1689.025    1403.939    -285.1     none       none
+perf       FF     m_axi_in   272.867     272.726     -0.1       18.464     18.503     +0.0
+perf       FF     m_axi_out  351.585     351.360     -0.2       96.289     96.134     -0.2
+perf       FF     s_axil_in  602.167     582.346     -19.8      16.833     -3.046     -19.9
+perf       FF     s_axil_out 700.655     680.808     -19.8      67.745     48.220     -19.5
+perf       FF     pix_out    1430.717    1430.378    -0.3       68.576     68.415     -0.2
+perf       FF     pix_ready  1209.802    1209.269    -0.5       26.327     26.408     +0.1
+perf       FF     wb_in      326.567     326.576     +0.0       14.238     14.283     +0.0
+perf       FF     wb_out     338.828     338.533     -0.3       75.439     75.353     -0.1
 perf       FF     async      864.843     676.395     -188.4     none       none
-perf       FF     scan_in    1887.647    1811.885    -75.8      none       none
-perf       FF     scan_out   1827.340    1647.083    -180.3     none       none
-low        SS     m_axi_in   56.323      55.604      -0.7       40.700     41.690     +1.0
-low        SS     m_axi_out  204.356     204.850     +0.5       190.792    190.491    -0.3
-low        SS     s_axil_in  1197.002    -563.236    -1760.2    59.868     27.359     -32.5
-low        SS     s_axil_out 1396.283    -413.441    -1809.7    151.339    119.693    -31.6
-low        SS     pix_out    5010.083    5010.675    +0.6       156.803    156.610    -0.2
-low        SS     pix_ready  4608.237    4607.711    -0.5       69.089     69.717     +0.6
-low        SS     wb_in      175.437     175.084     -0.4       58.195     59.220     +1.0
-low        SS     wb_out     189.620     190.496     +0.9       154.428    154.313    -0.1
+perf       FF     scan_in    1887.647    1811.845    -75.8      none       none
+perf       FF     scan_out   1827.340    1647.703    -179.6     none       none
+low        SS     m_axi_in   56.323      55.584      -0.7       40.700     40.770     +0.1
+low        SS     m_axi_out  204.356     203.920     -0.4       190.792    190.471    -0.3
+low        SS     s_axil_in  1197.002    1161.246    -35.8      59.868     27.359     -32.5
+low        SS     s_axil_out 1396.283    1364.352    -31.9      151.339    119.695    -31.6
+low        SS     pix_out    5010.083    5009.785    -0.3       156.803    156.598    -0.2
+low        SS     pix_ready  4608.237    4607.691    -0.5       69.089     68.827     -0.3
+low        SS     wb_in      175.437     175.064     -0.4       58.195     58.320     +0.1
+low        SS     wb_out     189.620     189.596     -0.0       154.428    154.293    -0.1
 low        SS     async      842.485     560.403     -282.1     none       none
-low        SS     scan_in    1778.135    1664.423    -113.7     none       none
-low        SS     scan_out   1689.025    1401.270    -287.8     none       none
-low        FF     m_axi_in   272.867     272.766     -0.1       18.464     18.793     +0.3
-low        FF     m_axi_out  351.585     351.515     -0.1       96.289     96.174     -0.1
-low        FF     s_axil_in  1437.733    -306.880    -1744.6    16.833     -3.366     -20.2
-low        FF     s_axil_out 1536.221    -261.756    -1798.0    67.745     47.911     -19.8
-low        FF     pix_out    5202.950    5202.871    -0.1       68.576     68.452     -0.1
-low        FF     pix_ready  4982.035    4981.542    -0.5       26.327     26.658     +0.3
-low        FF     wb_in      326.567     326.616     +0.0       14.238     14.553     +0.3
-low        FF     wb_out     338.828     338.810     -0.0       75.439     75.389     -0.0
+low        SS     scan_in    1778.135    1664.403    -113.7     none       none
+low        SS     scan_out   1689.025    1401.660    -287.4     none       none
+low        FF     m_axi_in   272.867     272.726     -0.1       18.464     18.503     +0.0
+low        FF     m_axi_out  351.585     351.360     -0.2       96.289     96.134     -0.2
+low        FF     s_axil_in  1437.733    1417.632    -20.1      16.833     -3.326     -20.2
+low        FF     s_axil_out 1536.221    1516.084    -20.1      67.745     47.941     -19.8
+low        FF     pix_out    5202.950    5202.611    -0.3       68.576     68.415     -0.2
+low        FF     pix_ready  4982.035    4981.502    -0.5       26.327     26.408     +0.1
+low        FF     wb_in      326.567     326.576     +0.0       14.238     14.283     +0.0
+low        FF     wb_out     338.828     338.533     -0.3       75.439     75.353     -0.1
 low        FF     async      864.843     674.504     -190.3     none       none
-low        FF     scan_in    1887.647    1809.994    -77.7      none       none
-low        FF     scan_out   1827.340    1645.163    -182.2     none       none
-scan_shift SS     m_axi_in   1561.427    1511.895    -49.5      none       none
-scan_shift SS     m_axi_out  1683.533    1387.054    -296.5     none       none
-scan_shift SS     s_axil_in  1529.428    1458.215    -71.2      none       none
-scan_shift SS     s_axil_out none        1452.561    extra      none       none
-scan_shift SS     pix_out    1648.000    1368.907    -279.1     none       none
-scan_shift SS     pix_ready  1267.444    1189.795    -77.6      none       none
-scan_shift SS     wb_in      1736.198    1681.365    -54.8      none       none
-scan_shift SS     wb_out     1713.168    1422.676    -290.5     none       none
-scan_shift SS     async      1284.745    1233.385    -51.4      none       none
-scan_shift SS     scan_in    1778.135    1713.015    -65.1      none       none
-scan_shift SS     scan_out   1689.025    1399.689    -289.3     none       none
-scan_shift FF     m_axi_in   1767.191    1734.127    -33.1      none       none
-scan_shift FF     m_axi_out  1838.356    1640.384    -198.0     none       none
-scan_shift FF     s_axil_in  1770.754    1724.697    -46.1      none       none
-scan_shift FF     s_axil_out none        1682.558    extra      none       none
-scan_shift FF     pix_out    1841.715    1648.265    -193.4     none       none
-scan_shift FF     pix_ready  1632.113    1583.417    -48.7      none       none
-scan_shift FF     wb_in      1870.780    1837.977    -32.8      none       none
-scan_shift FF     wb_out     1868.702    1670.855    -197.8     none       none
-scan_shift FF     async      1643.725    1595.057    -48.7      none       none
-scan_shift FF     scan_in    1887.647    1846.207    -41.4      none       none
-scan_shift FF     scan_out   1827.340    1630.439    -196.9     none       none
+low        FF     scan_in    1887.647    1809.954    -77.7      none       none
+low        FF     scan_out   1827.340    1645.806    -181.5     none       none
+scan_shift SS     m_axi_in   1561.427    1511.785    -49.6      none       none
+scan_shift SS     m_axi_out  1683.533    1386.274    -297.3     none       none
+scan_shift SS     s_axil_in  1529.428    1457.795    -71.6      none       none
+scan_shift SS     s_axil_out none        1452.988    extra      none       none
+scan_shift SS     pix_out    1648.000    1368.139    -279.9     none       none
+scan_shift SS     pix_ready  1267.444    1189.695    -77.7      none       none
+scan_shift SS     wb_in      1736.198    1681.255    -54.9      none       none
+scan_shift SS     wb_out     1713.168    1421.896    -291.3     none       none
+scan_shift SS     async      1284.745    1232.595    -52.1      none       none
+scan_shift SS     scan_in    1778.135    1712.915    -65.2      none       none
+scan_shift SS     scan_out   1689.025    1398.914    -290.1     none       none
+scan_shift FF     m_axi_in   1767.191    1734.037    -33.2      none       none
+scan_shift FF     m_axi_out  1838.356    1640.184    -198.2     none       none
+scan_shift FF     s_axil_in  1770.754    1724.057    -46.7      none       none
+scan_shift FF     s_axil_out none        1683.228    extra      none       none
+scan_shift FF     pix_out    1841.715    1648.085    -193.6     none       none
+scan_shift FF     pix_ready  1632.113    1583.337    -48.8      none       none
+scan_shift FF     wb_in      1870.780    1837.897    -32.9      none       none
+scan_shift FF     wb_out     1868.702    1670.655    -198.0     none       none
+scan_shift FF     async      1643.725    1594.417    -49.3      none       none
+scan_shift FF     scan_in    1887.647    1846.117    -41.5      none       none
+scan_shift FF     scan_out   1827.340    1630.240    -197.1     none       none
 ========== ====== ========== =========== =========== ========== ========== ========== =========
 
-``make handoff-check`` still fails on one group: wb_in hold at SS, in perf
-and low, is 1.025 ps looser in the model than in the block (59.220 against
-58.195 ps), just over the 1 ps allowed; m_axi_in hold is 0.99 ps looser. On
-these paths the model's hold arcs are about 1 ps smaller than the block's
-late capture clock arrival, hold time and early data delay give in OpenSTA
-(139.67 against 140.66 ps for ``m_axi_rdata[80]``), and the setup arcs of the
-same ports are tighter by about as much. This points to a difference of
-about 1 ps in the clock tree delay between the model writer's timer and
-OpenSTA. It is not fixed.
+``make handoff-check`` passes: no model is looser than the block by more
+than 0.2 ps. The largest looseness left is 0.125 ps (wb_in hold at SS, 58.320
+against 58.195 ps), 0.07 ps at m_axi_in and 0.08 ps at pix_ready hold at FF.
+It is the rest of the two timers' difference in the clock tree below the
+assigned slews (220.831 against 220.901 ps at the capture register of
+``m_axi_rdata[80]``, from effective loads that differ in the third decimal)
+and the two decimals of the model's tables. It is listed, not fixed.
 
 Tighter groups
 ==============
@@ -177,13 +219,13 @@ Where a model is tighter than the block, the causes are these.
   arrival (about 300 ps at SS and 200 ps at FF). scan_out and, in
   scan_shift, every output keep the launch clock arrival in the model's
   clock-to-output arcs, which the block's bound leaves out.
-* AXI4-Lite. The ports get one core cycle instead of two (882 to 1,810 ps
-  tighter at setup, and negative: -536.2 ps at perf SS). At hold they are 20
-  to 33 ps tighter, because the block credits the common clock path of the
-  cfg_clk_out pin and the cfg registers and the model cannot; at FF the
-  model's s_axil_in hold slack is -3.1 (perf) and -3.4 ps (low). A top that
-  times these ports with the model sees those misses, which the block has
-  not.
+* AXI4-Lite. The block credits the clock path that the cfg_clk_out pin
+  shares with the cfg registers (common path pessimism), and a model
+  cannot, so these ports are 20 to 36 ps tighter at setup and hold. At FF
+  the model's s_axil_in hold slack is -3.0 (perf) and -3.4 ps (low) where
+  the block's is +16.8 ps: a top that times these ports with the model sees
+  a hold miss that the block has not, and pays for it with a few hold
+  buffers at the top.
 * scan_shift. s_axil_out has no constrained path in the block and one in the
   model.
 
@@ -218,7 +260,9 @@ Not checked
 The models are compared at the port groups only, with no input drivers and
 no wire at the top. The clock-to-output arcs get the block's 5% derate
 throughout; a path from an SRAM (10%) would be a little loose, and every
-output group agrees within 0.9 ps. Paths with -ignore_clock_latency bounds
-and the AXI4-Lite ports are compared only as tighter. The GDS, the netlists
+output group is tighter than the block by 0.0 to 0.4 ps. Paths with
+-ignore_clock_latency bounds are compared only as tighter. The assigned
+slews hold sign-off's values at eight outputs per mode; a slew that the two
+timers read differently elsewhere is seen only through the port groups. The GDS, the netlists
 and the SPEF are copied or written as they are and are not compared with the
 layout here beyond the manifest's checksums.
