@@ -186,8 +186,12 @@ Not checked
 Paths were ranked in perf at SS only, setup only. Hold, the low mode and the
 FF corner were read only where named above. The next steps above were not
 tried. The skew of the flops alone, without the lockup latches, was not
-measured, and the missing rising transition at the scan gate was observed
-but not traced into the views. The 79.7 ps reading leaves 0.3 ps under the
+measured. The missing rising transition at the scan gate has a known
+cause: in scan_shift the gate's ENA is held at 1 (scan_mode selects
+scan_clk), and OpenSTA passes no rising edge through an ASAP7 ICG whose ENA
+or SE is held at 1 (sign-off's closing notes, section asap7); sign-off times
+those registers itself, but the own clock check, which runs in OpenSTA,
+measures them on the falling transition. The 79.7 ps reading leaves 0.3 ps under the
 specification's 80 ps.
 
 Following this record, the clock check extracts with the cut resistances set

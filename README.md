@@ -100,7 +100,7 @@ Each item below is open or thin on release 1.0. Figures name their run.
 | mutants 105 and 106 | survive the top-level bench in every sign-off run; no port can see them, and the unit benches catch them | sign-off mutants; verification notes |
 | SRAM views | typical only, with assumed power: SRAM paths, IR drop (VDD 1.60%, VSS 1.30%) and power (87.65 mW) are estimates | sign-off |
 | the layout tool's extraction | differs from sign-off's on 52,818 of 53,268 nets, so the flow's own slack reads +15.4 ps where sign-off reads +20.0 ps, and the ECO rounds repair on it; the hand-off SPEF and the own checks use OpenROAD's extraction, which equals sign-off's | Hand-off views and model check |
-| scan_clk at the core mux's scan gate | the timer passes only the falling transition, so 9,132 core sinks are timed on it, in the own check too; not traced into the cell views | Worst setup paths and scan_clk skew |
+| scan_clk at the core mux's scan gate | OpenSTA passes no rising edge through an ICG whose ENA is held at 1, as that gate's is in scan shift, so the own clock check times its 9,132 core sinks on the falling transition (sign-off times them itself) | Worst setup paths and scan_clk skew |
 
 The hold buffers of the two ECO rounds (2,040 and 670) are accounted for in
 the closure record, and the rounds repair different endpoints; nothing is
