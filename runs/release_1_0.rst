@@ -72,4 +72,5 @@ Not checked here
 The hand-off views of this build are those of commit af2b058. The check of
 the timing models against the block (run record Hand-off views and model
 check) followed the release, found the 1.0 models looser than the block and
-led to corrected models on main, for which no release run has been made.
+led to corrected models, released with release 1.1 (run record Release
+1.1).

@@ -25,6 +25,7 @@ R8    d31c8bb    sign-off        +30.8     0         n/a       n/a        0     
 R9    4c18e10    ECO, GDS        +15.4     0         +10.0     0 tracks   0     8,125      ``shift_hold.rst``
 R10   82962eb    sign-off        +15.4     0         +9.9      0 tracks   0     8,151      ``shift_hold.rst``
 1.0   af2b058    release         +15.4     0         +9.9      0 tracks   0     8,151      ``release_1_0.rst``
+1.1   b5b4b00    release         +15.4     0         +9.9      0 tracks   0     8,151      ``release_1_1.rst``
 ===== ========== =============== ========= ========= ========= ========== ===== ========== =============================
 
 Bench runs that decided something have records here too.
@@ -32,7 +33,9 @@ Bench runs that decided something have records here too.
 tolerates.
 
 Run 1.0 is R10 rebuilt from a clean checkout and signed off with the release
-bars; its sign-off and the record run on the same layout both passed. The
+bars; its sign-off and the record run on the same layout both passed. Run
+1.1 is the same layout, rebuilt again with the corrected timing models, and
+signed off with the release bars. The
 closure record of R10 (hold buffers, placed timing) is in
 ``closure_record.rst``, its worst paths and scan_clk skew in
 ``worst_paths.rst`` and its clock figures in ``clock_figures.rst``.

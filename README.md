@@ -12,29 +12,27 @@ is placed four times in a west-east row.
 
 ![layout](runs/layout.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit af2b058. `make release` on a clean checkout rebuilt
+Release 1.1 is commit b5b4b00. `make release` on a clean checkout rebuilt
 the netlist, the final layout and its hand-off views from an empty build
-folder (begun at the commit before, which differs only in the release
-recipe), and ran the whole sign-off with the release bars in PERF, LOW and
-scan shift, then every check of the project's own. The sign-off ended
-SIGNOFF PASS and every own check passed (run record Release 1.0). The
-layout is that of run R10, rebuilt unchanged, and its figures were recorded
-by a sign-off run of their own in runs/signoff.csv. Later commits change the
-hand-off scripts and the committed timing models, under a new entry in
-doc/release_notes.rst, and documents and run records. No layout stage has
-changed since, and rtl/, constraints/ and flow/ change only with such an
-entry.
+folder, and ran the whole sign-off with the release bars in PERF, LOW and
+scan shift, then every check of the project's own: "SIGNOFF PASS
+toroa_dtl: 30 passed; not applicable: frozen, antenna, levels, faults", and
+every own check passed (run record Release 1.1). The layout is that of run
+R10 and of release 1.0, rebuilt unchanged (same DEF and netlist checksums),
+and its figures are those recorded in runs/signoff.csv. Release 1.1
+replaces the timing models of release 1.0, which were looser than the block
+(doc/release_notes.rst); later commits change documents and run records
+only, and rtl/, constraints/ and flow/ change only with a new release entry.
 
 Closed in this release: every target of the specification in the status
 table, the hand-off views (LEF abstract and timing models committed in
-views/ and held equal by sign-off), and the closure record of the final
-layout (runs/closure_record.rst). The model check after the release found
-the 1.0 timing models looser than the block; main holds corrected models
-for the next release (doc/release_notes.rst). What is open or thin is listed under Open
-items below. The block is flat, so its sign-off timing is already flat
-timing, and signoff/pending lists nothing.
+views/ and held equal by sign-off, models no looser than the block by more
+than 0.125 ps at any port group), and the closure record of the final layout
+(runs/closure_record.rst). What is open or thin is listed under Open items
+below. The block is flat, so its sign-off timing is already flat timing,
+and signoff/pending lists nothing.
 
 ## Documents
 
@@ -51,8 +49,8 @@ timing, and signoff/pending lists nothing.
 
 ## Status
 
-Figures come from the release 1.0 run on the final layout (run R10, rebuilt
-at commit af2b058): the sign-off run (`make release`; the same figures
+Figures come from the release 1.1 run on the final layout (run R10, rebuilt
+at commit b5b4b00, as for release 1.0): the sign-off run (`make release`; the same figures
 recorded by `make signoff SIGNOFF_ARGS=--record` in runs/signoff.csv), the
 project's own checks run by it, and the testbench on the RTL. Figures that touch the SRAM macros rest on their typical-only views
 and assumed power, and are estimates.
@@ -81,13 +79,13 @@ and assumed power, and are estimates.
 | pass-through latency | exactly 2 fab_clk cycles | 2 cycles in every run | bench | met |
 | instances | about 50,000 | 35,827 synthesized; 50,071 standard cells placed and routed, taps and fill aside | synthesis, layout | met |
 | scan shift through every chain | 16 chains | 16 of 16 pass | own check | met |
-| DRC, LVS, routing, equivalence, gate-level simulation, crossings, coverage | pass | pass | release 1.0 sign-off | met |
+| DRC, LVS, routing, equivalence, gate-level simulation, crossings, coverage | pass | pass | release 1.1 sign-off | met |
 | mutants | every survivor answered | 30 of 30 and 18 of 20 caught; 105 and 106 seen by no port, caught by unit benches | sign-off mutants, make unit-tests | met |
 | no control output unknown after reset (four states) | none | none on the RTL and the synthesized netlist | own check | met |
 
 ## Open items
 
-Each item below is open or thin on release 1.0. Figures name their run.
+Each item below is open or thin on release 1.1. Figures name their run.
 
 | item | figure | run or record |
 |---|---|---|
@@ -95,8 +93,8 @@ Each item below is open or thin on release 1.0. Figures name their run.
 | scan_clk skew in scan shift | 79.7 ps against 80 ps, between a pix-tree lockup latch and the core tree's far corner | own check; Worst setup paths and scan_clk skew |
 | placed timing as placed | -49.2 ps (5.5%) before any setup repair; +33.4 ps after a trial repair, 13.4 ps above the sign-off figure | Closure record (placed timing before the tree) |
 | fabric latency | the decoder rate holds up to 105 ns only with FETCH.OUTSTANDING programmed to 48; at the reset value of 32 it holds to 75 ns and reads 86.2% at the plan's 100 ns | Fabric latency tolerance |
-| timing models of release 1.0 | looser than the block at every output (about 5%) and at the fab and pix inputs (8.5 to 8.9 ps); corrected in views/ on main after the release, whose own release run has not been made | Hand-off views and model check |
-| timing models on main | wb_in hold at SS 1.025 ps looser than the block (limit of `make handoff-check` 1 ps, which fails); the AXI4-Lite groups are a core cycle tighter (-536 ps setup at perf SS), so a top closing those ports on the models sees misses the block has not; exceptions given with -through or -to are left out (none ends at a port) | Hand-off views and model check |
+| timing models of release 1.0 | looser than the block at every output (about 5%) and at the fab and pix inputs (8.5 to 8.9 ps); replaced by those of release 1.1, which a top must use | Hand-off views and model check |
+| timing models of release 1.1 | up to 0.125 ps looser than the block (wb_in hold at SS; the two timers' clock-tree delays below the assigned slews and the tables' two decimals); the AXI4-Lite ports 20 to 36 ps tighter, as a model cannot credit the clock path they share with cfg_clk_out, so their hold slack at FF reads -3.0 ps (perf) and -3.4 ps (low) in the model and a top needs a few hold buffers there; exceptions given with -through or -to are left out (none ends at a port) | Hand-off views and model check |
 | mutants 105 and 106 | survive the top-level bench in every sign-off run; no port can see them, and the unit benches catch them | sign-off mutants; verification notes |
 | SRAM views | typical only, with assumed power: SRAM paths, IR drop (VDD 1.60%, VSS 1.30%) and power (87.65 mW) are estimates | sign-off |
 | the layout tool's extraction | differs from sign-off's on 52,818 of 53,268 nets, so the flow's own slack reads +15.4 ps where sign-off reads +20.0 ps, and the ECO rounds repair on it; the hand-off SPEF and the own checks use OpenROAD's extraction, which equals sign-off's | Hand-off views and model check |
