@@ -38,7 +38,7 @@ shift
 case $kind in
   rtl)
     out=$(realpath -m "$1")
-    sources=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+    sources=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "${XPROP_DESIGN:-design.json}")
     sources=$(for file in $sources; do echo -n "$project/$file "; done)
     options=(--timescale 1ns/1ps -v)
     clkgen_registers=u_clkgen.u_coremux.token_a,u_clkgen.u_coremux.token_b,u_clkgen.u_coremux.enable_a,u_clkgen.u_coremux.enable_b
