@@ -4,12 +4,20 @@ SIGNOFF_CONFIG := signoff/toroa_dtl.toml
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 MODES := perf low scan_shift
 
-.PHONY: all cases lint bench unit-tests clkgen-test elab-check synth equiv early ci-faults bumps signoff release pin-order FORCE
+# The hand-off views come from the last ECO stage. The hand-off scripts read
+# the final database by the release 1.1 stage name, so the stage is copied to
+# a folder of its own under that name.
+ECO1_STAGE := 8_eco1
+HANDOFF_LAYOUT := $(BUILD)/eco1/final
+
+.PHONY: all cases lint bench synth-netlist unit-tests clkgen-test elab-check synth equiv early ci-faults bumps signoff release pin-order FORCE
 all: synth
 
 include tools/tools.mk
 include tools/layout.mk
 -include scripts/signoff.mk
+include scripts/eco.mk
+include tools/eco.mk
 include scripts/handoff.mk
 
 # test cases from the reference model
@@ -46,6 +54,8 @@ $(SYNTH_DIR)/timing/%.summary: $(SYNTH_DIR)/toroa_dtl.v scripts/timing_summary.t
 	  timeout 1200 sta -no_init -exit scripts/timing_summary.tcl > $(@D)/$*.log 2>&1 || { tail $(@D)/$*.log; exit 1; }
 	@echo "== $*"; cat $@
 
+synth-netlist: $(SYNTH_DIR)/toroa_dtl.v
+
 synth: $(SYNTH_DIR)/cells.txt $(foreach mode,$(MODES) flow,$(SYNTH_DIR)/timing/$(mode).summary)
 
 equiv: $(EQ_DIR)/passed
@@ -63,22 +73,37 @@ ci-faults: $(LAYOUT_DIR)/3_place.odb
 bumps: $(LAYOUT_DIR)/2_pdn.odb
 	python3 scripts/bumps.py --def $(LAYOUT_DIR)/2_pdn.def -o signoff/toroa_dtl.bumps.toml
 
-# whole sign-off on the final layout, then the project's own checks
-signoff: final handoff
-	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_ARGS) --out $(BUILD)/signoff/toroa_dtl || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	exit $$status
+# Whole sign-off of both configurations: the release 1.1 layout as toroa_dtl
+# and the ECO layout as toroa_dtl_eco1. The first runs while the hand-off
+# views are written from the ECO database, which the second judges. A run
+# that records (SIGNOFF_ARGS=--record) waits for the first, since both write
+# runs/signoff.csv. Then every own check on the ECO layout.
+SIGNOFF_THREADS ?= 5
+HANDOFF_JOBS ?= 2
 
-# release: the whole sign-off with the release bars on the final layout and
-# its hand-off views, then every own check. A release compares its figures
-# with runs/signoff.csv, which a run of its own records (SIGNOFF_ARGS=--record
-# on make signoff).
-release: final handoff
+define signoff_both
+	@mkdir -p $(BUILD)/signoff
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 4 --release $(SIGNOFF_ARGS) --out $(BUILD)/signoff/toroa_dtl || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(1) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/toroa_dtl \
+	  > $(BUILD)/signoff/toroa_dtl.log 2>&1 & base=$$!; \
+	case " $(SIGNOFF_ARGS) " in *" --record "*) wait $$base || status=1 ;; esac; \
+	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff || status=1; \
+	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_THREADS) $(1) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/toroa_dtl_eco1 || status=1; \
+	wait $$base || status=1; \
+	echo "== toroa_dtl ($(BUILD)/signoff/toroa_dtl.log)"; grep -v "^    " $(BUILD)/signoff/toroa_dtl.log; \
+	grep -q "^SIGNOFF PASS" $(BUILD)/signoff/toroa_dtl.log || status=1; \
+	$(MAKE) --no-print-directory eco1-checks || status=1; \
 	exit $$status
+endef
+
+signoff: final eco1-final eco1-synth
+	$(call signoff_both,)
+
+# release: the whole sign-off of both configurations with the release bars,
+# then every own check. A release compares its figures with runs/signoff.csv,
+# which a run of its own records (SIGNOFF_ARGS=--record on make signoff).
+release: final eco1-final eco1-synth
+	$(call signoff_both,--release)
 
 # pin order for the integration notes, from the final layout
 pin-order: $(LAYOUT_DIR)/7_eco.odb scripts/pin_order.py

@@ -7,6 +7,7 @@ FINAL_DEF ?= $(LAYOUT_DIR)/7_eco.def
 FINAL_NETLIST ?= $(LAYOUT_DIR)/7_eco.v
 FLOORPLAN_DEF ?= $(LAYOUT_DIR)/1_floorplan.def
 SYNTH_NETLIST ?= $(SYNTH_DIR)/toroa_dtl.v
+XPROP_DESIGN ?= design.json
 PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
 
 # Sessions run two at a time with one thread each, whatever make's -j.
@@ -83,7 +84,7 @@ xprop-sim:
 
 xprop-sim-rtl:
 	@mkdir -p $(CHECKS_DIR)
-	@tools/xprop_sim.sh --clkgen-known rtl $(CHECKS_DIR)/xprop/rtl > $(CHECKS_DIR)/xprop_rtl.log 2>&1; status=$$?; \
+	@XPROP_DESIGN=$(XPROP_DESIGN) tools/xprop_sim.sh --clkgen-known rtl $(CHECKS_DIR)/xprop/rtl > $(CHECKS_DIR)/xprop_rtl.log 2>&1; status=$$?; \
 	  cat $(CHECKS_DIR)/xprop_rtl.log; grep -h "^MISS" $(CHECKS_DIR)/xprop_rtl.log | sed 's/^MISS //' >> $(CHECKS_DIR)/pending.txt; \
 	  exit $$status
 

@@ -1,0 +1,59 @@
+# Functional ECO 1 on the release 1.1 layout: FETCH.OUTSTANDING resets to 48.
+# The RTL, model and bench changes are patches under eco/eco1, applied to a
+# copy of the sources, so the release 1.1 layout still builds from rtl/.
+ECO1_DIR := $(BUILD)/eco1
+ECO1_SOURCE := $(ECO1_DIR)/source
+ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
+ECO1_COPIED := design.json $(shell git ls-files rtl tb model tests 2>/dev/null)
+ECO1_RTL := $(addprefix $(ECO1_SOURCE)/,$(RTL))
+ECO1_CONFIG := signoff/toroa_dtl_eco1.toml
+
+$(ECO1_DIR)/source.sha: FORCE
+	@python3 scripts/stamp.py $@ $(ECO1_COPIED) $(ECO1_PATCHES) scripts/eco_design.py
+
+$(ECO1_DIR)/design.json: $(ECO1_DIR)/source.sha
+	rm -rf $(ECO1_SOURCE)
+	mkdir -p $(ECO1_SOURCE)
+	tar cf - $(ECO1_COPIED) | tar xf - -C $(ECO1_SOURCE)
+	for patch in $(ECO1_PATCHES); do \
+	  patch -p1 -s -d $(ECO1_SOURCE) --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	cd $(ECO1_SOURCE) && python3 model/gen_cases.py > /dev/null
+	python3 scripts/eco_design.py design.json --source $(ECO1_SOURCE) -o $@
+
+.PHONY: eco1-source eco1-synth eco1 eco1-final eco1-equiv eco1-diff eco1-bench
+eco1-source: $(ECO1_DIR)/design.json
+
+# the patched RTL through the release's synthesis script, for equivalence
+eco1-synth: $(ECO1_DIR)/design.json
+	$(MAKE) --no-print-directory synth-netlist SYNTH_DIR=$(ECO1_DIR)/synth RTL="$(ECO1_RTL)"
+
+eco1: $(LAYOUT_DIR)/$(ECO1_STAGE).odb
+eco1-final: $(LAYOUT_DIR)/$(ECO1_STAGE).gds
+
+$(LAYOUT_DIR)/$(ECO1_STAGE).gds: $(LAYOUT_DIR)/$(ECO1_STAGE).odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $(LAYOUT_DIR)/$(ECO1_STAGE).def --out $@ > $(LAYOUT_DIR)/$(ECO1_STAGE)_gds.log 2>&1 \
+	  || { tail $(LAYOUT_DIR)/$(ECO1_STAGE)_gds.log; exit 1; }
+
+# the ECO's bench, as CI runs it
+ECO1_BENCH_OUT ?= $(BUILD)/signoff/eco1_bench
+
+eco1-bench: $(ECO1_DIR)/design.json
+	signoff run $(ECO1_CONFIG) --only lock,design,bench -j 4 --out $(ECO1_BENCH_OUT)
+
+# the ECO database where the hand-off reads it
+$(HANDOFF_LAYOUT)/7_eco.odb: $(LAYOUT_DIR)/$(ECO1_STAGE).odb $(LAYOUT_DIR)/$(ECO1_STAGE).gds
+	@mkdir -p $(@D)
+	for kind in def v gds odb; do cp $(LAYOUT_DIR)/$(ECO1_STAGE).$$kind $(@D)/7_eco.$$kind || exit 1; done
+
+# every own check on the ECO layout, with the patched RTL, and the ECO's
+# equivalence runs
+ECO1_CHECKS := FINAL_DEF=$(LAYOUT_DIR)/$(ECO1_STAGE).def FINAL_NETLIST=$(LAYOUT_DIR)/$(ECO1_STAGE).v \
+  SYNTH_DIR=$(ECO1_DIR)/synth CHECKS_DIR=$(BUILD)/checks_eco1 XPROP_DESIGN=$(ECO1_DIR)/design.json
+
+.PHONY: eco1-checks
+eco1-checks: eco1-final eco1-synth
+	@status=0; \
+	$(MAKE) --no-print-directory own-checks $(ECO1_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory eco1-diff || status=1; \
+	exit $$status
