@@ -134,10 +134,15 @@ address   name          type reset        fields
 0x02C     HDR_BASE_HI   RW   0x0000_0000  [7:0] header plane address bits 39:32
 0x030     SIZE          RW   0x0001_0001  [7:0] PAGES_X; [23:16] PAGES_Y (0 is taken as 1)
 0x034     MODE          RW   0x0000_0000  [1:0] ROTATION (0, 90, 180, 270 degrees); [4] MIRROR
-0x038     FETCH         RW   0x0034_0020  [5:0] OUTSTANDING (1 to 48; 0 taken as 1, above 48
+0x038     FETCH         RW   0x0034_0030  [5:0] OUTSTANDING (1 to 48; 0 taken as 1, above 48
                                           as 48); [11:8] QOS_NORMAL; [15:12] QOS_URGENT;
                                           [19:16] QOS_LINES; [23:20] ARCACHE; [26:24] ARPROT
 ========= ============= ==== ============ =====================================================
+
+FETCH.OUTSTANDING resets to 48 from release 1.2 on, in the shadow, pending
+and active sets. Release 1.1 and earlier reset it to 32 (FETCH reads
+0x0034_0020), which holds the decoder rate on coded tiles only up to 75 ns of
+fabric latency.
 
 SRC_BASE, HDR_BASE, SIZE, MODE and FETCH are shadow registers. CTRL.UPDATE
 copies all of them into the pending set at once, with PAGES and OUTSTANDING

@@ -242,7 +242,7 @@ outstanding-burst limit is full.
 ``RREADY`` is low only while a tile beat waits in the walker's input register
 for the full read-beat FIFO; a beat offered behind it, header or tile, waits
 too. The number of bursts in flight (issued and not ended by RLAST,
-header reads included) is limited by the FETCH register, 1 to 48 (reset 32).
+header reads included) is limited by the FETCH register, 1 to 48 (reset 48).
 
 Fabric latency and the port bound
 ---------------------------------
@@ -253,8 +253,8 @@ beat. At the port's 16 bytes per ns the decoder's 4 pixels per 1.125 GHz cycle
 header beats: 3.31 data beats at 90 and 270 degrees (one header beat per four
 tiles) and 3.43 at 0 and 180 degrees (one per eight). Keeping 100 beats in
 flight at 3.3 beats a tile needs about 31 bursts by this count. The measured bound
-below shows that the reset limit of 32 is not enough on coded tiles at 100
-ns, and the workload programs 48.
+below shows that a limit of 32 is not enough on coded tiles at 100 ns, so the
+limit resets to 48, the largest value the register accepts.
 Coded tiles of four beats are fetch-bound at about 84% of the decoder rate at
 90 degrees, a limit of the port and not of the decoder.
 
@@ -272,13 +272,13 @@ decoder_rate_pct at 100     workload   75 ns          105 ns
 no output gap after a stall stall      255 ns         305 ns
 =========================== ========== ============== ==============
 
-The top level must keep two assumptions. The fabric latency must stay at or
-below 105 ns with FETCH.OUTSTANDING programmed to 48, because on coded tiles
-the reset value of 32 holds the decoder rate only up to 75 ns (86.2% at 100
-ns). A 10 us fabric stall then leaves no gap in the output, since the stall
-run has none up to 255 ns at the reset value and 305 ns at 48. At 48 the
-walker never had more than 42 bursts in flight, so the loss above 105 ns comes
-from its header lookahead and not from the limit.
+The top level must keep the fabric latency at or below 105 ns with
+FETCH.OUTSTANDING at its reset value of 48. Software that lowers it to 32
+holds the decoder rate on coded tiles only up to 75 ns (86.2% at 100 ns),
+which was the reset value up to release 1.1. A 10 us fabric stall leaves no
+gap in the output up to 305 ns at 48 and 255 ns at 32. At 48 the walker never
+had more than 42 bursts in flight, so the loss above 105 ns comes from its
+header lookahead and not from the limit.
 
 Prefetch window and QoS
 -----------------------
@@ -607,9 +607,9 @@ Outstanding bursts
 
 At 100 ns of fabric latency and one beat per ns, 100 beats must be in flight.
 At 3.3 beats a tile and a header beat every four tiles this is about 31
-bursts, so the FETCH.OUTSTANDING reset value is 32. The register accepts up to
-48, which coded tiles need at 100 ns because they are shorter. The latency
-that each setting tolerates is given under Fabric latency and the port bound.
+bursts. Coded tiles are shorter and need more at 100 ns, so FETCH.OUTSTANDING
+resets to 48, the largest value the register accepts. The latency that each
+setting tolerates is given under Fabric latency and the port bound.
 
 Floorplan
 =========

@@ -2,6 +2,39 @@
 Release notes
 =============
 
+Release 1.2
+===========
+
+Release 1.2 is release 1.1 with one functional ECO: FETCH.OUTSTANDING resets
+to 48 in place of 32. At 32 the block missed its own decoder-rate target at
+the fabric latency that the plan assumes, reading 86.2% at 100 ns on coded
+tiles, where 48 holds 100% up to 105 ns (run record Fabric latency
+tolerance). Software no longer has to program the field for the rated
+throughput. 48 is the largest value the register accepts, and at 48 the
+walker never had more than 42 bursts in flight, so no larger limit would
+help.
+
+The change was made as a late ECO on the routed database of release 1.1,
+which still builds as it did: rtl/, constraints/ and flow/ are those of
+release 1.1, and the RTL, reference model and testbench changes are patches
+under eco/eco1 that make applies to a copy of the sources. One OR gate with
+the core reset before each of the three register bits that change (bit 4 of
+the field in the shadow, pending and active sets) was placed on free sites
+next to its register, and only the touched nets were routed again. The run
+record Release 1.2 gives the census, the equivalence runs and the figures
+before and after.
+
+================================================ ================ ==================================================
+change                                           commits          reason
+================================================ ================ ==================================================
+FETCH.OUTSTANDING reset value 48 (eco/eco1       6fc2077          the reset value of 32 missed the decoder rate at
+patches to the RTL, model and testbench)                          the plan's 100 ns of fabric latency (86.2%)
+ECO stage 8_eco1 on the routed release 1.1       6fc2077, 9045d90 the change as a functional ECO, with the release
+database (eco/eco1/layout.tcl)                                    1.1 layout left as it is
+hand-off views from the ECO database; make       6fc2077, ed47246 the views belong to the layout that is handed
+signoff and make release sign off both layouts                    off, and both layouts stay signed off
+================================================ ================ ==================================================
+
 Release 1.1
 ===========
 

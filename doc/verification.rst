@@ -435,6 +435,58 @@ drained levels are still low, because the far sides raise them only after
 seeing the new request, so the release condition fails whatever
 ``rd_cleared`` reads.
 
+ECO 1 testbench
+===============
+
+Release 1.2 resets FETCH.OUTSTANDING to 48 by a functional ECO on the
+release 1.1 layout. The RTL, model and testbench of release 1.1 stay in
+rtl/, model/ and tb/, and the changes are patches under eco/eco1 that make
+applies to a copy (``make eco1-source``), which the sign-off configuration
+``toroa_dtl_eco1`` and CI (``make eco1-bench``) run. The patched testbench
+differs from the one above as follows.
+
+* FETCH is written with byte strobe 0b1110, so FETCH.OUTSTANDING keeps its
+  reset value in every run and the fabric model's bursts-in-flight check
+  uses 48. The ``workload`` run therefore runs coded tiles at 100 ns of
+  fabric latency without writing the field, and ``stall`` and
+  ``modeswitch`` run at the reset value too. ``+outstanding=N`` still writes
+  the whole register.
+* Every run reads FETCH (0x0034_0030) in the first cycle after power-on.
+  ``resets`` reads it after each core reset alone (with bursts in flight,
+  in a fabric stall and at six phases after a crossing transfer) and after
+  all three resets together. Before each such reset the run leaves 0x11 in
+  the shadow's OUTSTANDING byte without an update, so a shadow set that
+  kept its value through the reset would read back 0x0034_0011. A copy of
+  the RTL whose shadow kept OUTSTANDING through the reset failed every one
+  of these reads.
+* ``regs`` expects 0x0034_0030 among the reset values and writes the run's
+  FETCH again after its byte-strobe sweep, which leaves the field at 0.
+* The unit bench of the registers expects the new reset value.
+* The model holds the FETCH field layout, the 1 to 48 range and the reset
+  values of the twelve registers that the bench checks, with three unit
+  tests (``python3 -m unittest tests.test_model`` in the copy, 28 tests).
+
+The pending and active sets reset to 48 as well, but an update always copies
+the shadow set first, so no port shows their reset value. Equivalence with
+the patched RTL covers them (run record Release 1.2).
+
+The patched testbench was run once on the unpatched RTL (the bench and model
+patches alone, ``--only lock,design,bench``). Every run failed at the
+read-back after power-on, and the workload run still printed its rate:
+
+.. code-block:: text
+
+   BENCH FAIL 108.304 ns register port: register 038 read 00340020, expected 00340030 (mask ffffffff)
+   FIGURE decoder_rate_pct 86.2
+
+On the patched RTL the same runs pass (``make eco1-bench``):
+
+.. code-block:: text
+
+   fabric latency 100.0 ns, FETCH.OUTSTANDING 48 (reset value), at most 48 bursts in flight
+   FIGURE decoder_rate_pct 100.0
+   BENCH PASS
+
 CI through placement
 ====================
 
