@@ -57,3 +57,15 @@ eco1-checks: eco1-final eco1-synth
 	$(MAKE) --no-print-directory own-checks $(ECO1_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory eco1-diff || status=1; \
 	exit $$status
+
+# close-up of the ECO's gates for the run record
+$(ECO1_DIR)/eco1_cells.png: $(LAYOUT_DIR)/$(ECO1_STAGE).odb eco/eco1/picture.tcl
+	PICTURE_DEF=$(LAYOUT_DIR)/$(ECO1_STAGE).def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_splash eco/eco1/picture.tcl > $(ECO1_DIR)/picture.log 2>&1
+
+$(ECO1_DIR)/layout.png: $(LAYOUT_DIR)/$(ECO1_STAGE).odb flow/picture.tcl
+	PICTURE_DEF=$(LAYOUT_DIR)/$(ECO1_STAGE).def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit -threads $(LAYOUT_THREADS) flow/picture.tcl > $(ECO1_DIR)/layout_picture.log 2>&1
+
+.PHONY: eco1-pictures
+eco1-pictures: $(ECO1_DIR)/eco1_cells.png $(ECO1_DIR)/layout.png
