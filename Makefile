@@ -78,7 +78,7 @@ bumps: $(LAYOUT_DIR)/2_pdn.odb
 # views are written from the ECO database, which the second judges. A run
 # that records (SIGNOFF_ARGS=--record) waits for the first, since both write
 # runs/signoff.csv. Then every own check on the ECO layout.
-SIGNOFF_THREADS ?= 5
+SIGNOFF_THREADS ?= 4
 HANDOFF_JOBS ?= 2
 
 define signoff_both
