@@ -254,6 +254,22 @@ of a committed model changed by 20 ps it failed::
     FAIL  rebuilt      6 of 7 items passed, 13 s
             fail views/toroa_dtl_perf_SS.lib: 1 entries differ from build/handoff/toroa_dtl_perf_SS.lib: toroa_dtl/cfg_clk_out/timing/cell_rise/values (256.07 against 236.07)
 
+Release 1.2
+===========
+
+From release 1.2 on, ``make handoff`` writes the views from the ECO 1
+database (stage 8_eco1), and the ``[[rebuilt]]`` entries moved to
+``signoff/toroa_dtl_eco1.toml``. In the hand-off SPEF 647 nets change
+capacitance: the rerouted core reset net ``_14834_`` most (+2.1 fF, one
+new load), the neighbours of the eight rerouted nets by their coupling (at
+most 0.41 fF, clock nets by at most 0.05 fF). The models
+move by up to 0.3 ps, and the setup constraint of ``s_axil_bready`` at FF by
+2.2 ps. ``make handoff-check`` on these views passes at 0.2 ps: no model is
+looser than the block by more than 0.125 ps (wb_in hold at SS), the AXI4-Lite
+groups are 20 to 36 ps tighter, and the models' s_axil_in hold slack at FF is
+-3.0 ps (perf) and -3.3 ps (low). The abstract check passes, and the LEF
+abstract differs from release 1.1's only in its first line.
+
 Not checked
 ===========
 

@@ -26,6 +26,8 @@ R9    4c18e10    ECO, GDS        +15.4     0         +10.0     0 tracks   0     
 R10   82962eb    sign-off        +15.4     0         +9.9      0 tracks   0     8,151      ``shift_hold.rst``
 1.0   af2b058    release         +15.4     0         +9.9      0 tracks   0     8,151      ``release_1_0.rst``
 1.1   b5b4b00    release         +15.4     0         +9.9      0 tracks   0     8,151      ``release_1_1.rst``
+E1    6fc2077    ECO, sign-off   +15.4     0         +9.9      n/a        0     8,151      ``release_1_2.rst``
+1.2   9ba2cfc    release         +15.4     0         +9.9      n/a        0     8,151      ``release_1_2.rst``
 ===== ========== =============== ========= ========= ========= ========== ===== ========== =============================
 
 Bench runs that decided something have records here too.
@@ -40,9 +42,15 @@ closure record of R10 (hold buffers, placed timing) is in
 ``closure_record.rst``, its worst paths and scan_clk skew in
 ``worst_paths.rst`` and its clock figures in ``clock_figures.rst``.
 
+Run E1 is functional ECO 1 (FETCH.OUTSTANDING resets to 48) on the routed
+database of release 1.1, signed off as ``toroa_dtl_eco1`` with ``--record``.
+Run 1.2 rebuilt both layouts from a clean checkout and signed off both with
+the release bars; its hand-off views come from the ECO layout.
+
 The hand-off views of R10 and the check of their timing models against the
 block are recorded in ``handoff_views.rst``.
 
-``signoff.csv`` holds the main figures of the last whole sign-off run. It is
+``signoff.csv`` holds the main figures of the last whole sign-off run of each
+configuration. It is
 written by ``signoff run --record`` (``make signoff SIGNOFF_ARGS=--record``),
 and later runs are held to it within 2%.
