@@ -12,27 +12,33 @@ is placed four times in a west-east row.
 
 ![layout](runs/layout.png)
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit b5b4b00. `make release` on a clean checkout rebuilt
-the netlist, the final layout and its hand-off views from an empty build
-folder, and ran the whole sign-off with the release bars in PERF, LOW and
-scan shift, then every check of the project's own: "SIGNOFF PASS
-toroa_dtl: 30 passed; not applicable: frozen, antenna, levels, faults", and
-every own check passed (run record Release 1.1). The layout is that of run
-R10 and of release 1.0, rebuilt unchanged (same DEF and netlist checksums),
-and its figures are those recorded in runs/signoff.csv. Release 1.1
-replaces the timing models of release 1.0, which were looser than the block
-(doc/release_notes.rst); later commits change documents and run records
-only, and rtl/, constraints/ and flow/ change only with a new release entry.
+Release 1.2 is commit 9ba2cfc. It hands off the layout of functional
+ECO 1, in which FETCH.OUTSTANDING resets to 48 in place of 32, so that the
+block holds its decoder rate at the plan's 100 ns of fabric latency without
+software programming the field (86.2% at the old reset value). The change
+was made on the routed database of release 1.1: three OR gates with the core
+reset, one before each register bit that changes, on free sites next to
+their registers, and only the eight touched nets routed again (stage
+8_eco1; census, equivalence and figures before and after in the run record
+Release 1.2). rtl/, constraints/ and flow/ are those of release 1.1; the RTL,
+reference model and testbench changes are patches under eco/eco1 that make
+applies to a copy of the sources.
 
-Closed in this release: every target of the specification in the status
-table, the hand-off views (LEF abstract and timing models committed in
-views/ and held equal by sign-off, models no looser than the block by more
-than 0.125 ps at any port group), and the closure record of the final layout
-(runs/closure_record.rst). What is open or thin is listed under Open items
-below. The block is flat, so its sign-off timing is already flat timing,
-and signoff/pending lists nothing.
+`make release` on a clean checkout rebuilt the release 1.1 layout (same DEF
+and netlist checksums as R10), the ECO layout and the hand-off views from an
+empty build folder, and signed off both layouts with the release bars in
+PERF, LOW and scan shift:
+
+    SIGNOFF PASS toroa_dtl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS toroa_dtl_eco1: 31 passed; not applicable: antenna, levels, faults
+
+Every own check then passed on the ECO layout (run record Release 1.2; the
+run took 8,398 s). The hand-off views in views/ come from the ECO database.
+Later commits change documents and run records only, and rtl/, constraints/
+and flow/ change only with a new release entry (doc/release_notes.rst). What is open or thin is listed under Open items
+below; signoff/pending lists nothing.
 
 ## Documents
 
@@ -44,16 +50,21 @@ and signoff/pending lists nothing.
 | doc/verification.rst | reference model, test cases and testbench runs |
 | doc/integration.rst | pin order, abutment, clocks, fabric latency, power, supplies and hand-off views for the top level |
 | doc/release_notes.rst | changes since the RTL freeze, hand-off views and known limitations of each release |
+| eco/eco1 | functional ECO 1: patches to the RTL, model and testbench, the ECO stage and its picture script |
 | runs/runs.rst | table of runs and a record of each run that decided something |
 | tools/README.rst | the synthesis, layout, simulation and equivalence tools, their versions and which step each runs |
 
 ## Status
 
-Figures come from the release 1.1 run on the final layout (run R10, rebuilt
-at commit b5b4b00, as for release 1.0): the sign-off run (`make release`; the same figures
-recorded by `make signoff SIGNOFF_ARGS=--record` in runs/signoff.csv), the
-project's own checks run by it, and the testbench on the RTL. Figures that touch the SRAM macros rest on their typical-only views
-and assumed power, and are estimates.
+Figures come from the release 1.2 run on the ECO 1 layout: its sign-off as
+`toroa_dtl_eco1` (`make release`; the same figures recorded by run E1 in
+runs/signoff.csv), the project's own checks on that layout, and the patched
+testbench. The release 1.1 layout, signed off in the same run as
+`toroa_dtl`, reads the same timing, clock, power and drop figures to within
+0.01 ps and 0.001 mW (before-and-after table in the run record Release
+1.2). The placed-timing row is from R10, which the ECO did not touch.
+Figures that touch the SRAM macros rest on their typical-only views and
+assumed power, and are estimates.
 
 | target (specification) | limit | measured | source | status |
 |---|---|---|---|---|
@@ -71,30 +82,32 @@ and assumed power, and are estimates.
 | clock-pin slew at TT (sign-off) | 60 ps | 44.4 ps | sign-off clocks | met |
 | SLVT share | 32% of cells | 3.21% | own check | met |
 | static IR drop per rail | 3% | VDD 1.60%, VSS 1.30% (estimate) | sign-off ir | met |
-| decoder throughput on coded tiles | 100% of 4 px/cycle | 100% | bench workload | met |
+| decoder throughput on coded tiles | 100% of 4 px/cycle | 100% at FETCH.OUTSTANDING's reset value, 100 ns fabric latency | bench workload | met |
 | four-beat coded tiles (port bound) | reported | 83.7% | bench fourbeat | reported |
 | scan-out throughput | 2 px per pix_clk | 100% | bench workload | met |
 | no underflow across a 10 us fabric stall, PERF, 90 degrees | none | none, two stalls | bench stall | met |
-| mode switch PERF-LOW-PERF | 30 ns, no phase under 400 ps | 12.9 / 10.6 ns at the pins; no short phase in the clock-generation bench | bench modeswitch, make clkgen-test | met |
+| mode switch PERF-LOW-PERF | 30 ns, no phase under 400 ps | 14.5 / 11.2 ns at the pins; no short phase in the clock-generation bench | bench modeswitch, make clkgen-test | met |
 | pass-through latency | exactly 2 fab_clk cycles | 2 cycles in every run | bench | met |
-| instances | about 50,000 | 35,827 synthesized; 50,071 standard cells placed and routed, taps and fill aside | synthesis, layout | met |
+| instances | about 50,000 | 35,827 synthesized (release 1.1); 50,074 standard cells placed and routed, taps and fill aside (release 1.1's 50,071 and the 3 ECO gates) | synthesis, layout | met |
 | scan shift through every chain | 16 chains | 16 of 16 pass | own check | met |
-| DRC, LVS, routing, equivalence, gate-level simulation, crossings, coverage | pass | pass | release 1.1 sign-off | met |
+| DRC, LVS, routing, equivalence, gate-level simulation, crossings, coverage | pass | pass, both layouts | release 1.2 sign-off | met |
+| ECO census (own goals) | 3 cells added; none removed, resized or moved; 8 nets rerouted | 3, 0, 0, 0, 8 | sign-off frozen and goals | met |
 | mutants | every survivor answered | 30 of 30 and 18 of 20 caught; 105 and 106 seen by no port, caught by unit benches | sign-off mutants, make unit-tests | met |
-| no control output unknown after reset (four states) | none | none on the RTL and the synthesized netlist | own check | met |
+| no control output unknown after reset (four states) | none | none on the patched RTL and its synthesized netlist | own check | met |
 
 ## Open items
 
-Each item below is open or thin on release 1.1. Figures name their run.
+Each item below is open or thin on release 1.2. Figures name their run.
 
 | item | figure | run or record |
 |---|---|---|
 | setup margin, perf at SS | +20.0 ps (2.2% of the period); 16 of the 20 worst paths are the decoder's field extraction, whose launch registers sit behind one inferred clock gate and are clocked about 63 ps after their capture registers | sign-off; Worst setup paths and scan_clk skew |
 | scan_clk skew in scan shift | 79.7 ps against 80 ps, between a pix-tree lockup latch and the core tree's far corner | own check; Worst setup paths and scan_clk skew |
 | placed timing as placed | -49.2 ps (5.5%) before any setup repair; +33.4 ps after a trial repair, 13.4 ps above the sign-off figure | Closure record (placed timing before the tree) |
-| fabric latency | the decoder rate holds up to 105 ns only with FETCH.OUTSTANDING programmed to 48; at the reset value of 32 it holds to 75 ns and reads 86.2% at the plan's 100 ns | Fabric latency tolerance |
-| timing models of release 1.0 | looser than the block at every output (about 5%) and at the fab and pix inputs (8.5 to 8.9 ps); replaced by those of release 1.1, which a top must use | Hand-off views and model check |
-| timing models of release 1.1 | up to 0.125 ps looser than the block (wb_in hold at SS; the two timers' clock-tree delays below the assigned slews and the tables' two decimals); the AXI4-Lite ports 20 to 36 ps tighter, as a model cannot credit the clock path they share with cfg_clk_out, so their hold slack at FF reads -3.0 ps (perf) and -3.4 ps (low) in the model and a top needs a few hold buffers there; exceptions given with -through or -to are left out (none ends at a port) | Hand-off views and model check |
+| fabric latency | the decoder rate holds up to 105 ns at FETCH.OUTSTANDING's reset value of 48 (100% at the plan's 100 ns without writing the field); software that writes 32, release 1.1's reset value, gets 75 ns and 86.2% at 100 ns; above 105 ns the walker's header lookahead limits it | Fabric latency tolerance; Release 1.2 |
+| timing models of release 1.0 | looser than the block at every output (about 5%) and at the fab and pix inputs (8.5 to 8.9 ps); replaced in release 1.1 and, from the ECO database, in release 1.2, whose models a top must use | Hand-off views and model check |
+| timing models of release 1.2 (from the ECO database) | up to 0.125 ps looser than the block (wb_in hold at SS; the two timers' clock-tree delays below the assigned slews and the tables' two decimals); the AXI4-Lite ports 20 to 36 ps tighter, as a model cannot credit the clock path they share with cfg_clk_out, so their hold slack at FF reads -3.0 ps (perf) and -3.3 ps (low) in the model and a top needs a few hold buffers there; exceptions given with -through or -to are left out (none ends at a port) | Hand-off views and model check; Release 1.2 |
+| ECO register names | the three registers of the ECO keep their names from synthesis, which end in PP0P (reset to 0), although they now reset to 1 | Release 1.2 |
 | mutants 105 and 106 | survive the top-level bench in every sign-off run; no port can see them, and the unit benches catch them | sign-off mutants; verification notes |
 | SRAM views | typical only, with assumed power: SRAM paths, IR drop (VDD 1.60%, VSS 1.30%) and power (87.65 mW) are estimates | sign-off |
 | the layout tool's extraction | differs from sign-off's on 52,818 of 53,268 nets, so the flow's own slack reads +15.4 ps where sign-off reads +20.0 ps, and the ECO rounds repair on it; the hand-off SPEF and the own checks use OpenROAD's extraction, which equals sign-off's | Hand-off views and model check |
@@ -116,7 +129,9 @@ The test command, which CI runs, is
 
     signoff run signoff/toroa_dtl.toml --only lock,design,bench,mutants,coverage
 
-`.ci/run` runs it beside the flow through global placement (`make place`),
+`.ci/run` runs it beside the ECO's bench (`make eco1-bench`: the patches
+applied to a copy, then lock, design and bench of `toroa_dtl_eco1`), the
+flow through global placement (`make place`),
 the equivalence check of the placed netlist (`make equiv`), the early
 constraint check on the placed DEF (`make early`), the floorplan and scan
 check (`make check-layout`), the clock-generation bench, the decoder-width
@@ -126,13 +141,18 @@ check and the unit benches (`make unit-tests`).
 |---|---|
 | `make cases` | test cases from the reference model |
 | `make synth` | netlist, cell report and timing per mode |
-| `make final` | floorplan to the ECO stage and its GDS (`build/layout/7_eco.*`) |
-| `make handoff` | GDS, routed database and DEF, netlists, LEF abstract, SPEF, Liberty and port SDC per mode and corner, sign-off SDC, manifest (`build/handoff`) |
+| `make final` | floorplan to the ECO stage and its GDS (`build/layout/7_eco.*`, the release 1.1 layout) |
+| `make eco1-final` | ECO 1 on the routed release 1.1 database and its GDS (`build/layout/8_eco1.*`) |
+| `make eco1-source`, `make eco1-synth` | the patched copy of the sources (`build/eco1/source`) and its netlist by the release's synthesis script |
+| `make eco1-equiv`, `make eco1-diff` | the ECO netlist against the patched RTL, and against the release 1.1 netlist (only the three changed registers may differ) |
+| `make eco1-checks` | every own check on the ECO layout, then `eco1-diff` |
+| `make eco1-bench`, `make eco1-pictures` | the ECO's testbench as CI runs it; the layout picture and the close-up of the ECO gates |
+| `make handoff` | from the ECO database: GDS, routed database and DEF, netlists, LEF abstract, SPEF, Liberty and port SDC per mode and corner, sign-off SDC, manifest (`build/handoff`) |
 | `make views` | copies the LEF abstract and the six Liberty models from build/handoff to views/ (committed; sign-off holds them equal) |
 | `make handoff-check` | each model against the block per port group, and the abstract against the routed DEF |
-| `make release` | the final layout, its hand-off views, the whole sign-off with `--release`, then every own check |
+| `make release` | both layouts and the hand-off views, the whole sign-off of `toroa_dtl` and `toroa_dtl_eco1` with `--release`, then every own check on the ECO layout |
 | `make place-estimate`, `make path-report` | placed timing after a trial repair; one setup path at a stage |
-| `make signoff` | the whole sign-off run on the final layout, then every own check (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
+| `make signoff` | the same without the release bars (`SIGNOFF_ARGS=--record` renews runs/signoff.csv, one configuration after the other) |
 | `make own-checks` | clock skew and insertion, cell mix and outline, scan shift, four-state reset |
 | `make clkgen-test`, `make elab-check` | clock-generation bench, decoder-width rejection |
 | `make ci-faults` | planted faults that CI through placement must stop, after `make place` (doc/verification.rst) |
