@@ -33,6 +33,8 @@ ECO stage 8_eco1 on the routed release 1.1       6fc2077, 9045d90 the change as 
 database (eco/eco1/layout.tcl)                                    1.1 layout left as it is
 hand-off views from the ECO database; make       6fc2077, ed47246 the views belong to the layout that is handed
 signoff and make release sign off both layouts                    off, and both layouts stay signed off
+each sign-off at -j 4 in make signoff and make   711fda5          the two sign-offs that overlap stay within the
+release                                                           machine's memory (35 GB at the peak)
 ================================================ ================ ==================================================
 
 Release 1.1
