@@ -250,8 +250,9 @@ CI
 ==
 
 ``.ci/run`` on a clean clone with an empty HOME passed 9 of 9 steps, the
-ECO's bench among them: in 929 s on 51ec846 and in 1,044 s on ff9974b (run
-beside the release run).
+ECO's bench among them: in 929 s on 51ec846, in 1,044 s on ff9974b (run
+beside the release run) and in 795 s on 6525b79, which differs from the
+release commit in documents, run records and the table's generator only.
 
 Not checked
 ===========
