@@ -8,7 +8,9 @@ MODES := perf low scan_shift
 # the final database by the release 1.1 stage name, so the stage is copied to
 # a folder of its own under that name.
 ECO1_STAGE := 8_eco1
-HANDOFF_LAYOUT := $(BUILD)/eco1/final
+ECO2_STAGE := 9_eco2
+HANDOFF_STAGE := $(ECO2_STAGE)
+HANDOFF_LAYOUT := $(BUILD)/eco2/final
 
 .PHONY: all cases lint bench synth-netlist unit-tests clkgen-test elab-check synth equiv early ci-faults bumps signoff release pin-order FORCE
 all: synth

@@ -41,10 +41,10 @@ ECO1_BENCH_OUT ?= $(BUILD)/signoff/eco1_bench
 eco1-bench: $(ECO1_DIR)/design.json
 	signoff run $(ECO1_CONFIG) --only lock,design,bench -j 4 --out $(ECO1_BENCH_OUT)
 
-# the ECO database where the hand-off reads it
-$(HANDOFF_LAYOUT)/7_eco.odb: $(LAYOUT_DIR)/$(ECO1_STAGE).odb $(LAYOUT_DIR)/$(ECO1_STAGE).gds
+# the last ECO's database where the hand-off reads it
+$(HANDOFF_LAYOUT)/7_eco.odb: $(LAYOUT_DIR)/$(HANDOFF_STAGE).odb $(LAYOUT_DIR)/$(HANDOFF_STAGE).gds
 	@mkdir -p $(@D)
-	for kind in def v gds odb; do cp $(LAYOUT_DIR)/$(ECO1_STAGE).$$kind $(@D)/7_eco.$$kind || exit 1; done
+	for kind in def v gds odb; do cp $(LAYOUT_DIR)/$(HANDOFF_STAGE).$$kind $(@D)/7_eco.$$kind || exit 1; done
 
 # every own check on the ECO layout, with the patched RTL, and the ECO's
 # equivalence runs
@@ -69,3 +69,29 @@ $(ECO1_DIR)/layout.png: $(LAYOUT_DIR)/$(ECO1_STAGE).odb flow/picture.tcl
 
 .PHONY: eco1-pictures
 eco1-pictures: $(ECO1_DIR)/eco1_cells.png $(ECO1_DIR)/layout.png
+
+# Timing ECO 2 on the release 1.2 layout: faster clock gates for the
+# decoder's field-extraction registers. No source changes, so the sign-off
+# reads ECO 1's patched sources and netlist.
+ECO2_DIR := $(BUILD)/eco2
+ECO2_CONFIG := signoff/toroa_dtl_eco2.toml
+
+.PHONY: eco2 eco2-final eco2-equiv eco2-checks
+eco2: $(LAYOUT_DIR)/$(ECO2_STAGE).odb
+eco2-final: $(LAYOUT_DIR)/$(ECO2_STAGE).gds
+
+$(LAYOUT_DIR)/$(ECO2_STAGE).gds: $(LAYOUT_DIR)/$(ECO2_STAGE).odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $(LAYOUT_DIR)/$(ECO2_STAGE).def --out $@ > $(LAYOUT_DIR)/$(ECO2_STAGE)_gds.log 2>&1 \
+	  || { tail $(LAYOUT_DIR)/$(ECO2_STAGE)_gds.log; exit 1; }
+
+# every own check on the ECO 2 layout, with the scan_clk skew target of
+# the margin recovery, and the ECO's equivalence run
+ECO2_CHECKS := FINAL_DEF=$(LAYOUT_DIR)/$(ECO2_STAGE).def FINAL_NETLIST=$(LAYOUT_DIR)/$(ECO2_STAGE).v \
+  SYNTH_DIR=$(ECO1_DIR)/synth CHECKS_DIR=$(BUILD)/checks_eco2 XPROP_DESIGN=$(ECO1_DIR)/design.json \
+  CLOCK_SCAN_SKEW_TARGET=60
+
+eco2-checks: eco2-final eco1-synth
+	@status=0; \
+	$(MAKE) --no-print-directory own-checks $(ECO2_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory eco2-equiv || status=1; \
+	exit $$status

@@ -48,14 +48,6 @@ sdc = ["constraints/low.sdc"]
 name = "scan_shift"
 sdc = ["constraints/scan_shift.sdc"]
 
-[[rebuilt]]
-committed = "views/*.lef"
-built = "build/handoff/*.lef"
-
-[[rebuilt]]
-committed = "views/*.lib"
-built = "build/handoff/*.lib"
-
 [[macro]]
 name = "fakeram7_256x256"
 model = ["rtl/macros/fakeram7_256x256.v"]
