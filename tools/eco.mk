@@ -78,3 +78,44 @@ $(ECO1_DIFF_DIR)/report.json: $(LAYOUT_DIR)/7_eco.odb $(LAYOUT_DIR)/$(ECO1_STAGE
 eco1-diff: eco1-equiv scripts/eco_points.py
 	$(MAKE) --no-print-directory $(ECO1_DIFF_DIR)/report.json
 	python3 scripts/eco_points.py $(ECO1_DIFF_DIR)/report.json --expect $(ECO1_EXPECTED) -o $(ECO1_DIFF_DIR)/points.txt
+
+# ECO 2 stage on the routed release 1.2 database
+$(LAYOUT_DIR)/$(ECO2_STAGE).sha: $(LAYOUT_DIR)/$(ECO1_STAGE).odb eco/eco2/layout.tcl flow/reports.tcl
+
+$(LAYOUT_DIR)/$(ECO2_STAGE).odb: $(LAYOUT_DIR)/$(ECO2_STAGE).sha
+	ECO_INPUT=$(ECO1_STAGE) ECO_STAGE=$(ECO2_STAGE) $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit \
+	  -log $(LAYOUT_DIR)/$(ECO2_STAGE).log eco/eco2/layout.tcl
+
+# The ECO 2 netlist against the ECO 1 netlist: sizes and one buffer on a
+# scan input, so every register is paired and every point must be proved.
+ECO2_EQ_DIR := $(ECO2_DIR)/eqcheck
+
+$(ECO2_EQ_DIR)/passed: $(LAYOUT_DIR)/$(ECO1_STAGE).odb $(LAYOUT_DIR)/$(ECO2_STAGE).odb $(ECO1_EQ_DIR)/passed scripts/strip_ports.py
+	rm -rf $(ECO2_EQ_DIR)
+	mkdir -p $(ECO2_EQ_DIR)/in
+	python3 scripts/strip_ports.py $(LAYOUT_DIR)/$(ECO1_STAGE).v $(ECO2_EQ_DIR)/in/eco1.v --top toroa_dtl --port scan_out
+	python3 scripts/strip_ports.py $(LAYOUT_DIR)/$(ECO2_STAGE).v $(ECO2_EQ_DIR)/in/eco2.v --top toroa_dtl --port scan_out
+	cp $(ECO1_EQ_DIR)/in/ref.v.boxes $(ECO2_EQ_DIR)/in/boxes.v
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/eco1.v', 'in/boxes.v']" \
+	  "  - ['in/eco2.v', 'in/boxes.v']" \
+	  "verilog_design1_top: 'toroa_dtl'" \
+	  "verilog_design2_top: 'toroa_dtl'" \
+	  "liberty_files: [$(EQ_LIBS)]" \
+	  "registers: paired" \
+	  "coarse_cells: true" \
+	  "clock: [$(EQ_CLOCKS)]" \
+	  "control_rule: off" \
+	  "constants: {scan_en: 0}" \
+	  "threads: 4" \
+	  "budget_wall_s: 1800" \
+	  "report_json: report.json" \
+	  "log_file: eqcheck.log" > $(ECO2_EQ_DIR)/job.yaml
+	cd $$(realpath $(ECO2_EQ_DIR)) && timeout 2400 $(EQCHECK) --config job.yaml > run.out 2>&1; \
+	  code=$$?; grep -h "Verdict" run.out || tail -5 run.out; \
+	  if [ $$code -ne 0 ]; then echo "equivalence check exit $$code"; exit 1; fi
+	touch $@
+
+eco2-equiv: eco1-equiv $(LAYOUT_DIR)/$(ECO2_STAGE).odb
+	$(MAKE) --no-print-directory $(ECO2_EQ_DIR)/passed
