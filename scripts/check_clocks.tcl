@@ -6,6 +6,7 @@ set corner $env(CHECK_CORNER)
 set parasitics $env(CHECK_PARASITICS)
 set constraints_dir [expr {[info exists env(CHECK_CONSTRAINTS)] ? $env(CHECK_CONSTRAINTS) : "$project_dir/constraints"}]
 set misses {}
+set session_start [clock seconds]
 
 proc figure {name value} {
   puts "FIGURE ${name}_$::mode\_$::corner $value"
@@ -36,11 +37,19 @@ foreach vt {R L SL} {
 read_lef $platform_dir/lef/fakeram7_256x256.lef
 read_lef $platform_dir/lef/fakeregfile_64x64.lef
 set tag [dict get $library_tags $corner]
+
+# Sequential views come from CHECK_VIEWS, copies of the kit's in which the
+# clock gates' fall-only GCLK arc is unconditional (scripts/seq_views.py).
+# With the kit's views a gate whose enable is held high passes no rising
+# edge, so the sinks behind it would have no rise arrival.
+set views_dir $env(CHECK_VIEWS)
 foreach vt {RVT LVT SLVT} {
-  foreach group {AO_%_nldm_211120.lib.gz INVBUF_%_nldm_220122.lib.gz OA_%_nldm_211120.lib.gz SIMPLE_%_nldm_211120.lib.gz SEQ_%_nldm_220123.lib} {
+  foreach group {AO_%_nldm_211120.lib.gz INVBUF_%_nldm_220122.lib.gz OA_%_nldm_211120.lib.gz SIMPLE_%_nldm_211120.lib.gz} {
     read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_[string map [list % ${vt}_$tag] $group]
   }
+  read_liberty $views_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
 }
+puts "NOTE sequential views read from $views_dir"
 read_liberty $platform_dir/lib/NLDM/fakeram7_256x256.lib
 read_liberty $platform_dir/lib/NLDM/fakeregfile_64x64.lib
 read_def $def_file
@@ -70,11 +79,10 @@ set_propagated_clock [all_clocks]
 # Every sink is a register, latch or macro clock pin that the clock reaches,
 # clock gates excepted. Arrivals are the late (max) rise arrivals, the active
 # edge of every sink, with the SDC's derates and source latency included. A
-# sink that the timer reaches with the fall edge only (behind the scan gate
-# of the core root in scan_shift) is taken at its fall latency. Insertion is
-# the latest arrival and skew the latest minus the earliest. In scan_shift
-# the clock-generation registers are left out, because they hold no scan
-# data and are clocked from the PLL pins.
+# sink without a rise arrival is a miss. Insertion is the latest arrival and
+# skew the latest minus the earliest. In scan_shift the clock-generation
+# registers are left out, because they hold no scan data and are clocked
+# from the PLL pins.
 proc finite {value} {
   return [expr {$value ne "" && [string is double $value] && abs($value) < 1e20}]
 }
@@ -139,63 +147,7 @@ foreach {master generated} $generated_domains {
   dict set sinks_of $master $kept
 }
 
-foreach domain [dict keys $sinks_of] {
-  set sinks [dict get $sinks_of $domain]
-  if {[llength $sinks] == 0} {
-    miss clock_$domain "no register reached"
-    continue
-  }
-  # Every clock that the SDCs create on a port has the default waveform.
-  set rise_edge 0.0
-  set fall_edge [expr {[get_property [get_clocks $domain] is_generated] ? "" : [get_property [get_clocks $domain] period] / 2.0}]
-  set latest -1e9
-  set earliest 1e9
-  set latest_pin ""
-  set earliest_pin ""
-  set macros 0
-  set fall_only 0
-  foreach pin $sinks {
-    set arrival [expr {[get_property $pin arrival_max_rise] - $rise_edge}]
-    if {![finite $arrival] && $fall_edge ne ""} {
-      set arrival [expr {[get_property $pin arrival_max_fall] - $fall_edge}]
-      incr fall_only
-    }
-    if {![finite $arrival]} {
-      miss clock_$domain "no arrival at [get_full_name $pin]"
-      continue
-    }
-    if {[get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] is_memory] == 1} {
-      incr macros
-    }
-    if {$arrival > $latest} {
-      set latest $arrival
-      set latest_pin [get_full_name $pin]
-    }
-    if {$arrival < $earliest} {
-      set earliest $arrival
-      set earliest_pin [get_full_name $pin]
-    }
-  }
-  if {$fall_only} {
-    puts "NOTE $fall_only sinks of $domain have no rise arrival and are taken at their fall latency"
-  }
-  set skew [expr {$latest - $earliest}]
-  puts [format "clock %s: %d sinks (%d macro pins), earliest %.1f ps at %s, latest %.1f ps at %s" \
-    $domain [llength $sinks] $macros $earliest $earliest_pin $latest $latest_pin]
-  figure clock_insertion_${domain}_ps [format %.1f $latest]
-  figure clock_skew_${domain}_ps [format %.1f $skew]
-  if {$skew > $skew_limit} {
-    miss clock_skew_$domain [format "%.1f ps, limit %.0f" $skew $skew_limit]
-  }
-  if {[dict exists $insertion_limits $domain]} {
-    set limit [dict get $insertion_limits $domain]
-    if {$latest > $limit} {
-      miss clock_insertion_$domain [format "%.1f ps, limit %.0f" $latest $limit]
-    }
-  }
-}
-
-# root cells, late arrival out minus the latest clock input
+# root cell delay, late arrival out minus the latest clock input
 proc cell_delay {pins} {
   set output [get_pins -quiet [lindex $pins end]]
   if {$output eq ""} {
@@ -242,6 +194,76 @@ proc root_cell_pins {net_name} {
   return ""
 }
 
+# earliest and latest of a list of sinks, by name
+proc spread {names} {
+  set earliest 1e9
+  set latest -1e9
+  set earliest_name ""
+  set latest_name ""
+  foreach name $names {
+    set arrival [dict get $::late_rise $name]
+    if {$arrival > $latest} {
+      set latest $arrival
+      set latest_name $name
+    }
+    if {$arrival < $earliest} {
+      set earliest $arrival
+      set earliest_name $name
+    }
+  }
+  return [list $earliest $earliest_name $latest $latest_name]
+}
+
+set late_rise [dict create]
+set skew_of [dict create]
+foreach domain [dict keys $sinks_of] {
+  set sinks [dict get $sinks_of $domain]
+  if {[llength $sinks] == 0} {
+    miss clock_$domain "no register reached"
+    continue
+  }
+  set names {}
+  set no_rise {}
+  set macros 0
+  foreach pin $sinks {
+    set name [get_full_name $pin]
+    set arrival [get_property $pin arrival_max_rise]
+    if {![finite $arrival]} {
+      lappend no_rise $name
+      continue
+    }
+    dict set late_rise $name $arrival
+    lappend names $name
+    if {[get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] is_memory] == 1} {
+      incr macros
+    }
+  }
+  if {[llength $no_rise]} {
+    foreach name [lrange $no_rise 0 4] {
+      puts "NOTE no rise arrival at $name"
+    }
+    miss clock_$domain "[llength $no_rise] of [llength $sinks] sinks without a rise arrival, first [lindex $no_rise 0]"
+    continue
+  }
+  lassign [spread $names] earliest earliest_name latest latest_name
+  set skew [expr {$latest - $earliest}]
+  dict set skew_of $domain $skew
+  puts [format "clock %s: %d sinks (%d macro pins), earliest %.1f ps at %s, latest %.1f ps at %s" \
+    $domain [llength $sinks] $macros $earliest $earliest_name $latest $latest_name]
+  figure clock_insertion_${domain}_ps [format %.1f $latest]
+  figure clock_skew_${domain}_ps [format %.1f $skew]
+  if {$skew > $skew_limit} {
+    miss clock_skew_$domain [format "%.1f ps, limit %.0f" $skew $skew_limit]
+  }
+  if {[dict exists $insertion_limits $domain]} {
+    set limit [dict get $insertion_limits $domain]
+    if {$latest > $limit} {
+      miss clock_insertion_$domain [format "%.1f ps, limit %.0f" $latest $limit]
+    }
+  }
+}
+
+# root cells
 if {$corner eq "slow" && $mode ne "scan_shift"} {
   set active_gate [dict get {perf u_gate_a low u_gate_b} $mode]
   set gate u_clkgen.u_coremux.$active_gate.u_cell
@@ -263,6 +285,173 @@ if {$corner eq "slow" && $mode ne "scan_shift"} {
     set cell [get_cells -of_objects [get_pins [lindex $pins end]]]
     puts [format "root cell %s: %s (%s) %.1f ps" $name [get_full_name $cell] [get_property $cell ref_name] $delay]
     figure root_${name}_ps [format %.1f $delay]
+  }
+}
+
+# sinks fed from the given nets through buffers, inverters and the clock
+# input of clock gates, up to the cells in stop
+proc clock_fanout {nets stop} {
+  set found {}
+  set visited [dict create]
+  set pending $nets
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lreplace $pending end end]
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set name [get_full_name $pin]
+      set cell [get_cells -of_objects $pin]
+      if {[dict exists $visited $name] || [get_full_name $cell] in $stop} {
+        continue
+      }
+      dict set visited $name 1
+      if {[get_property $pin is_register_clock] || [get_property [get_lib_cells -of_objects $cell] is_memory] == 1} {
+        lappend found $name
+        continue
+      }
+      if {[string match ICG* [get_property $cell ref_name]]} {
+        if {[get_property $pin lib_pin_name] ne "CLK"} {
+          continue
+        }
+      } elseif {[llength [get_pins -of_objects $cell -filter "direction == input"]] != 1} {
+        continue
+      }
+      foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+        set next [get_nets -quiet -of_objects $output]
+        if {$next ne ""} {
+          lappend pending $next
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# scan_clk branches, lockup latches and the sink table
+if {[info exists env(CHECK_SINK_TABLE)]} {
+  file delete $env(CHECK_SINK_TABLE)
+}
+if {$mode eq "scan_shift" && [dict exists $skew_of scan_clk]} {
+  set scan_sinks [lmap pin [dict get $sinks_of scan_clk] {get_full_name $pin}]
+  set gate_net [get_nets -of_objects [get_pins u_clkgen.u_coremux.u_gate_scan.u_cell/GCLK]]
+  set branch_roots [list fab_root [root_cell_pins fab_clk] pix_root [root_cell_pins pix_clk] \
+    core_mux [root_cell_pins [get_full_name $gate_net]]]
+  set root_cells {}
+  foreach {branch pins} $branch_roots {
+    if {[llength $pins] < 2} {
+      miss scan_clk_branch_$branch "root cell not found"
+      continue
+    }
+    lappend root_cells [get_full_name [get_cells -of_objects [get_pins [lindex $pins end]]]]
+  }
+
+  set branch_of [dict create]
+  set branch_names {}
+  set starts [list port [get_nets {scan_clk fab_clk core_a_clk core_b_clk pix_clk}]]
+  foreach {branch pins} $branch_roots {
+    if {[llength $pins] >= 2} {
+      lappend starts $branch [get_nets -of_objects [get_pins [lindex $pins end]]]
+    }
+  }
+  foreach {branch nets} $starts {
+    lappend branch_names $branch
+    foreach name [clock_fanout $nets $root_cells] {
+      dict lappend branch_of $name $branch
+    }
+  }
+  set members [dict create]
+  set unplaced {}
+  set doubled {}
+  foreach name $scan_sinks {
+    set branches [expr {[dict exists $branch_of $name] ? [dict get $branch_of $name] : {}}]
+    if {[llength $branches] == 0} {
+      lappend unplaced $name
+    } elseif {[llength $branches] > 1} {
+      lappend doubled "$name ([join $branches {, }])"
+    } else {
+      dict lappend members [lindex $branches 0] $name
+    }
+  }
+  if {[llength $unplaced]} {
+    miss scan_clk_branch "[llength $unplaced] sinks in no branch, first [lindex $unplaced 0]"
+  }
+  if {[llength $doubled]} {
+    miss scan_clk_branch "[llength $doubled] sinks in two branches, first [lindex $doubled 0]"
+  }
+  foreach branch $branch_names {
+    set root [expr {$branch eq "port" ? "clock ports" : [get_full_name [get_cells -of_objects [get_pins [lindex [dict get $branch_roots $branch] end]]]]}]
+    if {![dict exists $members $branch]} {
+      puts "branch $branch ($root): no sinks"
+      if {$branch ne "port"} {
+        miss scan_clk_branch_$branch "no sink reached from $root"
+      }
+      continue
+    }
+    set names [dict get $members $branch]
+    lassign [spread $names] earliest earliest_name latest latest_name
+    puts [format "branch %s (%s): %d sinks, earliest %.1f ps at %s, latest %.1f ps at %s" \
+      $branch $root [llength $names] $earliest $earliest_name $latest $latest_name]
+    figure scan_branch_${branch}_earliest_ps [format %.1f $earliest]
+    figure scan_branch_${branch}_latest_ps [format %.1f $latest]
+  }
+
+  # lockup latches apart from the flops and macro pins
+  set latches [lmap pin [all_registers -clock [get_clocks scan_clk] -level_sensitive -clock_pins] {get_full_name $pin}]
+  set half_period [expr {[get_property [get_clocks scan_clk] period] / 2.0}]
+  set flops {}
+  foreach name $scan_sinks {
+    if {$name ni $latches} {
+      lappend flops $name
+    }
+  }
+  lassign [spread $flops] earliest earliest_name latest latest_name
+  puts [format "flops and macro pins of scan_clk: %d sinks, earliest %.1f ps at %s, latest %.1f ps at %s" \
+    [llength $flops] $earliest $earliest_name $latest $latest_name]
+  figure clock_insertion_scan_clk_flops_ps [format %.1f $latest]
+  figure clock_skew_scan_clk_flops_ps [format %.1f [expr {$latest - $earliest}]]
+  foreach name $latches {
+    if {$name ni $scan_sinks} {
+      continue
+    }
+    set pin [get_pins $name]
+    set cell [get_cells -of_objects $pin]
+    puts [format "lockup %s (%s): rise %.1f ps late, %.1f early; fall less half the period %.1f late, %.1f early" \
+      [get_full_name $cell] [get_property $cell ref_name] [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise] \
+      [expr {[get_property $pin arrival_max_fall] - $half_period}] [expr {[get_property $pin arrival_min_fall] - $half_period}]]
+    figure clock_arrival_[regsub -all {\W} [get_full_name $cell] _]_ps [format %.1f [get_property $pin arrival_max_rise]]
+  }
+
+  if {[info exists env(CHECK_SINK_TABLE)]} {
+    set handle [open $env(CHECK_SINK_TABLE).tmp w]
+    puts $handle [join {pin branch kind early_rise_ps late_rise_ps early_fall_ps late_fall_ps} "\t"]
+    foreach name $scan_sinks {
+      set pin [get_pins $name]
+      set kind [expr {$name in $latches ? "latch" : [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] is_memory] == 1 ? "macro" : "flop"}]
+      set row [list $name [expr {[dict exists $branch_of $name] ? [join [dict get $branch_of $name] ,] : "none"}] $kind]
+      foreach value [list [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise] \
+          [expr {[get_property $pin arrival_min_fall] - $half_period}] [expr {[get_property $pin arrival_max_fall] - $half_period}]] {
+        lappend row [expr {[finite $value] ? [format %.3f $value] : "none"}]
+      }
+      puts $handle [join $row "\t"]
+    }
+    close $handle
+    file rename -force $env(CHECK_SINK_TABLE).tmp $env(CHECK_SINK_TABLE)
+    puts "NOTE [llength $scan_sinks] sinks written to $env(CHECK_SINK_TABLE)"
+  }
+} elseif {$mode eq "scan_shift"} {
+  puts "NOTE scan_clk branches and sink table skipped, because the scan_clk sinks were not measured"
+}
+
+# skew target of the scan clock
+set skew_target [expr {[info exists env(CHECK_SCAN_SKEW_TARGET)] ? $env(CHECK_SCAN_SKEW_TARGET) : ""}]
+if {$skew_target ne "" && $mode eq "scan_shift" && $corner eq "slow"} {
+  if {![string is double -strict $skew_target]} {
+    miss scan_clk_skew_target "target '$skew_target' is not a number"
+  } elseif {![dict exists $skew_of scan_clk]} {
+    miss scan_clk_skew_target "scan_clk skew not measured"
+  } elseif {[dict get $skew_of scan_clk] > $skew_target} {
+    miss scan_clk_skew_target [format "%.1f ps, target %s" [dict get $skew_of scan_clk] $skew_target]
+  } else {
+    puts [format "NOTE scan_clk skew %.1f ps meets the target of %s ps" [dict get $skew_of scan_clk] $skew_target]
   }
 }
 
@@ -365,5 +554,6 @@ if {[info exists env(CHECK_PENDING)] && [llength $misses]} {
   }
   close $handle
 }
+puts "NOTE session of $mode $corner took [expr {[clock seconds] - $session_start}] s"
 puts "check_clocks $mode $corner: [expr {[llength $misses] ? "FAIL" : "PASS"}]"
 exit [expr {[llength $misses] ? 1 : 0}]

@@ -16,7 +16,7 @@ CLOCK_CORNERS := slow fast typ
 CLOCK_PARASITICS ?= $(CHECKS_DIR)/clocks/final.spef
 CLOCK_SESSIONS := $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),$(mode)-$(corner)))
 
-.PHONY: own-checks own-checks-selftest check-clocks check-cells scan-sim xprop-sim xprop-sim-rtl xprop-sim-netlist
+.PHONY: own-checks own-checks-selftest check-clocks compare-sinks check-clocks-selftest check-cells scan-sim xprop-sim xprop-sim-rtl xprop-sim-netlist
 
 # every own check runs, then make fails if one missed
 own-checks:
@@ -44,11 +44,28 @@ $(CHECKS_DIR)/clocks/final.spef: $(CLOCK_DEF) scripts/extract_rc.tcl
 	  > $(@D)/extract.out 2>&1 || { tail -5 $(@D)/extract.out; echo "clock_parasitics  extraction failed" >> $(CHECKS_DIR)/pending.txt; exit 1; }
 	mv $@.tmp $@
 
-$(CHECKS_DIR)/clocks/sessions.done: $(CLOCK_DEF) $(filter-out estimate,$(CLOCK_PARASITICS)) scripts/check_clocks.tcl $(wildcard constraints/*.sdc)
-	@rm -f $@ $(@D)/*.log
+# derived sequential views, written at run time and never kept in the repository
+CLOCK_VIEWS := $(CHECKS_DIR)/clocks/views
+CLOCK_KIT_VIEWS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CLOCK_VIEW_FILES := $(foreach tag,SS FF TT,$(foreach vt,RVT LVT SLVT,$(CLOCK_VIEWS)/asap7sc7p5t_SEQ_$(vt)_$(tag)_nldm_220123.lib))
+
+$(CLOCK_VIEWS)/asap7sc7p5t_SEQ_RVT_%_nldm_220123.lib $(CLOCK_VIEWS)/asap7sc7p5t_SEQ_LVT_%_nldm_220123.lib $(CLOCK_VIEWS)/asap7sc7p5t_SEQ_SLVT_%_nldm_220123.lib: scripts/seq_views.py
+	python3 scripts/seq_views.py --corner $* --kit $(CLOCK_KIT_VIEWS) --out $(CLOCK_VIEWS)
+
+# Optional scan_clk skew target in ps, checked in scan_shift at the slow
+# corner. The sessions run again whenever it changes.
+CLOCK_SCAN_SKEW_TARGET ?=
+$(CHECKS_DIR)/clocks/skew_target.txt: FORCE
+	@mkdir -p $(@D)
+	@echo '$(CLOCK_SCAN_SKEW_TARGET)' | cmp -s - $@ || echo '$(CLOCK_SCAN_SKEW_TARGET)' > $@
+
+$(CHECKS_DIR)/clocks/sessions.done: $(CLOCK_DEF) $(filter-out estimate,$(CLOCK_PARASITICS)) scripts/check_clocks.tcl $(wildcard constraints/*.sdc) \
+  $(CLOCK_VIEW_FILES) $(CHECKS_DIR)/clocks/skew_target.txt
+	@rm -f $@ $(@D)/*.log $(@D)/*.sinks.tsv
 	@printf '%s\n' $(CLOCK_SESSIONS) | xargs -P 2 -I {} sh -c '\
 	  mode=$${1%-*}; corner=$${1##*-}; \
 	  CHECK_DEF=$(CLOCK_DEF) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_PARASITICS=$(CLOCK_PARASITICS) \
+	  CHECK_VIEWS=$(CLOCK_VIEWS) CHECK_SINK_TABLE=$(@D)/$$1.sinks.tsv CHECK_SCAN_SKEW_TARGET=$(CLOCK_SCAN_SKEW_TARGET) \
 	  timeout 3600 openroad -no_splash -exit -threads 1 scripts/check_clocks.tcl > $(@D)/$$1.log 2>&1; \
 	  echo "$$1 exit $$?"' sh {}
 	@touch $@
@@ -56,13 +73,21 @@ $(CHECKS_DIR)/clocks/sessions.done: $(CLOCK_DEF) $(filter-out estimate,$(CLOCK_P
 check-clocks: $(CHECKS_DIR)/clocks/sessions.done
 	@status=0; for session in $(CLOCK_SESSIONS); do \
 	  log=$(CHECKS_DIR)/clocks/$$session.log; \
-	  grep -h "^FIGURE\|^NOTE\|^root cell" $$log; \
+	  grep -h "^FIGURE\|^NOTE\|^root cell\|^branch\|^lockup\|^flops" $$log; \
 	  grep -h "^MISS" $$log | sed 's/^MISS //' >> $(CHECKS_DIR)/pending.txt; \
 	  if ! grep -q "^check_clocks .*: PASS" $$log; then \
 	    status=1; grep -h "^MISS\|ERROR" $$log || { echo "MISS clock_session_$$session  no result, see $$log"; \
 	      echo "clock_session_$$session  no result" >> $(CHECKS_DIR)/pending.txt; }; \
 	  fi; \
 	done; exit $$status
+
+# Rising-edge arrivals of the check's scan_shift session at SS against
+# those that sign-off's timer writes for the same layout, on a sample of
+# every branch.
+COMPARE_TSV ?= $(BUILD)/signoff/toroa_dtl/timing/scan_shift/SS/sta.tsv
+
+compare-sinks: $(CHECKS_DIR)/clocks/sessions.done scripts/compare_sinks.py
+	python3 scripts/compare_sinks.py --table $(CHECKS_DIR)/clocks/scan_shift-slow.sinks.tsv --signoff $(COMPARE_TSV)
 
 # cell mix and outline
 check-cells: $(FINAL_DEF) $(FLOORPLAN_DEF) $(SYNTH_NETLIST) scripts/check_cells.py
@@ -96,23 +121,25 @@ xprop-sim-netlist: $(SYNTH_NETLIST)
 
 # Each check is fed a known-bad input and must fail on it: an outline and
 # cell mix off target, a placed layout without a clock tree, a clock-path
-# slew limit no tree meets, a scan chain with its enable cut or a link
-# skipped, and an output register without a reset value.
+# slew limit no tree meets, the kit's own sequential views in scan_shift, a
+# scan_clk skew target under the skew, derived views given as the kit's, a
+# sign-off arrival off by more than the tolerance, a scan chain with its
+# enable cut or a link skipped, and an output register without a reset value.
 SELFTEST_DIR := $(CHECKS_DIR)/selftest
 SELFTEST_LAYOUT ?= $(LAYOUT_DIR)/3_place.def
 SELFTEST_TREE ?= $(FINAL_DEF)
 
-own-checks-selftest:
+own-checks-selftest: check-clocks-selftest $(CLOCK_VIEW_FILES)
 	@mkdir -p $(SELFTEST_DIR)/constraints
 	python3 scripts/check_cells.py --selftest
-	@CHECK_DEF=$(SELFTEST_LAYOUT) CHECK_MODE=perf CHECK_CORNER=slow CHECK_PARASITICS=estimate \
+	@CHECK_DEF=$(SELFTEST_LAYOUT) CHECK_MODE=perf CHECK_CORNER=slow CHECK_PARASITICS=estimate CHECK_VIEWS=$(CLOCK_VIEWS) \
 	  timeout 3600 openroad -no_splash -exit -threads 1 scripts/check_clocks.tcl > $(SELFTEST_DIR)/no_tree.log 2>&1; \
 	  if [ $$? -eq 1 ] && grep -q "^MISS clock_skew" $(SELFTEST_DIR)/no_tree.log; then \
 	    echo "selftest clocks: $(SELFTEST_LAYOUT) without a tree fails ($$(grep -c '^MISS' $(SELFTEST_DIR)/no_tree.log) misses)"; \
 	  else echo "selftest clocks: $(SELFTEST_LAYOUT) did not fail on skew"; exit 1; fi
 	@cp constraints/*.sdc $(SELFTEST_DIR)/constraints/
 	@printf '%s\n' '' 'set_max_transition 5 -clock_path [all_clocks]' >> $(SELFTEST_DIR)/constraints/perf.sdc
-	@CHECK_DEF=$(SELFTEST_TREE) CHECK_MODE=perf CHECK_CORNER=slow CHECK_PARASITICS=estimate \
+	@CHECK_DEF=$(SELFTEST_TREE) CHECK_MODE=perf CHECK_CORNER=slow CHECK_PARASITICS=estimate CHECK_VIEWS=$(CLOCK_VIEWS) \
 	  CHECK_CONSTRAINTS=$(SELFTEST_DIR)/constraints \
 	  timeout 3600 openroad -no_splash -exit -threads 1 scripts/check_clocks.tcl > $(SELFTEST_DIR)/slew.log 2>&1; \
 	  if [ $$? -eq 1 ] && grep -q "^MISS clock_slew_" $(SELFTEST_DIR)/slew.log; then \
@@ -120,6 +147,24 @@ own-checks-selftest:
 	  else echo "selftest clock slew: a 5 ps limit did not fail"; exit 1; fi
 	tools/scan_sim.sh --selftest $(FINAL_NETLIST) $(SELFTEST_DIR)/scan
 	tools/xprop_sim.sh --selftest $(SYNTH_NETLIST) $(SELFTEST_DIR)/xprop
+
+check-clocks-selftest: $(CLOCK_VIEW_FILES) $(CLOCK_DEF) $(filter-out estimate,$(CLOCK_PARASITICS))
+	@mkdir -p $(SELFTEST_DIR)
+	@python3 scripts/seq_views.py --corner SS --kit $(CLOCK_VIEWS) --out $(SELFTEST_DIR)/views > $(SELFTEST_DIR)/views.log 2>&1; \
+	  if [ $$? -eq 1 ] && grep -q "expected exactly one" $(SELFTEST_DIR)/views.log; then \
+	    echo "selftest views: $$(cat $(SELFTEST_DIR)/views.log)"; \
+	  else echo "selftest views: derived views given as the kit's did not fail"; exit 1; fi
+	@CHECK_DEF=$(SELFTEST_TREE) CHECK_MODE=scan_shift CHECK_CORNER=slow CHECK_PARASITICS=estimate CHECK_VIEWS=$(CLOCK_KIT_VIEWS) \
+	  timeout 3600 openroad -no_splash -exit -threads 1 scripts/check_clocks.tcl > $(SELFTEST_DIR)/kit_views.log 2>&1; \
+	  if [ $$? -eq 1 ] && grep -q "^MISS clock_scan_clk_scan_shift_slow .* without a rise arrival" $(SELFTEST_DIR)/kit_views.log; then \
+	    echo "selftest kit views: $$(grep -h '^MISS clock_scan_clk' $(SELFTEST_DIR)/kit_views.log)"; \
+	  else echo "selftest kit views: scan_shift with the kit's views did not fail on rise arrivals"; exit 1; fi
+	@CHECK_DEF=$(CLOCK_DEF) CHECK_MODE=scan_shift CHECK_CORNER=slow CHECK_PARASITICS=$(CLOCK_PARASITICS) CHECK_VIEWS=$(CLOCK_VIEWS) \
+	  CHECK_SCAN_SKEW_TARGET=1 timeout 3600 openroad -no_splash -exit -threads 1 scripts/check_clocks.tcl > $(SELFTEST_DIR)/skew_target.log 2>&1; \
+	  if [ $$? -eq 1 ] && grep -q "^MISS scan_clk_skew_target_scan_shift_slow" $(SELFTEST_DIR)/skew_target.log; then \
+	    echo "selftest skew target: $$(grep -h '^MISS scan_clk_skew_target' $(SELFTEST_DIR)/skew_target.log)"; \
+	  else echo "selftest skew target: a 1 ps target did not fail"; exit 1; fi
+	python3 scripts/compare_sinks.py --selftest
 
 # clock insertion and the forwarded clock for the integration notes, one
 # mode and corner a session, on the sign-off run's parasitics
