@@ -80,10 +80,10 @@ eco1-diff: eco1-equiv scripts/eco_points.py
 	python3 scripts/eco_points.py $(ECO1_DIFF_DIR)/report.json --expect $(ECO1_EXPECTED) -o $(ECO1_DIFF_DIR)/points.txt
 
 # ECO 2 stage on the routed release 1.2 database
-$(LAYOUT_DIR)/$(ECO2_STAGE).sha: $(LAYOUT_DIR)/$(ECO1_STAGE).odb eco/eco2/layout.tcl flow/reports.tcl
+$(LAYOUT_DIR)/$(ECO2_STAGE).sha: $(LAYOUT_DIR)/$(ECO1_STAGE).odb $(ECO2_DIR)/plan.txt eco/eco2/layout.tcl flow/reports.tcl scripts/extract_rc.tcl
 
 $(LAYOUT_DIR)/$(ECO2_STAGE).odb: $(LAYOUT_DIR)/$(ECO2_STAGE).sha
-	ECO_INPUT=$(ECO1_STAGE) ECO_STAGE=$(ECO2_STAGE) $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit \
+	ECO_INPUT=$(ECO1_STAGE) ECO_STAGE=$(ECO2_STAGE) ECO_PLAN=$(ECO2_DIR)/plan.txt $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit \
 	  -log $(LAYOUT_DIR)/$(ECO2_STAGE).log eco/eco2/layout.tcl
 
 # The ECO 2 netlist against the ECO 1 netlist: sizes and one buffer on a
