@@ -76,7 +76,26 @@ eco1-pictures: $(ECO1_DIR)/eco1_cells.png $(ECO1_DIR)/layout.png
 ECO2_DIR := $(BUILD)/eco2
 ECO2_CONFIG := signoff/toroa_dtl_eco2.toml
 
-.PHONY: eco2 eco2-final eco2-equiv eco2-checks
+.PHONY: eco2 eco2-plan eco2-final eco2-equiv eco2-checks
+
+# the plan from OpenROAD's extraction of the release 1.2 layout, one corner
+# a session
+$(ECO2_DIR)/input.spef: $(LAYOUT_DIR)/$(ECO1_STAGE).def scripts/extract_rc.tcl
+	@mkdir -p $(@D)
+	CHECK_DEF=$(LAYOUT_DIR)/$(ECO1_STAGE).def CHECK_SPEF=$@.tmp timeout 3600 openroad -no_splash -exit -threads 2 \
+	  scripts/extract_rc.tcl > $(@D)/extract.log 2>&1 || { tail -5 $(@D)/extract.log; exit 1; }
+	mv $@.tmp $@
+
+$(ECO2_DIR)/plan.txt: $(ECO2_DIR)/input.spef eco/eco2/plan.tcl scripts/timing_session.tcl constraints/perf.sdc
+	for corner in slow fast; do \
+	  ECO_PLAN=$@.tmp TIMING_DEF=$(LAYOUT_DIR)/$(ECO1_STAGE).def TIMING_SPEF=$< TIMING_MODE=perf TIMING_CORNER=$$corner \
+	  timeout 3600 openroad -no_splash -exit -threads 2 eco/eco2/plan.tcl > $(@D)/plan_$$corner.log 2>&1 \
+	    || { grep -h "ERROR\|Error" $(@D)/plan_$$corner.log; exit 1; }; \
+	  grep -h "^plan:" $(@D)/plan_$$corner.log; \
+	done
+	mv $@.tmp $@
+
+eco2-plan: $(ECO2_DIR)/plan.txt
 eco2: $(LAYOUT_DIR)/$(ECO2_STAGE).odb
 eco2-final: $(LAYOUT_DIR)/$(ECO2_STAGE).gds
 

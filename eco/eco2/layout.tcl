@@ -2,18 +2,13 @@ source [file join [file dirname [file normalize [info script]]] .. .. flow setti
 
 # The decoder's field-extraction registers sit behind small clock gates
 # (ICGx1, RVT), which launch them about 63 ps after their capture registers.
-# Each gate whose registers launch a setup path under the launch limit gets
-# the same footprint in SLVT. A gate still under the drive limit after that
-# gets the x2 drive on a free site that adjoins it.
+# The plan, timed by eco/eco2/plan.tcl one corner a session, gives each gate
+# its cell and names the scan inputs that need a delay buffer for hold.
 set eco_input [setting_from_env ECO_INPUT 8_eco1]
 set eco_stage [setting_from_env ECO_STAGE 9_eco2]
-set launch_limit 50.0
-set drive_limit 45.0
-set hold_limit 13.0
+set plan_file $env(ECO_PLAN)
 set expected_gates 15
 set old_master ICGx1_ASAP7_75t_R
-set swap_master ICGx1_ASAP7_75t_SL
-set drive_master ICGx2_ASAP7_75t_SL
 set delay_master BUFx2_ASAP7_75t_R
 set search_rows 4
 
@@ -28,72 +23,34 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set report [open $layout_dir/${eco_stage}_edits.rpt w]
 
-# slack from OpenROAD's extraction, with the cut resistances that setup.tcl
-# takes from the platform, as the project's own checks extract
-if {[[[$db getTech] findLayer V1] getResistance] <= 0} {
-  error "eco: the cut layers have no resistance"
+# Slack comes from OpenROAD's extraction with the cut resistances set, run
+# on the DEF as the project's own checks run it, because the layout tool's
+# own extraction reads the decoder paths about 5 ps worse than sign-off.
+proc time_openroad_extraction {def_file spef_file} {
+  set ::env(CHECK_DEF) $def_file
+  set ::env(CHECK_SPEF) $spef_file
+  exec openroad -no_splash -exit -threads 2 $::project_dir/scripts/extract_rc.tcl > $spef_file.log 2>@1
+  read_spef $spef_file
 }
-time_extracted $layout_dir/${eco_stage}.spef
+time_openroad_extraction $layout_dir/$eco_input.def $layout_dir/${eco_stage}_input.spef
 write_timing_report $layout_dir/${eco_stage}_pre_timing.rpt
 
-# registers behind a clock gate, through its buffers
-proc gate_registers {gate_name} {
-  set registers {}
-  set nets [get_nets -of_objects [get_pins $gate_name/GCLK]]
-  for {set depth 0} {$depth < 6 && [llength $nets]} {incr depth} {
-    set next {}
-    foreach pin [get_pins -quiet -of_objects $nets -filter "direction == input"] {
-      set cell [get_cells -of_objects $pin]
-      if {[get_property $pin is_register_clock]} {
-        lappend registers $cell
-        continue
-      }
-      foreach output [get_pins -of_objects $cell -filter "direction == output"] {
-        lappend next [get_nets -of_objects $output]
-      }
-    }
-    set nets $next
-  }
-  return $registers
-}
-
-proc launch_slack {registers} {
-  set paths [find_timing_paths -path_delay max -corner slow -from $registers -group_path_count 1]
-  if {[llength $paths] == 0} {
-    return 1e9
-  }
-  return [get_property [lindex $paths 0] slack]
-}
-
-proc hold_ends {registers limit} {
-  set ends {}
-  foreach path [find_timing_paths -path_delay min -corner fast -from $registers -slack_max $limit \
-      -group_path_count 100 -endpoint_path_count 1] {
-    lappend ends [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
-  }
-  return $ends
-}
-
-# gates found from the slack of their registers
+# the plan
+set handle [open $plan_file]
+set plan_lines [split [string trim [read $handle]] "\n"]
+close $handle
 set gates {}
-foreach cell [get_cells -filter "ref_name =~ ICG*"] {
-  set name [get_full_name $cell]
-  if {[string match u_clkgen.* $name]} {
-    continue
-  }
-  set registers [gate_registers $name]
-  if {[llength $registers] == 0} {
-    continue
-  }
-  set slack [launch_slack $registers]
-  if {$slack < $launch_limit} {
-    lappend gates [list $name $slack $registers]
+set holds {}
+foreach line $plan_lines {
+  switch -- [lindex $line 0] {
+    gate {lappend gates [lrange $line 1 end]}
+    hold {lappend holds [lrange $line 1 end]}
+    default {error "eco: plan line not understood: $line"}
   }
 }
-set gates [lsort -real -index 1 $gates]
-puts $report "clock gates whose registers launch a setup path under $launch_limit ps at SS: [llength $gates]"
+puts $report "clock gates in the plan: [llength $gates], scan inputs to buffer: [llength $holds]"
 if {[llength $gates] != $expected_gates} {
-  error "eco: [llength $gates] clock gates under $launch_limit ps, the plan has $expected_gates"
+  error "eco: the plan has [llength $gates] clock gates, not $expected_gates"
 }
 
 # The two flavors must have the same outline and pins, so that a swap
@@ -127,27 +84,7 @@ proc same_geometry {first second} {
 }
 
 set old [$db findMaster $old_master]
-set swap [$db findMaster $swap_master]
-set drive [$db findMaster $drive_master]
-if {![same_geometry $old $swap]} {
-  error "eco: $old_master and $swap_master differ in outline or pins"
-}
-
 global_route -start_incremental
-
-# Vt swap of every gate
-foreach entry $gates {
-  lassign $entry name slack registers
-  set inst [$block findInst $name]
-  if {[[$inst getMaster] getName] ne $old_master} {
-    error "eco: $name is [[$inst getMaster] getName], not $old_master"
-  }
-  set loads [get_pins -of_objects [get_nets -of_objects [get_pins $name/GCLK]] -filter "direction == input"]
-  if {[llength $loads] != 1} {
-    error "eco: $name drives [llength $loads] pins, not one buffer"
-  }
-  $inst swapMaster $swap
-}
 
 # fillers by row, to find free sites
 set fill_by_row [dict create]
@@ -203,42 +140,68 @@ proc signal_nets {inst} {
   return $nets
 }
 
-# the x2 drive where the swap is not enough, growing into a free site on
-# the right, else on the left, which moves the gate by that site
+# Each gate takes its cell. A cell of the same outline and pins leaves
+# every wire as it is; a wider one grows into the free site on its right,
+# or on its left, which moves the gate by that site.
 set touched {}
 set resized {}
 set moved {}
 set taken 0
-set extra [expr {[$drive getWidth] - [$swap getWidth]}]
 foreach entry $gates {
-  lassign $entry name before registers
-  set slack [launch_slack $registers]
+  lassign $entry name master_name side before after
   set inst [$block findInst $name]
-  puts $report [format "%s: %d registers, worst launch %.1f ps, %.1f ps in %s" $name [llength $registers] $before $slack $swap_master]
-  lappend resized $inst
-  if {$slack >= $drive_limit} {
-    continue
+  if {$inst eq "NULL"} {
+    error "eco: no instance $name"
   }
+  if {[[$inst getMaster] getName] ne $old_master} {
+    error "eco: $name is [[$inst getMaster] getName], not $old_master"
+  }
+  set gclk [$inst findITerm GCLK]
+  set loads 0
+  foreach iterm [[$gclk getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads != 1} {
+    error "eco: $name drives $loads pins, not one buffer"
+  }
+  set master [$db findMaster $master_name]
   lassign [$inst getLocation] x y
-  set right [fillers_over $y [expr {$x + [$swap getWidth]}] [expr {$x + [$swap getWidth] + $extra}]]
-  set left [fillers_over $y [expr {$x - $extra}] $x]
-  if {[llength $right]} {
-    incr taken [take_fillers $y $right]
-    $inst swapMaster $drive
-    lappend touched [[$inst findITerm GCLK] getNet]
-    set side right
-  } elseif {[llength $left]} {
-    incr taken [take_fillers $y $left]
-    $inst swapMaster $drive
-    $inst setLocation [expr {$x - $extra}] $y
-    lappend moved $inst
-    lappend touched {*}[signal_nets $inst]
-    set side left
-  } else {
-    error "eco: no free site next to $name for $drive_master"
+  set extra [expr {[$master getWidth] - [$old getWidth]}]
+  switch -- $side {
+    in_place {
+      if {![same_geometry $old $master]} {
+        error "eco: $old_master and $master_name differ in outline or pins"
+      }
+      $inst swapMaster $master
+    }
+    right {
+      set fillers [fillers_over $y [expr {$x + [$old getWidth]}] [expr {$x + [$old getWidth] + $extra}]]
+      if {![llength $fillers]} {
+        error "eco: no free site to the right of $name"
+      }
+      incr taken [take_fillers $y $fillers]
+      $inst swapMaster $master
+      lappend touched [[$inst findITerm GCLK] getNet]
+    }
+    left {
+      set fillers [fillers_over $y [expr {$x - $extra}] $x]
+      if {![llength $fillers]} {
+        error "eco: no free site to the left of $name"
+      }
+      incr taken [take_fillers $y $fillers]
+      $inst swapMaster $master
+      $inst setLocation [expr {$x - $extra}] $y
+      lappend moved $inst
+      lappend touched {*}[signal_nets $inst]
+    }
+    default {
+      error "eco: side $side of $name not understood"
+    }
   }
-  puts $report [format "%s: %.1f ps is under %.1f ps, %s on the free site to its %s, %.1f ps" \
-    $name $slack $drive_limit $drive_master $side [launch_slack $registers]]
+  lappend resized $inst
+  puts $report [format "%s: %s, %s, worst launch %.1f ps at SS before, %.1f ps planned" $name $master_name $side $before $after]
 }
 
 # proc from ECO 1: nearest run of fillers around a load, as wide as the cell
@@ -290,18 +253,18 @@ proc row_orient {y} {
 # front of it; a data input there stops the script.
 set added {}
 set delay [$db findMaster $delay_master]
-set all_registers {}
-foreach entry $gates {
-  lappend all_registers {*}[lindex $entry 2]
-}
-foreach end [hold_ends $all_registers $hold_limit] {
-  lassign $end pin_name slack
-  set pin [get_pins $pin_name]
-  if {[get_property $pin lib_pin_name] ne "SI"} {
-    error "eco: hold at $pin_name is [format %.1f $slack] ps, under $hold_limit ps, on a data input"
+foreach entry $holds {
+  lassign $entry pin_name slack
+  if {![regexp {^(.*)/SI$} $pin_name -> register_name]} {
+    error "eco: $pin_name is not a scan input"
   }
-  regexp {^(.*)/SI$} $pin_name -> register_name
   set register [$block findInst $register_name]
+  if {$register eq "NULL"} {
+    set register [$block findInst [string map {[ \\[ ] \\]} $register_name]]
+  }
+  if {$register eq "NULL"} {
+    error "eco: no register $register_name"
+  }
   set si [$register findITerm SI]
   set si_net [$si getNet]
   set box [$si getBBox]
@@ -324,8 +287,8 @@ foreach end [hold_ends $all_registers $hold_limit] {
   $si connect $new_net
   lappend added $inst
   lappend touched $si_net $new_net
-  puts $report [format "%s: hold %.1f ps at FF is under %.1f ps, %s eco2_hold_%d at (%.3f, %.3f) um" \
-    $pin_name $slack $hold_limit $delay_master $index [expr {$place_x / 1000.0}] [expr {$place_y / 1000.0}]]
+  puts $report [format "%s: hold %.1f ps at FF planned, %s eco2_hold_%d at (%.3f, %.3f) um" \
+    $pin_name $slack $delay_master $index [expr {$place_x / 1000.0}] [expr {$place_y / 1000.0}]]
 }
 global_connect
 
@@ -360,12 +323,7 @@ if {$markers > 0} {
   error "eco route left $markers markers"
 }
 
-time_extracted $layout_dir/${eco_stage}.spef
-foreach entry $gates {
-  lassign $entry name before registers
-  puts $report [format "%s: %s, worst launch %.1f ps at SS after routing" $name \
-    [[[$block findInst $name] getMaster] getName] [launch_slack $registers]]
-}
+time_openroad_extraction $layout_dir/${eco_stage}.def $layout_dir/${eco_stage}.spef
 close $report
 write_timing_report $layout_dir/${eco_stage}_timing.rpt
 write_clock_report $layout_dir/${eco_stage}_clocks.rpt
