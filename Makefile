@@ -77,37 +77,47 @@ ci-faults: $(LAYOUT_DIR)/3_place.odb
 bumps: $(LAYOUT_DIR)/2_pdn.odb
 	python3 scripts/bumps.py --def $(LAYOUT_DIR)/2_pdn.def -o signoff/toroa_dtl.bumps.toml
 
-# Whole sign-off of both configurations: the release 1.1 layout as toroa_dtl
-# and the ECO layout as toroa_dtl_eco1. The first runs while the hand-off
-# views are written from the ECO database, which the second judges. A run
-# that records (SIGNOFF_ARGS=--record) waits for the first, since both write
-# runs/signoff.csv. Then every own check on the ECO layout.
+# Whole sign-off of the three configurations: the release 1.1 layout as
+# toroa_dtl, ECO 1's as toroa_dtl_eco1 and ECO 2's as toroa_dtl_eco2. Two run
+# at a time, which the machine's memory holds (two peaked at 35 GB): the
+# first beside the hand-off views from the ECO 2 database and then the
+# second, and the third once the first has ended. A run that records
+# (SIGNOFF_ARGS=--record) runs them one after another, since each writes
+# runs/signoff.csv. Then every own check on the ECO 2 layout.
 SIGNOFF_THREADS ?= 4
 HANDOFF_JOBS ?= 2
 
-define signoff_both
+define signoff_all
 	@mkdir -p $(BUILD)/signoff
-	@status=0; \
+	@status=0; record=0; \
+	case " $(SIGNOFF_ARGS) " in *" --record "*) record=1 ;; esac; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(1) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/toroa_dtl \
 	  > $(BUILD)/signoff/toroa_dtl.log 2>&1 & base=$$!; \
-	case " $(SIGNOFF_ARGS) " in *" --record "*) wait $$base || status=1 ;; esac; \
+	if [ $$record = 1 ]; then wait $$base || status=1; fi; \
 	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff || status=1; \
-	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_THREADS) $(1) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/toroa_dtl_eco1 || status=1; \
+	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_THREADS) $(1) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/toroa_dtl_eco1 \
+	  > $(BUILD)/signoff/toroa_dtl_eco1.log 2>&1 & eco1=$$!; \
+	if [ $$record = 1 ]; then wait $$eco1 || status=1; fi; \
 	wait $$base || status=1; \
-	echo "== toroa_dtl ($(BUILD)/signoff/toroa_dtl.log)"; grep -v "^    " $(BUILD)/signoff/toroa_dtl.log; \
-	grep -q "^SIGNOFF PASS" $(BUILD)/signoff/toroa_dtl.log || status=1; \
-	$(MAKE) --no-print-directory eco1-checks || status=1; \
+	signoff run $(ECO2_CONFIG) -j $(SIGNOFF_THREADS) $(1) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/toroa_dtl_eco2 || status=1; \
+	wait $$eco1 || status=1; \
+	for name in toroa_dtl toroa_dtl_eco1; do \
+	  echo "== $$name ($(BUILD)/signoff/$$name.log)"; grep -v "^    " $(BUILD)/signoff/$$name.log; \
+	  grep -q "^SIGNOFF PASS" $(BUILD)/signoff/$$name.log || status=1; \
+	done; \
+	$(MAKE) --no-print-directory eco2-checks || status=1; \
 	exit $$status
 endef
 
-signoff: final eco1-final eco1-synth
-	$(call signoff_both,)
+signoff: final eco1-final eco1-synth eco2-final
+	$(call signoff_all,)
 
-# release: the whole sign-off of both configurations with the release bars,
-# then every own check. A release compares its figures with runs/signoff.csv,
-# which a run of its own records (SIGNOFF_ARGS=--record on make signoff).
-release: final eco1-final eco1-synth
-	$(call signoff_both,--release)
+# release: the whole sign-off of the three configurations with the release
+# bars, then every own check. A release compares its figures with
+# runs/signoff.csv, which a run of its own records (SIGNOFF_ARGS=--record on
+# make signoff).
+release: final eco1-final eco1-synth eco2-final
+	$(call signoff_all,--release)
 
 # pin order for the integration notes, from the final layout
 pin-order: $(LAYOUT_DIR)/7_eco.odb scripts/pin_order.py

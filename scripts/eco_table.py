@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import json
+import os
 import re
 import sys
 
@@ -15,17 +16,42 @@ def read_report(path):
     return report["verdict"], report["figures"]
 
 
-def read_checks(path):
+def read_checks(paths):
     figures = {}
     results = []
-    with open(path, errors="replace") as handle:
-        for line in handle:
-            match = re.match(r"FIGURE (\S+) (\S+)$", line.strip())
-            if match:
-                figures[match.group(1)] = float(match.group(2))
-            elif re.match(r"(SCAN|XPROP) (PASS|FAIL)|check_cells: |check_clocks .*: ", line):
-                results.append(line.strip())
+    for path in paths:
+        with open(path, errors="replace") as handle:
+            for line in handle:
+                match = re.match(r"FIGURE (\S+) (\S+)$", line.strip())
+                if match:
+                    figures[match.group(1)] = float(match.group(2))
+                elif re.match(r"(SCAN|XPROP) (PASS|FAIL)|check_cells: |check_clocks .*: ", line):
+                    results.append(line.strip())
     return figures, results
+
+
+def endpoints_under(report_path, mode, corner, limit_ns):
+    # worst setup slack per endpoint from the sign-off timer's list
+    path = os.path.join(os.path.dirname(report_path), "timing", mode, corner, "sta.tsv")
+    worst = {}
+    with open(path) as handle:
+        for line in handle:
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) >= 6 and fields[0] == "slack" and fields[1] == "max" and fields[2] == "setup":
+                slack = float(fields[4])
+                worst[fields[5]] = min(slack, worst.get(fields[5], slack))
+    if not worst:
+        sys.exit(f"eco_table: no setup slack in {path}")
+    return float(sum(1 for slack in worst.values() if slack < limit_ns))
+
+
+def hold_buffers(netlist_path):
+    count = 0
+    with open(netlist_path) as handle:
+        for line in handle:
+            if re.match(r"\s*\S+\s+\\?(hold\d+|eco\d_hold_\d+)\s*\(", line):
+                count += 1
+    return float(count)
 
 
 def number(value, scale=1.0, digits=1):
@@ -43,8 +69,10 @@ def change(before, after, scale=1.0, digits=1):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--before", nargs=2, metavar=("REPORT", "CHECKS"), required=True)
-    parser.add_argument("--after", nargs=2, metavar=("REPORT", "CHECKS"), required=True)
+    parser.add_argument("--before", nargs="+", metavar="REPORT CHECKS", required=True)
+    parser.add_argument("--after", nargs="+", metavar="REPORT CHECKS", required=True)
+    parser.add_argument("--netlists", nargs=2, help="netlists before and after, for the hold buffers")
+    parser.add_argument("--under", type=float, help="count setup endpoints under this slack in ps, perf at SS")
     parser.add_argument("--titles", nargs=2, default=["release 1.1", "ECO 1"])
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
@@ -53,9 +81,13 @@ def main():
     rows = []
     missing = []
     sides = []
-    for report, checks in (args.before, args.after):
+    for index, (report, *checks) in enumerate((args.before, args.after)):
         verdict, figures = read_report(report)
         own, results = read_checks(checks)
+        if args.under is not None:
+            figures["endpoints_under"] = endpoints_under(report, "perf", "SS", args.under / 1000.0)
+        if args.netlists:
+            figures["hold_buffers"] = hold_buffers(args.netlists[index])
         verdicts.append(verdict)
         sides.append((figures, own, results))
 
@@ -73,6 +105,9 @@ def main():
             row(f"setup slack {mode} {corner} (ps)", f"setup_slack_{mode}_{corner}_ns", 0, 1000.0)
             row(f"hold slack {mode} {corner} (ps)", f"hold_slack_{mode}_{corner}_ns", 0, 1000.0)
 
+    if args.under is not None:
+        row(f"setup endpoints under {args.under:.0f} ps, perf SS", "endpoints_under", 0, digits=0)
+
     # own clock check
     for mode in MODES:
         for corner, name in CORNERS:
@@ -82,11 +117,25 @@ def main():
                     row(f"{clock} skew {mode} {corner} (ps)", key, 1)
                     row(f"{clock} insertion {mode} {corner} (ps)", f"clock_insertion_{clock}_ps_{mode}_{name}", 1)
 
+    # scan_clk without the lockup latches, and each lockup latch
+    for corner, name in CORNERS:
+        key = f"clock_skew_scan_clk_flops_ps_scan_shift_{name}"
+        if any(key in side[1] for side in sides):
+            row(f"scan_clk skew of flops and macros scan_shift {corner} (ps)", key, 1)
+            row(f"scan_clk insertion of flops and macros scan_shift {corner} (ps)",
+                f"clock_insertion_scan_clk_flops_ps_scan_shift_{name}", 1)
+        for latch in range(3):
+            key = f"clock_arrival_scan_lockup_{latch}_ps_scan_shift_{name}"
+            if any(key in side[1] for side in sides):
+                row(f"scan_lockup_{latch} arrival scan_shift {corner} (ps)", key, 1)
+
     # scan, four-state start, cells, power and drop
     row("scan chains failed of 16", "scan_chains_failed", 1, digits=0)
     row("scan flops", "scan_flops", 1, digits=0)
     row("outputs unknown after reset", "xprop_unknown_outputs", 1, digits=0)
     row("placed cells", "placed_cells", 0, digits=0)
+    if args.netlists:
+        row("hold buffers", "hold_buffers", 0, digits=0)
     row("logic cells of the equivalence reference", "logic_cells", 0, digits=0)
     row("cell area (um2)", "cell_area_um2", 0, digits=2)
     row("utilization (%)", "utilisation_pct", 0, digits=4)
@@ -101,7 +150,7 @@ def main():
 
     widths = [max(len(cells[i]) for cells in rows + [("figure",) + tuple(args.titles) + ("change",)]) for i in range(4)]
     rule = " ".join("=" * width for width in widths)
-    lines = [f".. generated by scripts/eco_table.py from two sign-off reports and two own-check logs", "",
+    lines = [f".. generated by scripts/eco_table.py from two sign-off reports and the own checks' logs", "",
              rule, " ".join(text.ljust(width) for text, width in zip(("figure",) + tuple(args.titles) + ("change",), widths)).rstrip(),
              rule]
     lines += [" ".join(text.ljust(width) for text, width in zip(cells, widths)).rstrip() for cells in rows]

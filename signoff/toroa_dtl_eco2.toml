@@ -10,8 +10,10 @@ gds = "build/layout/9_eco2.gds"
 # Fifteen clock gates of the decoder's field-extraction registers go from
 # RVT to SLVT in place, and the worst of them to the x2 drive on the free
 # site to its left. One scan input gets a delay buffer for the hold that the
-# earlier launch costs. The clock tree is not kept, since its gates change,
-# nor the placement, since the x2 gate takes the site to its left.
+# earlier launch costs. The scan-only clock buffer in front of the fab root
+# mux goes, so that the fab branch, latest in scan shift, clocks earlier.
+# The clock tree is not kept, since its gates and that buffer change, nor the
+# placement, since the x2 gate takes the site to its left.
 [frozen]
 start = "build/layout/8_eco1.def"
 keep = ["ports", "pins", "pin_order", "outline", "logic"]
@@ -30,9 +32,11 @@ figure = "cells_added"
 min = 1
 max = 1
 
+# the scan-only clock buffer in front of the fab root mux
 [[goal]]
 figure = "cells_removed"
-max = 0
+min = 1
+max = 1
 
 # the fifteen clock gates
 [[goal]]
@@ -45,10 +49,11 @@ max = 15
 figure = "cells_moved"
 max = 1
 
-# the four nets of the moved gate and the two of the delay buffer
+# the four nets of the moved gate, the two of the delay buffer and the
+# scan clock net that now reaches the fab root mux
 [[goal]]
 figure = "nets_rerouted"
-max = 6
+max = 7
 
 [[rebuilt]]
 committed = "views/*.lef"

@@ -41,10 +41,12 @@ set plan_lines [split [string trim [read $handle]] "\n"]
 close $handle
 set gates {}
 set holds {}
+set unbuffers {}
 foreach line $plan_lines {
   switch -- [lindex $line 0] {
     gate {lappend gates [lrange $line 1 end]}
     hold {lappend holds [lrange $line 1 end]}
+    unbuffer {lappend unbuffers [lrange $line 1 end]}
     default {error "eco: plan line not understood: $line"}
   }
 }
@@ -290,6 +292,29 @@ foreach entry $holds {
   puts $report [format "%s: hold %.1f ps at FF planned, %s eco2_hold_%d at (%.3f, %.3f) um" \
     $pin_name $slack $delay_master $index [expr {$place_x / 1000.0}] [expr {$place_y / 1000.0}]]
 }
+# A scan-only clock buffer goes: its load takes the buffer's input net.
+set removed {}
+foreach entry $unbuffers {
+  lassign $entry buffer_name pin_name
+  set buffer [$block findInst $buffer_name]
+  if {$buffer eq "NULL" || ![string match BUF* [[$buffer getMaster] getName]]} {
+    error "eco: $buffer_name is not a buffer"
+  }
+  lassign [split $pin_name /] load_name load_pin
+  set load [[$block findInst $load_name] findITerm $load_pin]
+  set input_net [[$buffer findITerm A] getNet]
+  set output_net [[$buffer findITerm Y] getNet]
+  if {[$load getNet] ne $output_net || [llength [$output_net getITerms]] != 2} {
+    error "eco: $buffer_name does not drive $pin_name alone"
+  }
+  $load disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output_net
+  $load connect $input_net
+  lappend removed $buffer_name
+  lappend touched $input_net
+  puts $report "$buffer_name removed, $pin_name on [$input_net getName]"
+}
 global_connect
 
 # Wires of the touched nets go, and the router lays them again from new
@@ -312,6 +337,7 @@ check_placement -verbose
 puts $report "cells resized: [llength $resized]"
 puts $report "cells moved: [llength $moved] ([join [lmap inst $moved {$inst getName}] {, }])"
 puts $report "cells added: [llength $added]"
+puts $report "cells removed: [llength $removed] ([join $removed {, }])"
 puts $report "fillers taken: $taken"
 puts $report "nets rerouted: [llength $touched] ([join [lmap net $touched {$net getName}] {, }])"
 

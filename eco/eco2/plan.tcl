@@ -12,6 +12,7 @@ set expected_gates 15
 set old_master ICGx1_ASAP7_75t_R
 set swap_master ICGx1_ASAP7_75t_SL
 set drive_master ICGx2_ASAP7_75t_SL
+set fab_scan_pin u_clkgen.u_fab_root.u_mux/A1
 set fill_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # registers behind a clock gate, through its buffers
@@ -123,6 +124,19 @@ if {$corner eq "slow"} {
     puts $handle [format "gate %s %s %s %.1f %.1f" $name $master $side $before $after]
     puts [format "plan: %s %s %s, worst launch %.1f ps, %.1f ps after" $name $master $side $before $after]
   }
+
+  # The fab branch ends latest in scan shift, so its scan-only buffer in
+  # front of the fab root mux goes, which the clock check measured first.
+  set scan_pin [get_pins $fab_scan_pin]
+  set driver [get_pins -of_objects [get_nets -of_objects $scan_pin] -filter "direction == output"]
+  set buffer [get_cells -of_objects $driver]
+  set loads [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"]
+  if {![string match BUF* [get_property $buffer ref_name]] || [llength $loads] != 1} {
+    puts "ERROR the scan input of the fab root mux is not fed by a buffer of its own"
+    exit 1
+  }
+  puts $handle "unbuffer [get_full_name $buffer] $fab_scan_pin"
+  puts "plan: [get_full_name $buffer] ([get_property $buffer ref_name]) goes, $fab_scan_pin takes its input net"
   close $handle
   exit 0
 }
