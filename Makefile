@@ -106,6 +106,7 @@ define signoff_all
 	  grep -q "^SIGNOFF PASS" $(BUILD)/signoff/$$name.log || status=1; \
 	done; \
 	$(MAKE) --no-print-directory eco2-checks || status=1; \
+	$(MAKE) --no-print-directory eco2-shift-hold || status=1; \
 	exit $$status
 endef
 

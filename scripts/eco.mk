@@ -114,3 +114,13 @@ eco2-checks: eco2-final eco1-synth
 	$(MAKE) --no-print-directory own-checks $(ECO2_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory eco2-equiv || status=1; \
 	exit $$status
+
+# Shift-mode hold at FF between scan_clk branches and through the lockup
+# latches, from sign-off's endpoint list of the ECO 2 layout and the clock
+# check's branches; every path must keep 12 ps
+ECO2_SIGNOFF_OUT ?= $(BUILD)/signoff/toroa_dtl_eco2
+
+.PHONY: eco2-shift-hold
+eco2-shift-hold: scripts/cross_branch_hold.py
+	python3 scripts/cross_branch_hold.py --tsv $(ECO2_SIGNOFF_OUT)/timing/scan_shift/FF/sta.tsv \
+	  --sinks $(BUILD)/checks_eco2/clocks/scan_shift-fast.sinks.tsv --limit 12 -o $(ECO2_DIR)/shift_hold.txt
