@@ -21,6 +21,7 @@ include tools/layout.mk
 include scripts/eco.mk
 include tools/eco.mk
 include scripts/handoff.mk
+include scripts/hold_buffers.mk
 
 # test cases from the reference model
 cases:
