@@ -96,3 +96,31 @@ L4   low      With scan_mode low, a running scan_clk must    Already so in the R
               there, so a fault on the fab root's scan
               input went unseen.
 ==== ======== ============================================== =============================================== =================================================
+
+Findings of the margin ECO
+==========================
+
+==== ======== ============================================== =============================================== =================================================
+id   severity failing case                                   fix                                             test or run
+==== ======== ============================================== =============================================== =================================================
+E2.1 high     The clock check timed the core tree's scan_clk The check reads derived sequential views in     Clock check on release 1.2: 64.2 ps at SS (79.7
+              sinks on the falling edge, which the core      which the clock gate's fall-only arc has no     before). make compare-sinks: within 0.001 ps of
+              mux's OR3x4 delays about 26 ps more than the   condition, so the rising edge reaches every     sign-off's arrivals on every compared sink of
+              rising edge, so a 60 ps key could pass while   sink; a sink without a rising arrival is a      each branch, on release 1.2 and ECO 2. Selftest:
+              the rising-edge spread exceeds 80 ps (365.4 -  miss.                                           the kit's views fail (9,132 sinks without a
+              282.8 = 82.6 ps with one SLVT delay on fab).                                                   rise), a 1 ps target fails.
+E2.2 medium   Fab's latest sink is 16.9 ps under the core's  No delay is added. On the rising edge fab ends  Branch window in the ECO 2 run record, before the
+              latest as the old check read it, and the       latest (336.8 ps) and core earliest (272.6 ps), edit. Clock check on ECO 2: scan_clk skew 50.0 ps
+              smallest delay cell adds 25.6 to 39.7 ps at    so fab may move 4.2 to 42.5 ps earlier: the     at SS (key of 60 ps passes), 47.2 at FF, 46.5 at
+              SS, so a fab delay makes fab the latest branch scan-only buffer in front of the fab root mux   TT.
+              and fails the key.                             goes (-14.6 ps).
+E2.3 high     Shift hold on data inputs between branches     Fab moves earlier, not later, so the core-to-   make eco2-shift-hold on sign-off's endpoint list:
+              (R8's class, repaired to about +10 ps) falls   fab paths gain. Each class was read from sign-  169 paths between branches or through a lockup
+              to about -12 to 0 ps with a fab delay cell     off's scan_shift hold at FF on the ECO 2        latch, none under 12 ps, worst 26.3 ps (24.8 on
+              (14.5 to 21.6 ps at FF).                       database before the whole sign-off.             release 1.2). Hold goal of toroa_dtl_eco2.
+E2.4 medium   An RVT ICGx4 in place of clockgate$_900 gains  Fourteen gates go to ICGx1 SLVT in place;       ECO 2 plan (build/eco2/plan.txt) and the setup
+              only 5 to 13 ps at its 3.2 to 4.3 fF load      clockgate$_900, which that leaves at 41.5 ps,   goal of toroa_dtl_eco2 (setup_slack_ns at least
+              (worst setup +25 to +33 ps, goal +40).         takes ICGx2 SLVT on the free site to its left.  0.040).
+                                                             The plan, before the run, expected +45.9 ps on
+                                                             the decoder and +45.4 ps worst (a port path).
+==== ======== ============================================== =============================================== =================================================
