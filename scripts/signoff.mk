@@ -174,16 +174,20 @@ FIGURES_SPEF ?= $(BUILD)/signoff/toroa_dtl/parasitics/SS.spef
 FIGURES_SESSIONS := $(foreach mode,$(CLOCK_MODES),$(foreach corner,slow fast,$(mode)-$(corner)))
 
 .PHONY: clock-figures worst-paths
-clock-figures: scripts/clock_figures.tcl scripts/timing_session.tcl scripts/clock_table.py $(wildcard constraints/*.sdc)
+# With the derived sequential views the rising edge of scan_clk reaches the
+# core tree, as in the clock check.
+FIGURES_TABLE ?= runs/clock_figures_table.rst
+
+clock-figures: scripts/clock_figures.tcl scripts/timing_session.tcl scripts/clock_table.py $(wildcard constraints/*.sdc) $(CLOCK_VIEW_FILES)
 	@test -f $(FIGURES_SPEF) || { echo "no parasitics at $(FIGURES_SPEF)"; exit 1; }
 	@mkdir -p $(FIGURES_DIR)
 	@rm -f $(FIGURES_DIR)/*.log
 	@printf '%s\n' $(FIGURES_SESSIONS) | xargs -P 2 -I {} sh -c '\
 	  mode=$${1%-*}; corner=$${1##*-}; \
-	  TIMING_DEF=$(FIGURES_DEF) TIMING_SPEF=$(FIGURES_SPEF) TIMING_MODE=$$mode TIMING_CORNER=$$corner \
+	  TIMING_DEF=$(FIGURES_DEF) TIMING_SPEF=$(FIGURES_SPEF) TIMING_MODE=$$mode TIMING_CORNER=$$corner TIMING_VIEWS=$(CLOCK_VIEWS) \
 	  timeout 3600 openroad -no_splash -exit -threads 2 scripts/clock_figures.tcl > $(FIGURES_DIR)/$$1.log 2>&1; \
 	  echo "$$1 exit $$?"' sh {}
-	python3 scripts/clock_table.py $(FIGURES_DIR) --spef "$(FIGURES_SPEF)" -o runs/clock_figures_table.rst
+	python3 scripts/clock_table.py $(FIGURES_DIR) --spef "$(FIGURES_SPEF)" -o $(FIGURES_TABLE)
 
 # worst setup paths at SS in perf, with the paths of the pointer loop and the macros
 worst-paths: scripts/worst_paths.tcl scripts/timing_session.tcl scripts/path_table.py

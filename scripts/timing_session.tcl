@@ -14,7 +14,12 @@ read_lef $platform_dir/lef/fakeram7_256x256.lef
 read_lef $platform_dir/lef/fakeregfile_64x64.lef
 foreach vt {RVT LVT SLVT} {
   foreach group {AO_%_nldm_211120.lib.gz INVBUF_%_nldm_220122.lib.gz OA_%_nldm_211120.lib.gz SIMPLE_%_nldm_211120.lib.gz SEQ_%_nldm_220123.lib} {
-    read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_[string map [list % ${vt}_$tag] $group]
+    set view asap7sc7p5t_[string map [list % ${vt}_$tag] $group]
+    if {[info exists env(TIMING_VIEWS)] && [string match SEQ* $group]} {
+      read_liberty $env(TIMING_VIEWS)/$view
+    } else {
+      read_liberty $platform_dir/lib/NLDM/$view
+    }
   }
 }
 read_liberty $platform_dir/lib/NLDM/fakeram7_256x256.lib
