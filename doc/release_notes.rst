@@ -2,6 +2,37 @@
 Release notes
 =============
 
+After release 1.2
+=================
+
+Main holds timing ECO 2, which is not yet a release. It recovers the two
+thin margins of release 1.2 on its routed database (stage 9_eco2): the
+fifteen small clock gates whose decoder registers launched setup paths
+under 50 ps go to SLVT (the worst to the x2 drive), one scan input gets a
+delay buffer for the hold that the earlier launch costs, and the scan-only
+clock buffer in front of the fab root mux goes, so that the fab branch,
+latest in scan shift, clocks earlier. rtl/, constraints/, flow/ and eco/eco1
+are those of release 1.2, which still builds with its checksums. The run
+record ECO 2 gives the plan, the census, the equivalence run and the figures
+before and after.
+
+The own clock check now reads scan_clk on the rising edge at every sink.
+Release 1.2's scan_clk skew therefore reads 64.2 ps at SS, not 79.7 ps, and
+its insertion 336.8 ps, not 355.4 ps; the other clocks read as before.
+
+================================================ ================ ==================================================
+change                                           commits          reason
+================================================ ================ ==================================================
+clock check on the rising edge of scan_clk,      5613e3c          the falling-edge figure was not the skew that the
+compared with sign-off's arrivals                                 flops see (E2.1)
+ECO stage 9_eco2 with its plan (eco/eco2)        fd286d5, b0523f0 setup of +20.0 ps and scan_clk skew of 64.2 ps
+                                                 768a408          were thin for a block placed four times
+sign-off configuration toroa_dtl_eco2; make      fd286d5, 768a408 the ECO 2 layout is the one handed off, and all
+signoff and make release sign off three layouts                   three layouts stay signed off
+hand-off views from the ECO 2 database           22f898e          the views belong to the layout that is handed off
+ECO 1's register unit bench in make unit-tests   5033afb          it had run once, by hand
+================================================ ================ ==================================================
+
 Release 1.2
 ===========
 

@@ -124,3 +124,11 @@ ECO2_SIGNOFF_OUT ?= $(BUILD)/signoff/toroa_dtl_eco2
 eco2-shift-hold: scripts/cross_branch_hold.py
 	python3 scripts/cross_branch_hold.py --tsv $(ECO2_SIGNOFF_OUT)/timing/scan_shift/FF/sta.tsv \
 	  --sinks $(BUILD)/checks_eco2/clocks/scan_shift-fast.sinks.tsv --limit 12 -o $(ECO2_DIR)/shift_hold.txt
+
+# layout picture of the ECO 2 database for the README
+$(ECO2_DIR)/layout.png: $(LAYOUT_DIR)/$(ECO2_STAGE).odb flow/picture.tcl
+	PICTURE_DEF=$(LAYOUT_DIR)/$(ECO2_STAGE).def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit -threads $(LAYOUT_THREADS) flow/picture.tcl > $(ECO2_DIR)/layout_picture.log 2>&1
+
+.PHONY: eco2-pictures
+eco2-pictures: $(ECO2_DIR)/layout.png

@@ -1,0 +1,233 @@
+==========================================
+ECO 2: margin recovery on release 1.2
+==========================================
+
+Release 1.2 signs off in every mode, but with two thin margins: setup in
+PERF at SS of +20.0 ps and a scan_clk skew of 79.7 ps against the
+specification's 80 ps, as the clock check then read it. ECO 2 recovers both
+as a timing ECO on the routed database of release 1.2 (stage 8_eco1). The
+pins, outline, abstract and function stay, and release 1.2 still builds and
+signs off as it is: rtl/, constraints/, flow/, eco/eco1 and the two earlier
+sign-off configurations are unchanged, and ``make`` rebuilds 7_eco and 8_eco1
+with release 1.2's DEF and netlist checksums. The stage is 9_eco2
+(``make eco2``), signed off as ``toroa_dtl_eco2``.
+
+scan_clk on the rising edge
+===========================
+
+The clock check read the 9,132 core-tree sinks of scan_clk in scan shift on
+the falling edge less half the period, because the timer passed no rising
+edge through the core mux's scan gate. The kit's clock gates carry, on
+GCLK, a fall-only arc with the condition ``(ENA) + (!ENA * SE)`` beside an
+unconditional arc with both edges, and with ENA held at 1 the timer takes
+only the conditional one. The check now reads sequential views derived at
+run time (``scripts/seq_views.py``, into the check's build folder) in which
+that arc has no condition, so the rising edge reaches every sink; a sink
+without a rising arrival is a miss. The functional modes read the same
+figures as before in all six sessions.
+
+On the release 1.2 layout (late rise arrivals with the SDC's 5% derates,
+parasitics from OpenROAD's extraction, which equals sign-off's):
+
+============ ========= ============== ======================= ==================
+scan shift   skew (ps) insertion (ps) flops and macros (ps)   before, fall (ps)
+============ ========= ============== ======================= ==================
+SS           64.2      336.8          61.6 / 336.8            79.7 / 355.4
+TT           57.9      262.8          57.9 / 262.8            61.6 / 276.1
+FF           57.0      224.8          57.0 / 224.8            53.1 / 236.1
+============ ========= ============== ======================= ==================
+
+================== ====== ================================== ==================================================
+branch at SS       sinks  earliest (ps)                      latest (ps)
+================== ====== ================================== ==================================================
+fab root           2,636  296.0 scan_lockup_0                336.8 ``u_rdfifo.u_ram.g_half[0].u_ram/wclk``
+pix root           95     275.7 scan_lockup_1                297.6 ``u_pixfifo.pix_data[29]``
+core mux           8,343  272.6 scan_lockup_2                313.5 ``u_pixfifo.storage[8][24]``
+================== ====== ================================== ==================================================
+
+So the core tree sets the early end and the fab tree the late end, the
+reverse of what the falling-edge figure suggested. The three lockup latches
+read 296.0, 275.7 and 272.6 ps (rising edge, SS). ``make compare-sinks``
+compares the check's per-sink table with the arrivals that sign-off's own
+timer writes for the same layout (``timing/scan_shift/SS/sta.tsv``): 28
+sampled sinks of each branch (25 evenly spaced, the earliest and the latest)
+and then every sink that both list, taking the mean of the check's early and
+late arrival against sign-off's arrival without derates, and the latches on
+their opening (falling) edge as sign-off takes them. Every compared sink
+agrees within 0.001 ps (core 8,333, fab 2,634, pix 95). Sign-off lists no
+sink row for the 12 macro clock pins, so those are not compared. The check
+fails on the kit's own views (``MISS clock_scan_clk_scan_shift_slow 9132 of
+11074 sinks without a rise arrival``) and, with a 1 ps target, on the new
+key ``scan_clk_skew_target``.
+
+Setup at the cause
+==================
+
+The worst setup paths are the decoder's field extraction, but not behind one
+gate. Their launch registers sit in groups of five or six behind small
+inferred clock gates (ICGx1, RVT), each followed by one BUFx16f; fifteen of
+those gates launch a setup path under 50 ps at SS. The worst, clockgate$_900,
+takes a 59 ps slew from its leaf buffer and adds 53.7 ps at a 2.4 fF load.
+Alone, with the others as they were, it gives these worst launch slacks
+(perf, SS, sign-off's parasitics; the capture side is the same for all):
+
+========================= ============ ==========================
+clockgate$_900 as         launch slack hold from its registers, FF
+========================= ============ ==========================
+ICGx1 RVT (release 1.2)   20.0         19.3
+ICGx4 RVT                 23.3 [#]_    not read
+ICGx1 LVT                 33.9         19.4
+ICGx2 LVT                 39.3         19.4
+ICGx1 SLVT                41.5         19.4
+ICGx2 SLVT                46.3         19.4
+========================= ============ ==========================
+
+.. [#] from the register's clock arrival, 299.8 ps against 303.1 ps, so an
+   estimate
+
+ICGx1 SLVT has the outline and pins of ICGx1 RVT, so the swap leaves every
+wire as it is; the x2 drive is one site wider. ``eco/eco2/plan.tcl`` times
+the plan one corner a session on OpenROAD's extraction of the release 1.2
+layout: it finds the gates from the slack of the registers behind them,
+swaps each to ICGx1 SLVT, gives ICGx2 SLVT to a gate still under 45 ps on a
+free site next to it, and then, at FF, lists the scan inputs whose hold the
+earlier launch takes under 13 ps. The plan, stated before the run: fourteen
+gates in SLVT in place, clockgate$_900 in ICGx2 SLVT on the free site to its
+left (41.5 ps with ICGx1 SLVT), the decoder's worst at +45.9 ps and the
+block's worst +45.4 ps at a port path (``m_axi_arready``), with 8 endpoints
+under 50 ps against 25. The earlier launch takes hold at FF from
+``u_decode.drain_step[7]/SI`` to 11.6 ps, so that scan input gets one
+BUFx2 in front of it. Every other path from the sped-up registers keeps at
+least 13.2 ps of hold at FF, and the paths that end at them keep at least
+71.2 ps of setup (the pointer loop into ``window_data``, +90.6 ps before).
+Useful skew at the capture registers' leaf buffers was not tried, since
+the gates alone reach the goal and the port path then sets the worst.
+
+The layout tool's own session reads the decoder paths about 2 to 5 ps worse
+than sign-off with its two corners and own extraction (a first run of the
+stage found 22 gates in place of 15), which is why the plan is timed in
+separate sessions and the stage only applies it.
+
+scan_clk skew
+=============
+
+On the rising edge the fab branch ends latest and the core branch earliest,
+so a delay on the fab or pix branch could only widen the spread. The scan
+clock reaches the three roots through a tree of its own: the scan gate of
+the core mux hangs on the first buffer, and ``clkbuf_leaf_0_scan_clk``
+(BUFx12f, 14.3 ps at SS) feeds the fab root mux's scan input alone; the
+buffers above it are shared with the pix root. None of them is on a
+functional clock path, since the roots take the functional clocks on their
+other inputs. The window for the fab branch at SS, from the rising-edge
+figures of release 1.2: it must move at least 4.2 ps earlier to reach
+60 ps, and it may move up to 42.5 ps earlier before its earliest sink falls
+60 ps below the core's latest (313.5 ps); the best point, about 23 ps
+earlier, gives about 41 ps, where the core tree alone sets the skew. Pix
+stays where it is: a shared buffer less would take pix earlier too, and its
+lockup latch (275.7 ps) would then set the early end (61.1 ps in a trial).
+
+Shift hold limits the window on the other side: a fab branch that clocks
+earlier costs hold on paths launched on fab and captured on core or pix,
+and gains on the reverse (R8's class, ``u_regs.active`` to ``u_fetch``). In
+a trial session (the buffer taken out, the two nets joined in the
+parasitics, an estimate) the fab branch moved 14.2 ps earlier at SS and
+9.4 ps at FF, scan_clk skew read 50.0 ps at SS, and no hold path between
+branches or through a lockup latch fell under +26.3 ps at FF; the worst
+fab-to-core path, ``u_descfifo.memory`` to ``u_descfifo.out_data``, went from
+82.3 to 74.0 ps. So the plan also removes ``clkbuf_leaf_0_scan_clk``, found
+as the driver of the fab root mux's scan input with that pin as its only
+load, and the mux takes the buffer's input net.
+
+Sign-off's own timer then read the stage's database (``signoff run
+signoff/toroa_dtl_eco2.toml --only timing``) before the whole sign-off, and
+``make eco2-shift-hold`` takes every scan_shift hold endpoint at FF from its
+list whose launch and capture registers sit on different branches, or that
+starts or ends at a lockup latch, with the branches from the clock check's
+sink table:
+
+============ ========= =========== ================================================================
+layout       paths     under 12 ps worst (ps)
+============ ========= =========== ================================================================
+release 1.2  171       0           24.8 ``u_regs.active[35]`` to ``u_fetch.pages_y[7]/D`` (core to fab)
+ECO 2        169       0           26.3 ``u_rdfifo.u_rd_pointer.bin[5]`` to a FIFO macro's ``raddr_in``
+============ ========= =========== ================================================================
+
+The list holds each endpoint's worst path only, so a path between branches
+whose endpoint's worst path lies within one branch is not listed; it has at
+least that endpoint's slack, and no endpoint in scan shift reads under
+12.2 ps. With a 30 ps limit the same run fails (two paths under it), which
+is how the script was seen to fail.
+
+The stage
+=========
+
+``make eco2`` runs the plan (``make eco2-plan``: OpenROAD's extraction of
+``8_eco1.def``, then ``eco/eco2/plan.tcl`` at SS and at FF, about 8 minutes)
+and then ``eco/eco2/layout.tcl`` on ``build/layout/8_eco1.odb``. The stage
+checks what it expects before it edits: fifteen gates in the plan, each an
+ICGx1 RVT that drives one buffer, the SLVT cell of the same outline and
+pins, free filler sites where a wider cell grows, a scan input for each
+delay buffer and a buffer that drives the scan input of the fab root mux
+alone. Only the touched nets lose their wires and are routed again
+(incremental global route, then detailed route), fillers close the rest,
+and the stage writes its database, DEF and netlist; make writes the GDS. The
+stage's report (``build/layout/9_eco2_edits.rpt``)::
+
+   clock gates in the plan: 15, scan inputs to buffer: 1
+   clockgate$_900: ICGx2_ASAP7_75t_SL, left, worst launch 20.0 ps at SS before, 45.9 ps planned
+   clockgate$_880: ICGx1_ASAP7_75t_SL, in_place, worst launch 25.0 ps at SS before, 46.6 ps planned
+   clockgate$_875: ICGx1_ASAP7_75t_SL, in_place, worst launch 25.5 ps at SS before, 47.0 ps planned
+   clockgate$_876: ICGx1_ASAP7_75t_SL, in_place, worst launch 32.1 ps at SS before, 53.6 ps planned
+   clockgate$_897: ICGx1_ASAP7_75t_SL, in_place, worst launch 36.2 ps at SS before, 57.7 ps planned
+   clockgate$_872: ICGx1_ASAP7_75t_SL, in_place, worst launch 36.5 ps at SS before, 58.1 ps planned
+   clockgate$_892: ICGx1_ASAP7_75t_SL, in_place, worst launch 42.5 ps at SS before, 64.1 ps planned
+   clockgate$_878: ICGx1_ASAP7_75t_SL, in_place, worst launch 42.7 ps at SS before, 64.5 ps planned
+   clockgate$_864: ICGx1_ASAP7_75t_SL, in_place, worst launch 42.9 ps at SS before, 64.6 ps planned
+   clockgate$_869: ICGx1_ASAP7_75t_SL, in_place, worst launch 46.7 ps at SS before, 68.3 ps planned
+   clockgate$_873: ICGx1_ASAP7_75t_SL, in_place, worst launch 46.8 ps at SS before, 68.4 ps planned
+   clockgate$_901: ICGx1_ASAP7_75t_SL, in_place, worst launch 47.6 ps at SS before, 69.8 ps planned
+   clockgate$_896: ICGx1_ASAP7_75t_SL, in_place, worst launch 48.3 ps at SS before, 69.6 ps planned
+   clockgate$_899: ICGx1_ASAP7_75t_SL, in_place, worst launch 48.3 ps at SS before, 69.6 ps planned
+   clockgate$_881: ICGx1_ASAP7_75t_SL, in_place, worst launch 48.9 ps at SS before, 70.6 ps planned
+   u_decode.drain_step[7]$_DFFE_PP_/SI: hold 11.6 ps at FF planned, BUFx2_ASAP7_75t_R eco2_hold_0 at (132.192, 13.500) um
+   clkbuf_leaf_0_scan_clk removed, u_clkgen.u_fab_root.u_mux/A1 on clknet_3_0__f_scan_clk
+   cells resized: 15
+   cells moved: 1 (clockgate$_900)
+   cells added: 1
+   cells removed: 1 (clkbuf_leaf_0_scan_clk)
+   fillers taken: 4
+   nets rerouted: 7 (_09996_, _14167_, net2955, scan_enable_net_75, clknet_leaf_6__13264_, clknet_3_0__f_scan_clk, eco2_hold_0_scan)
+
+The detailed router left no marker and no antenna violation; the stage took
+about 6 minutes at four threads. With a plan that names the shared buffer
+``clkbuf_3_0__f_scan_clk`` in place of the fab-only one, the stage stopped
+before writing anything::
+
+   eco: clkbuf_3_0__f_scan_clk does not drive u_clkgen.u_fab_root.u_mux/A1 alone
+
+Worst setup paths before and after
+==================================
+
+``make worst-paths`` on each layout with its sign-off parasitics, perf at SS
+(``scripts/worst_paths.tcl``, ``scripts/path_table.py``; the ECO 2 side uses
+the parasitics of the sign-off timing run on the stage's database). Launch
+and capture are the clock arrivals at the register clock pins, in ps.
+
+============== =========================================== ===== ====== ===== =========================================== ======
+cause          release 1.2 worst path                      slack launch after ECO 2 worst path                            launch
+============== =========================================== ===== ====== ===== =========================================== ======
+decoder fields ``window_offset[90]`` to ``px_data[105]``   20.0  303.1  45.9  ``window_offset[90]`` to ``px_data[105]``   277.8
+port           ``m_axi_arready`` to ``ar_line[29]``        45.4  239.3  45.4  ``m_axi_arready`` to ``ar_line[29]``        239.3
+pointer loop   ``drain_pointer[6]`` to ``window_data[43]`` 90.6  289.1  81.9  ``drain_pointer[6]`` to ``window_data[24]`` 289.1
+SRAM           ``wr_data[82]`` to bank 5 (estimate)        157.5 295.8  157.5 the same                                    295.8
+core to cfg    ``flush_req`` to ``frame_count[15]``        317.3 280.4  317.3 the same                                    280.4
+crossings      ``memory[51][3]`` to ``out_data[0][3]``     360.1 n/a    360.1 the same                                    n/a
+============== =========================================== ===== ====== ===== =========================================== ======
+
+The decoder's worst path launches 25.3 ps earlier and gains 25.9 ps; the
+20 worst endpoints are now 17 port paths of ``m_axi_arready`` into the
+walker's address registers (+45.4 to +52.9 ps) and 3 decoder paths (+45.9,
++46.5 and +52.1 ps). The pointer loop into
+``window_data``, whose capture registers now clock earlier, lost 8.7 ps and
+keeps +81.9 ps. The port paths did not move: their budget is set from the
+fab_clk reference register, which the ECO did not touch.
