@@ -47,9 +47,10 @@ $(HANDOFF_LAYOUT)/7_eco.odb: $(LAYOUT_DIR)/$(HANDOFF_STAGE).odb $(LAYOUT_DIR)/$(
 	for kind in def v gds odb; do cp $(LAYOUT_DIR)/$(HANDOFF_STAGE).$$kind $(@D)/7_eco.$$kind || exit 1; done
 
 # every own check on the ECO layout, with the patched RTL, and the ECO's
-# equivalence runs
+# equivalence runs. The patched RTL goes with the netlist folder, or the
+# synthesis stamp would see the release RTL and synthesize it there.
 ECO1_CHECKS := FINAL_DEF=$(LAYOUT_DIR)/$(ECO1_STAGE).def FINAL_NETLIST=$(LAYOUT_DIR)/$(ECO1_STAGE).v \
-  SYNTH_DIR=$(ECO1_DIR)/synth CHECKS_DIR=$(BUILD)/checks_eco1 XPROP_DESIGN=$(ECO1_DIR)/design.json
+  SYNTH_DIR=$(ECO1_DIR)/synth RTL="$(ECO1_RTL)" CHECKS_DIR=$(BUILD)/checks_eco1 XPROP_DESIGN=$(ECO1_DIR)/design.json
 
 .PHONY: eco1-checks
 eco1-checks: eco1-final eco1-synth
@@ -106,7 +107,7 @@ $(LAYOUT_DIR)/$(ECO2_STAGE).gds: $(LAYOUT_DIR)/$(ECO2_STAGE).odb flow/gds.py
 # every own check on the ECO 2 layout, with the scan_clk skew target of
 # the margin recovery, and the ECO's equivalence run
 ECO2_CHECKS := FINAL_DEF=$(LAYOUT_DIR)/$(ECO2_STAGE).def FINAL_NETLIST=$(LAYOUT_DIR)/$(ECO2_STAGE).v \
-  SYNTH_DIR=$(ECO1_DIR)/synth CHECKS_DIR=$(BUILD)/checks_eco2 XPROP_DESIGN=$(ECO1_DIR)/design.json \
+  SYNTH_DIR=$(ECO1_DIR)/synth RTL="$(ECO1_RTL)" CHECKS_DIR=$(BUILD)/checks_eco2 XPROP_DESIGN=$(ECO1_DIR)/design.json \
   CLOCK_SCAN_SKEW_TARGET=60
 
 eco2-checks: eco2-final eco1-synth
