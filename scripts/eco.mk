@@ -87,7 +87,12 @@ $(ECO2_DIR)/input.spef: $(LAYOUT_DIR)/$(ECO1_STAGE).def scripts/extract_rc.tcl
 	  scripts/extract_rc.tcl > $(@D)/extract.log 2>&1 || { tail -5 $(@D)/extract.log; exit 1; }
 	mv $@.tmp $@
 
-$(ECO2_DIR)/plan.txt: $(ECO2_DIR)/input.spef eco/eco2/plan.tcl scripts/timing_session.tcl constraints/perf.sdc
+$(ECO2_DIR)/plan.sha: FORCE
+	@mkdir -p $(@D)
+	@python3 scripts/stamp.py $@ $(LAYOUT_DIR)/$(ECO1_STAGE).def eco/eco2/plan.tcl scripts/timing_session.tcl constraints/perf.sdc \
+	  constraints/environment.sdc constraints/clocks.sdc constraints/ports.sdc constraints/crossings.sdc
+
+$(ECO2_DIR)/plan.txt: $(ECO2_DIR)/plan.sha $(ECO2_DIR)/input.spef
 	for corner in slow fast; do \
 	  ECO_PLAN=$@.tmp TIMING_DEF=$(LAYOUT_DIR)/$(ECO1_STAGE).def TIMING_SPEF=$< TIMING_MODE=perf TIMING_CORNER=$$corner \
 	  timeout 3600 openroad -no_splash -exit -threads 2 eco/eco2/plan.tcl > $(@D)/plan_$$corner.log 2>&1 \
