@@ -94,7 +94,7 @@ $(ECO2_DIR)/plan.sha: FORCE
 
 $(ECO2_DIR)/plan.txt: $(ECO2_DIR)/plan.sha $(ECO2_DIR)/input.spef
 	for corner in slow fast; do \
-	  ECO_PLAN=$@.tmp TIMING_DEF=$(LAYOUT_DIR)/$(ECO1_STAGE).def TIMING_SPEF=$< TIMING_MODE=perf TIMING_CORNER=$$corner \
+	  ECO_PLAN=$@.tmp TIMING_DEF=$(LAYOUT_DIR)/$(ECO1_STAGE).def TIMING_SPEF=$(ECO2_DIR)/input.spef TIMING_MODE=perf TIMING_CORNER=$$corner \
 	  timeout 3600 openroad -no_splash -exit -threads 2 eco/eco2/plan.tcl > $(@D)/plan_$$corner.log 2>&1 \
 	    || { grep -h "ERROR\|Error" $(@D)/plan_$$corner.log; exit 1; }; \
 	  grep -h "^plan:" $(@D)/plan_$$corner.log; \
