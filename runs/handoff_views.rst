@@ -270,6 +270,20 @@ groups are 20 to 36 ps tighter, and the models' s_axil_in hold slack at FF is
 -3.0 ps (perf) and -3.3 ps (low). The abstract check passes, and the LEF
 abstract differs from release 1.1's only in its first line.
 
+ECO 2
+=====
+
+Main writes the views from the ECO 2 database (stage 9_eco2), and the
+``[[rebuilt]]`` entries moved to ``signoff/toroa_dtl_eco2.toml``. Every
+committed view changed: the headers name 9_eco2, and the models follow the
+faster decoder clock gates and, in scan_shift, the fab branch's clock, which
+reaches its registers 14.6 ps earlier at SS. ``make handoff-check`` on these
+views passes at 0.2 ps: no group is looser than the block by more than
+0.1 ps as the table rounds it, the AXI4-Lite groups are 20 to 36 ps tighter
+in perf and low, and the models' s_axil_in hold slack at FF reads -3.0 ps
+(perf) and -3.3 ps (low), as in release 1.2. The abstract check passes, and
+the LEF abstract differs from release 1.2's only in its first line.
+
 Not checked
 ===========
 
