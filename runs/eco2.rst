@@ -231,3 +231,129 @@ walker's address registers (+45.4 to +52.9 ps) and 3 decoder paths (+45.9,
 ``window_data``, whose capture registers now clock earlier, lost 8.7 ps and
 keeps +81.9 ps. The port paths did not move: their budget is set from the
 fab_clk reference register, which the ECO did not touch.
+
+Equivalence
+===========
+
+``make eco2-equiv`` compares the ECO 2 netlist with the ECO 1 netlist,
+registers paired by name (mode strict, ``scan_en`` held low, the scan
+outputs removed from both): EQUIVALENT, 50,473 compare points, 12,092
+registers paired, no difference and no unproved point, in 4.5 s. With
+``scan_en`` low the delay buffer on ``drain_step[7]``'s scan input lies
+outside the comparison; the scan shift simulation through all 16 chains of
+the ECO 2 netlist covers it (``SCAN PASS: 16 chains``). The ECO 1 netlist
+itself is proved equal to the patched RTL by ECO 1's two jobs, run again in
+the same make.
+
+Census
+======
+
+The goals of ``signoff/toroa_dtl_eco2.toml`` were set from the plan before
+the sign-off ran. Found by sign-off's frozen check against the release 1.2
+DEF:
+
+================ ========================================= =====
+figure           planned                                   found
+================ ========================================= =====
+cells_added      1 (the delay buffer)                      1
+cells_removed    1 (the scan-only clock buffer)            1
+cells_resized    15 (the clock gates)                      15
+cells_moved      at most 1 (clockgate$_900)                1
+nets_rerouted    at most 7 (the stage's own list)          24
+================ ========================================= =====
+
+The routed nets miss their goal. Besides the seven nets that the stage
+rerouted, the detailed router also moved the wires of 16 neighbouring nets
+(between x 102 and 118 um and y 7 and 19 um, around the rerouted scan clock
+net and the nets of the moved gate; three scan-enable nets by a 40 nm shift
+at one end), and the removed buffer's output net counts as changed. The
+goal stands as planned and the miss is listed in ``signoff/pending``; the
+other keeps of the frozen check (ports, pins, pin order, outline and logic)
+pass. The stage could hold the neighbours' wires, as the closing notes of
+the sign-off's help describe (held nets made special in a scratch session
+from the DEF), which was not tried.
+
+Sign-off
+========
+
+``signoff run signoff/toroa_dtl_eco2.toml --record -j 4`` (run E2, 4,400 s
+at -j 4) on the stage's layout::
+
+   SIGNOFF FAIL toroa_dtl_eco2 (not signed off): 29 passed; failed: goals; not applicable: antenna, levels, faults, record
+   fail nets_rerouted: 24 (at most 7)
+   figures: ... setup_slack_ns=0.045433 hold_slack_ns=0.012229 ...
+
+Every other goal passes: setup_slack_ns 0.0454 (at least 0.040), hold_slack_ns
+0.0122 (at least 0.012), the bench's decoder and scan-out rates at 100, and
+both mode switches within 30 ns. The 20 recorded figures are in
+``runs/signoff.csv``. equiv and rtl pass against ECO 1's patched RTL and
+its synthesized netlist; their unproved points are those of release 1.2: the
+three lockup latches have no partner in the RTL (equiv and rtl), and 8 of
+36,426 points of rtl (``u_fetch.u_pages.page_index[6..13]``) rest on 20,000
+random cycles. A first start of this run failed equiv on the three registers
+of ECO 1, because an own check had synthesized the release RTL into ECO 1's
+netlist folder; make now passes the patched RTL with that folder
+(``scripts/eco.mk``), and the run above started after ECO 1's netlist was
+synthesized again from the patched RTL.
+
+Before and after
+================
+
+``scripts/eco_table.py`` from release 1.2's recorded sign-off (run E1) and
+this run, with the own checks of each layout (the rising-edge clock check on
+both). Causes of what moved:
+
+* setup in perf at SS, +25.5 ps: the decoder's launch registers clock 25 ps
+  earlier; the worst is now the port path ``m_axi_arready``, which did not
+  move, and the decoder's worst reads +45.9 ps. Low at SS reads +45.4 ps on
+  both layouts, on the same port path.
+* hold at TT, -0.3 ps in every mode: a path from a sped-up register; hold at
+  FF is 12.2 ps on both layouts (``u_pixfifo.pix_data[16]/SI``).
+* setup endpoints under 50 ps in perf at SS, 25 to 8: six port paths and
+  two decoder endpoints remain.
+* core_clk skew at SS, +0.5 ps: some decoder registers now clock earlier
+  than the core tree's earliest sink did.
+* pix branch in scan shift, -0.4 ps (scan_lockup_1 too): the shared scan
+  clock buffer ``clkbuf_3_0__f_scan_clk``, which also feeds the pix path,
+  now drives the fab mux's pin in place of the removed buffer's input, most
+  likely a smaller load. pix_clk insertion in perf and low, -0.1 ps: not
+  traced, at the size of the coupling of the rerouted wires.
+* scan_clk skew at SS 64.2 to 50.0 ps, insertion 336.8 to 322.2 ps: the fab
+  branch clocks 14.6 ps earlier (9.8 ps at FF) with one buffer less; the
+  earliest sink is now ``u_decode.window_data[55]`` (272.2 ps, behind a
+  sped-up gate) in place of scan_lockup_2 (272.6 ps), and the latest is
+  still the FIFO macro's write clock on the fab branch.
+* hold buffers +1, SLVT share +0.03 points (+14 cells: fifteen gates, less
+  the removed SLVT buffer), cell area -0.17 um2 and utilization -0.0003
+  points (BUFx12f out, BUFx2 in, one gate one site wider), power
+  +0.013 mW (clock power, the SLVT gates), leakage +0.0004 mW.
+
+.. include:: eco2_table.rst
+
+Hold buffers by cause
+=====================
+
+``make hold-buffers`` sorts the 2,040 buffers of the shift-mode hold round
+(stage 7_1_shift, all still in the release 1.2 database) by the endpoints
+that they serve, and times each group's endpoints at FF in scan shift with
+and without the group's buffers in scratch sessions that write nothing
+back. The "without" figures join the nets that a removal merges with their
+extracted capacitance, so they are estimates. None of the buffers was
+removed. 1,777 of them sit on scan inputs, none of which crosses a branch;
+those endpoints keep at least +8.5 ps at FF without them, under the flow's
+10 ps margin but above zero. The 242 on 94 data inputs from the core mux to
+the fab root (``u_regs`` to ``u_fetch``) are needed: without them 12
+endpoints would fail, the worst at about -10.7 to -13 ps. This is the input
+to a later power and area job.
+
+.. include:: hold_buffers_table.rst
+
+Not done
+========
+
+* Release 1.3 was not cut: ``make release`` now signs off the three
+  layouts, two at a time, but did not run on a clean checkout with ECO 2.
+* The routed-net goal is missed (24 against 7), listed in
+  ``signoff/pending``.
+* The pictures show the whole layout only (``make eco2-pictures``); the
+  edits are too small to see at that scale.

@@ -28,6 +28,7 @@ R10   82962eb    sign-off        +15.4     0         +9.9      0 tracks   0     
 1.1   b5b4b00    release         +15.4     0         +9.9      0 tracks   0     8,151      ``release_1_1.rst``
 E1    6fc2077    ECO, sign-off   +15.4     0         +9.9      n/a        0     8,151      ``release_1_2.rst``
 1.2   9ba2cfc    release         +15.4     0         +9.9      n/a        0     8,151      ``release_1_2.rst``
+E2    768a408    ECO, sign-off   +44.5     0         n/a       n/a        0     8,157      ``eco2.rst``
 ===== ========== =============== ========= ========= ========= ========== ===== ========== =============================
 
 Bench runs that decided something have records here too.
@@ -46,6 +47,13 @@ Run E1 is functional ECO 1 (FETCH.OUTSTANDING resets to 48) on the routed
 database of release 1.1, signed off as ``toroa_dtl_eco1`` with ``--record``.
 Run 1.2 rebuilt both layouts from a clean checkout and signed off both with
 the release bars; its hand-off views come from the ECO layout.
+
+Run E2 is timing ECO 2 on the routed database of release 1.2, signed off as
+``toroa_dtl_eco2`` with ``--record``; every check passed but one goal of its
+census (24 rerouted nets against 7). Its stage times in perf with OpenROAD's
+extraction, not with the flow constraints and the layout tool's extraction,
+so its WNS is not comparable with the rows above and its hold at the fast
+corner is left out (sign-off: +45.4 ps setup, +12.2 ps hold).
 
 The hand-off views of R10 and the check of their timing models against the
 block are recorded in ``handoff_views.rst``.

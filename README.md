@@ -35,10 +35,53 @@ PERF, LOW and scan shift:
     SIGNOFF PASS toroa_dtl_eco1: 31 passed; not applicable: antenna, levels, faults
 
 Every own check then passed on the ECO layout (run record Release 1.2; the
-run took 8,398 s). The hand-off views in views/ come from the ECO database.
-Later commits change documents and run records only, and rtl/, constraints/
-and flow/ change only with a new release entry (doc/release_notes.rst). What is open or thin is listed under Open items
-below; signoff/pending lists nothing.
+run took 8,398 s). Its hand-off views came from the ECO 1 database; views/
+on main now holds those of ECO 2 (below). rtl/, constraints/ and flow/ have
+not changed since, and change only with a new release entry
+(doc/release_notes.rst). What is open or thin is listed under Open items
+below; signoff/pending lists the one goal that ECO 2 misses.
+
+## ECO 2 on main, after release 1.2
+
+Main holds timing ECO 2, made on the routed database of release 1.2 (stage
+9_eco2) and not yet cut as a release. It recovers the two thin margins of
+release 1.2: the fifteen small clock gates whose decoder registers launched
+setup paths under 50 ps go from RVT to SLVT in place (clockgate$_900 to the
+x2 drive, one site to the left), one scan input gets a delay buffer for the
+hold that the earlier launch costs, and the scan-only clock buffer in front
+of the fab root mux goes, so that the fab branch, latest in scan shift,
+clocks 14.6 ps earlier. Pins, outline, abstract and function stay; the
+hand-off views in views/ now come from the ECO 2 database. The own clock
+check now reads scan_clk on the rising edge at every sink, so release 1.2's
+scan_clk skew reads 64.2 ps at SS, not the 79.7 ps of the falling edge.
+Plan, census, equivalence, worst paths and the table before and after are
+in the run record ECO 2.
+
+`signoff run signoff/toroa_dtl_eco2.toml --record` (run E2) on the ECO 2
+layout passed every check but one goal of the ECO's own census:
+
+    SIGNOFF FAIL toroa_dtl_eco2 (not signed off): 29 passed; failed: goals; not applicable: antenna, levels, faults, record
+    fail nets_rerouted: 24 (at most 7)
+
+The detailed router moved the wires of 16 neighbouring nets besides the
+seven that the stage rerouted; the miss is listed in signoff/pending, under
+which the sign-off's rules give SIGNOFF OPEN, not PASS (no run was made with
+the row). Every own check passed on the ECO 2
+layout, and the ECO 2 netlist is proved equal to ECO 1's.
+
+| figure | release 1.2 | ECO 2 | source |
+|---|---|---|---|
+| worst setup, perf SS (goal +40 ps) | +20.0 ps | +45.4 ps (port path; decoder +45.9) | sign-off slack |
+| worst hold, FF (goal at least +12 ps) | +12.2 ps | +12.2 ps | sign-off slack |
+| setup endpoints under 50 ps, perf SS | 25 | 8 | sign-off endpoint list |
+| scan_clk skew, scan shift SS (target 60 ps, rising edge) | 64.2 ps | 50.0 ps (47.2 FF, 46.5 TT) | own check |
+| scan_clk insertion, scan shift SS | 336.8 ps | 322.2 ps | own check |
+| shift hold between branches, FF | 24.8 ps worst | 26.3 ps worst, none under 12 | sign-off endpoint list, make eco2-shift-hold |
+| core_clk skew, perf SS | 40.8 ps | 41.3 ps | own check |
+| cells added, removed, resized, moved | 3, 0, 0, 0 (ECO 1) | 1, 1, 15, 1 | sign-off frozen |
+| nets rerouted (goal at most 7) | 8 (ECO 1) | 24, missed | sign-off frozen |
+| SLVT share | 3.21% | 3.24% | own check |
+| power, workload (estimate) | 87.654 mW | 87.667 mW | sign-off power |
 
 ## Documents
 
@@ -51,6 +94,7 @@ below; signoff/pending lists nothing.
 | doc/integration.rst | pin order, abutment, clocks, fabric latency, power, supplies and hand-off views for the top level |
 | doc/release_notes.rst | changes since the RTL freeze, hand-off views and known limitations of each release |
 | eco/eco1 | functional ECO 1: patches to the RTL, model and testbench, the ECO stage and its picture script |
+| eco/eco2 | timing ECO 2: the plan, timed one corner a session, and the ECO stage |
 | runs/runs.rst | table of runs and a record of each run that decided something |
 | tools/README.rst | the synthesis, layout, simulation and equivalence tools, their versions and which step each runs |
 
@@ -74,7 +118,7 @@ assumed power, and are estimates.
 | setup at SS, scan shift (100 MHz) | slack >= 0 | +1,248.3 ps worst | sign-off slack | met |
 | hold at FF, every mode | slack >= 0 | +12.2 ps worst | sign-off slack | met |
 | setup uncertainty 3% of each period, hold 8 ps; port budgets | as specified | held to the limits file | sign-off sdc, constrained, exceptions, clocks | met |
-| skew within each domain | 80 ps | fab 40.8, core 40.8, cfg 20.2, pix 21.9, scan 79.7 ps at SS | own check | met, scan by 0.3 ps |
+| skew within each domain | 80 ps | fab 40.8, core 40.8, cfg 20.2, pix 21.9, scan 64.2 ps at SS (rising edge; 79.7 as the falling-edge check read it in the release run) | own check | met |
 | insertion delay, core (through the mux), fab, pix | 350 ps | core 313.0, fab 263.7, pix 188.0 ps at SS | own check | met |
 | insertion delay, cfg_clk | 420 ps | 303.1 ps at SS | own check | met |
 | starting utilization | 52% | 51.94% with the frozen outline | own check | met |
@@ -101,8 +145,8 @@ Each item below is open or thin on release 1.2. Figures name their run.
 
 | item | figure | run or record |
 |---|---|---|
-| setup margin, perf at SS | +20.0 ps (2.2% of the period); 16 of the 20 worst paths are the decoder's field extraction, whose launch registers sit behind one inferred clock gate and are clocked about 63 ps after their capture registers | sign-off; Worst setup paths and scan_clk skew |
-| scan_clk skew in scan shift | 79.7 ps against 80 ps, between a pix-tree lockup latch and the core tree's far corner | own check; Worst setup paths and scan_clk skew |
+| setup margin, perf at SS | release 1.2: +20.0 ps (2.2% of the period), the decoder's field extraction launched about 63 ps after its capture registers behind fifteen small RVT clock gates; ECO 2 on main: +45.4 ps (a port path of m_axi_arready, 45.4 ps, is the worst; the decoder +45.9 ps), not yet released | sign-off; run record ECO 2 |
+| scan_clk skew in scan shift | release 1.2: 64.2 ps at SS on the rising edge (core tree earliest, 272.6 ps; fab tree latest, 336.8 ps at a FIFO macro's write clock); ECO 2 on main: 50.0 ps at SS, 46.5 at TT, 47.2 at FF (target 60 ps), not yet released | own check; run record ECO 2 |
 | placed timing as placed | -49.2 ps (5.5%) before any setup repair; +33.4 ps after a trial repair, 13.4 ps above the sign-off figure | Closure record (placed timing before the tree) |
 | fabric latency | the decoder rate holds up to 105 ns at FETCH.OUTSTANDING's reset value of 48 (100% at the plan's 100 ns without writing the field); software that writes 32, release 1.1's reset value, gets 75 ns and 86.2% at 100 ns; above 105 ns the walker's header lookahead limits it | Fabric latency tolerance; Release 1.2 |
 | timing models of release 1.0 | looser than the block at every output (about 5%) and at the fab and pix inputs (8.5 to 8.9 ps); replaced in release 1.1 and, from the ECO database, in release 1.2, whose models a top must use | Hand-off views and model check |
@@ -111,7 +155,9 @@ Each item below is open or thin on release 1.2. Figures name their run.
 | mutants 105 and 106 | survive the top-level bench in every sign-off run; no port can see them, and the unit benches catch them | sign-off mutants; verification notes |
 | SRAM views | typical only, with assumed power: SRAM paths, IR drop (VDD 1.60%, VSS 1.30%) and power (87.65 mW) are estimates | sign-off |
 | the layout tool's extraction | differs from sign-off's on 52,818 of 53,268 nets, so the flow's own slack reads +15.4 ps where sign-off reads +20.0 ps, and the ECO rounds repair on it; the hand-off SPEF and the own checks use OpenROAD's extraction, which equals sign-off's | Hand-off views and model check |
-| scan_clk at the core mux's scan gate | OpenSTA passes no rising edge through an ICG whose ENA is held at 1, as that gate's is in scan shift, so the own clock check times its 9,132 core sinks on the falling transition (sign-off times them itself) | Worst setup paths and scan_clk skew |
+| release 1.3 | ECO 2 ran its whole sign-off as toroa_dtl_eco2 (run E2: every check passed but one census goal) and is not cut as release 1.3: make release, which now signs off all three layouts, has not run on a clean checkout with it | run record ECO 2 |
+| ECO 2 routed nets | 24 against the planned 7: the detailed router moved 16 neighbouring nets' wires; listed in signoff/pending | run record ECO 2, section Census |
+| shift-round hold buffers | 2,040, of which 1,777 on scan inputs keep at least +8.5 ps at FF without them and 242 on data inputs from the core mux to the fab root are needed (12 endpoints would fail, an estimate); input to a later power and area job | run record ECO 2, section Hold buffers by cause |
 
 The hold buffers of the two ECO rounds (2,040 and 670) are accounted for in
 the closure record, and the rounds repair different endpoints; nothing is
@@ -147,13 +193,16 @@ check and the unit benches (`make unit-tests`).
 | `make eco1-equiv`, `make eco1-diff` | the ECO netlist against the patched RTL, and against the release 1.1 netlist (only the three changed registers may differ) |
 | `make eco1-checks` | every own check on the ECO layout, then `eco1-diff` |
 | `make eco1-bench`, `make eco1-pictures` | the ECO's testbench as CI runs it; the layout picture and the close-up of the ECO gates |
-| `make handoff` | from the ECO database: GDS, routed database and DEF, netlists, LEF abstract, SPEF, Liberty and port SDC per mode and corner, sign-off SDC, manifest (`build/handoff`) |
+| `make eco2`, `make eco2-final`, `make eco2-plan` | ECO 2 on the routed release 1.2 database (`build/layout/9_eco2.*`), after its plan timed one corner a session (`build/eco2/plan.txt`) |
+| `make eco2-equiv`, `make eco2-checks`, `make eco2-shift-hold` | the ECO 2 netlist against ECO 1's; every own check on the ECO 2 layout with the 60 ps scan_clk target; shift hold between branches from sign-off's list |
+| `make compare-sinks`, `make hold-buffers`, `make eco2-pictures` | the clock check's scan_clk arrivals against sign-off's; the shift round's hold buffers by cause; the ECO 2 layout picture |
+| `make handoff` | from the ECO 2 database: GDS, routed database and DEF, netlists, LEF abstract, SPEF, Liberty and port SDC per mode and corner, sign-off SDC, manifest (`build/handoff`) |
 | `make views` | copies the LEF abstract and the six Liberty models from build/handoff to views/ (committed; sign-off holds them equal) |
 | `make handoff-check` | each model against the block per port group, and the abstract against the routed DEF |
-| `make release` | both layouts and the hand-off views, the whole sign-off of `toroa_dtl` and `toroa_dtl_eco1` with `--release`, then every own check on the ECO layout |
+| `make release` | the three layouts and the hand-off views, the whole sign-off of `toroa_dtl`, `toroa_dtl_eco1` and `toroa_dtl_eco2` with `--release`, two at a time, then every own check on the ECO 2 layout and its shift hold between branches |
 | `make place-estimate`, `make path-report` | placed timing after a trial repair; one setup path at a stage |
 | `make signoff` | the same without the release bars (`SIGNOFF_ARGS=--record` renews runs/signoff.csv, one configuration after the other) |
 | `make own-checks` | clock skew and insertion, cell mix and outline, scan shift, four-state reset |
 | `make clkgen-test`, `make elab-check` | clock-generation bench, decoder-width rejection |
 | `make ci-faults` | planted faults that CI through placement must stop, after `make place` (doc/verification.rst) |
-| `make unit-tests` | unit benches of the gather, reader, pixel FIFO, registers, flush, clock generation, decoder, FIFOs and walker |
+| `make unit-tests` | unit benches of the gather, reader, pixel FIFO, registers, flush, clock generation, decoder, FIFOs and walker, and ECO 1's register bench on a patched copy |
