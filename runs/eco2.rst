@@ -265,8 +265,8 @@ nets_rerouted    at most 7 (the stage's own list)          24
 The routed nets miss their goal. Besides the seven nets that the stage
 rerouted, the detailed router also moved the wires of 16 neighbouring nets,
 all near the moved gate clockgate$_900 (between x 102 and 118 um and y 7 and
-19 um), whose leaf clock and scan-enable nets were rerouted over long
-stretches; three scan-enable nets changed only in a patch shape. Nothing
+19 um), whose four nets, its leaf clock and scan-enable nets among them,
+were rerouted; three scan-enable nets changed only in a patch shape. Nothing
 moved near the scan clock buffer that was removed (x 202 um), and the
 removed buffer's output net counts as changed. A gate that grows in place,
 or ICGx1 SLVT for clockgate$_900 (41.5 ps), would likely have touched fewer
