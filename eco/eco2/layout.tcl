@@ -317,19 +317,19 @@ foreach entry $unbuffers {
 }
 global_connect
 
-# Wires of the touched nets go, and the router lays them again from new
-# guides. Every other net keeps its wires.
+# Wires of the touched nets go, and the global router lays new guides for
+# them. The detailed router moves the wires of neighbouring nets when it
+# meets them, so the touched nets are routed in a scratch
+# session in which every other net is held as special wiring
+# (eco/eco2/route_held.py), and their wiring is spliced into this
+# session's DEF (scripts/def_splice.py). The database, netlist and reports
+# come from the spliced DEF in a session of their own (eco/eco2/finish.tcl).
 set touched [lsort -unique $touched]
 foreach net $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental
-detailed_route -output_drc $layout_dir/${eco_stage}_drc.rpt -verbose 1
-set markers [detailed_route_num_drvs]
-check_antennas -report_file $layout_dir/${eco_stage}_antenna.rpt
-
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
@@ -340,17 +340,30 @@ puts $report "cells added: [llength $added]"
 puts $report "cells removed: [llength $removed] ([join $removed {, }])"
 puts $report "fillers taken: $taken"
 puts $report "nets rerouted: [llength $touched] ([join [lmap net $touched {$net getName}] {, }])"
-
-write_db $layout_dir/${eco_stage}.odb
-write_def $layout_dir/${eco_stage}.def
-write_verilog -remove_cells [concat $tap_master $fill_cells] $layout_dir/${eco_stage}.v
-if {$markers > 0} {
-  close $report
-  error "eco route left $markers markers"
-}
-
-time_openroad_extraction $layout_dir/${eco_stage}.def $layout_dir/${eco_stage}.spef
 close $report
-write_timing_report $layout_dir/${eco_stage}_timing.rpt
-write_clock_report $layout_dir/${eco_stage}_clocks.rpt
+
+set edited_def $layout_dir/${eco_stage}_edited.def
+set nets_file $layout_dir/${eco_stage}_nets.txt
+write_def $edited_def
+# The incremental global route destroys the wires of other nets whose guides
+# it changes, so it runs after the edited DEF is written, for the guides only.
+global_route -end_incremental
+set guide_file $layout_dir/${eco_stage}.guide
+write_guides $guide_file
+set handle [open $nets_file w]
+foreach net $touched {
+  puts $handle [$net getName]
+}
+close $handle
+
+set ::env(HELD_DEF_IN) $edited_def
+set ::env(HELD_NETS) $nets_file
+set ::env(HELD_DEF_OUT) $layout_dir/${eco_stage}_routed.def
+set ::env(HELD_DRC) $layout_dir/${eco_stage}_drc.rpt
+set ::env(HELD_ANTENNA) $layout_dir/${eco_stage}_antenna.rpt
+set ::env(HELD_THREADS) $thread_count
+set ::env(HELD_GUIDES) $guide_file
+exec openroad -python -no_splash -exit $project_dir/eco/eco2/route_held.py > $layout_dir/${eco_stage}_route.log 2>@1
+exec python3 $project_dir/scripts/def_splice.py $edited_def $layout_dir/${eco_stage}_routed.def $nets_file \
+  -o $layout_dir/${eco_stage}.def >@ stdout 2>@1
 puts [read [open $layout_dir/${eco_stage}_edits.rpt]]

@@ -6,7 +6,13 @@ source [file join [file dirname [file normalize [info script]]] .. .. scripts ti
 # falls under the limit.
 set plan_file $env(ECO_PLAN)
 set launch_limit 50.0
-set drive_limit 45.0
+# A gate whose registers still launch under the drive limit after the swap
+# takes the wider ICGx2 SLVT, which moves it by a site. The limit is the
+# setup goal: a moved gate reroutes its clock leaf net and its enable net,
+# and with every neighbouring net's wiring held, as the routed-net goal
+# asks, those detours cost the core clock about 7 ps at the layout session
+# (run record ECO 2, section Run E3), more than the wider gate gives.
+set drive_limit 40.0
 set hold_limit 13.0
 set expected_gates 15
 set old_master ICGx1_ASAP7_75t_R
