@@ -80,11 +80,19 @@ eco1-diff: eco1-equiv scripts/eco_points.py
 	python3 scripts/eco_points.py $(ECO1_DIFF_DIR)/report.json --expect $(ECO1_EXPECTED) -o $(ECO1_DIFF_DIR)/points.txt
 
 # ECO 2 stage on the routed release 1.2 database
-$(LAYOUT_DIR)/$(ECO2_STAGE).sha: $(LAYOUT_DIR)/$(ECO1_STAGE).odb $(ECO2_DIR)/plan.txt eco/eco2/layout.tcl flow/reports.tcl scripts/extract_rc.tcl
+# First session: the edits, then the touched nets routed in a scratch
+# session with every other net held, and spliced into the DEF; second
+# session: database, netlist and reports from that DEF.
+$(LAYOUT_DIR)/$(ECO2_STAGE).sha: $(LAYOUT_DIR)/$(ECO1_STAGE).odb $(ECO2_DIR)/plan.txt eco/eco2/layout.tcl eco/eco2/route_held.py eco/eco2/finish.tcl scripts/def_splice.py flow/reports.tcl scripts/extract_rc.tcl
 
 $(LAYOUT_DIR)/$(ECO2_STAGE).odb: $(LAYOUT_DIR)/$(ECO2_STAGE).sha
+	rm -f $(LAYOUT_DIR)/$(ECO2_STAGE).def $(LAYOUT_DIR)/$(ECO2_STAGE).v $@
 	ECO_INPUT=$(ECO1_STAGE) ECO_STAGE=$(ECO2_STAGE) ECO_PLAN=$(ECO2_DIR)/plan.txt $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit \
 	  -log $(LAYOUT_DIR)/$(ECO2_STAGE).log eco/eco2/layout.tcl
+	test -s $(LAYOUT_DIR)/$(ECO2_STAGE).def || { echo "eco2: no spliced DEF"; exit 1; }
+	ECO_STAGE=$(ECO2_STAGE) $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit \
+	  -log $(LAYOUT_DIR)/$(ECO2_STAGE)_finish.log eco/eco2/finish.tcl
+	test -s $@ || { echo "eco2: no database"; exit 1; }
 
 # The ECO 2 netlist against the ECO 1 netlist: sizes and one buffer on a
 # scan input, so every register is paired and every point must be proved.
