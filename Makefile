@@ -12,7 +12,7 @@ ECO2_STAGE := 9_eco2
 HANDOFF_STAGE := $(ECO2_STAGE)
 HANDOFF_LAYOUT := $(BUILD)/eco2/final
 
-.PHONY: all cases lint bench synth-netlist unit-tests clkgen-test elab-check synth equiv early ci-faults bumps signoff release pin-order FORCE
+.PHONY: all cases lint bench synth-netlist unit-tests clkgen-test elab-check synth equiv early ci-faults bumps signoff release release-1-2-sums pin-order FORCE
 all: synth
 
 include tools/tools.mk
@@ -114,12 +114,38 @@ endef
 signoff: final eco1-final eco1-synth eco2-final
 	$(call signoff_all,)
 
-# release: the whole sign-off of the three configurations with the release
-# bars, then every own check. A release compares its figures with
-# runs/signoff.csv, which a run of its own records (SIGNOFF_ARGS=--record on
-# make signoff).
+# SHA-256 of the release 1.2 layouts (release 1.1's DEF and synthesized
+# netlist, ECO 1's DEF and netlist), as its release run rebuilt them (run
+# record Release 1.2). A build from the committed files must give them again.
+RELEASE_1_2_SUMS := \
+  cb860d3a56bc7e76dc4e37c956cc80ad460f7d36e27a8c8b2d413dcf65cf7501:$(LAYOUT_DIR)/7_eco.def \
+  22359695c4f9d08eeb719e71fcf5036d0591d035223766b5b1a180fab14c9d14:$(SYNTH_DIR)/toroa_dtl.v \
+  edd7c15841a6b334b5b5eff48b7cce71999d116cdda29ddd93aa7b7a0fcecf0d:$(LAYOUT_DIR)/8_eco1.def \
+  63372a4e826da718bbd6f49d8b7b8dbdbb16bca9f2b9fb9b2b5604f6f9a7b597:$(LAYOUT_DIR)/8_eco1.v
+
+release-1-2-sums: final eco1-final
+	@for entry in $(RELEASE_1_2_SUMS); do echo "$${entry%%:*}  $${entry#*:}"; done | sha256sum -c -
+
+# release: the release 1.2 layouts rebuilt with their checksums, then the
+# sign-off of the hand-off layout (ECO 2, toroa_dtl_eco2) with the release
+# bars beside the hand-off views, then every own check on it. The two
+# earlier configurations, whose layouts the checksums show unchanged, are
+# signed off by make signoff and were signed off by release 1.2's run. A
+# release compares its figures with runs/signoff.csv, which a run of its own
+# records (SIGNOFF_ARGS=--record on make signoff).
 release: final eco1-final eco1-synth eco2-final
-	$(call signoff_all,--release)
+	$(MAKE) --no-print-directory release-1-2-sums
+	@mkdir -p $(BUILD)/signoff
+	@status=0; \
+	signoff run $(ECO2_CONFIG) -j $(SIGNOFF_THREADS) --release --out $(BUILD)/signoff/toroa_dtl_eco2 \
+	  > $(BUILD)/signoff/toroa_dtl_eco2.log 2>&1 & eco2=$$!; \
+	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff || status=1; \
+	wait $$eco2 || status=1; \
+	grep -v "^    " $(BUILD)/signoff/toroa_dtl_eco2.log; \
+	grep -q "^SIGNOFF PASS" $(BUILD)/signoff/toroa_dtl_eco2.log || status=1; \
+	$(MAKE) --no-print-directory eco2-checks || status=1; \
+	$(MAKE) --no-print-directory eco2-shift-hold || status=1; \
+	exit $$status
 
 # pin order for the integration notes, from the final layout
 pin-order: $(LAYOUT_DIR)/7_eco.odb scripts/pin_order.py

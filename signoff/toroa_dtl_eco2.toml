@@ -44,13 +44,14 @@ figure = "cells_resized"
 min = 15
 max = 15
 
-# the x2 gate, one site to the left
+# at most the x2 gate, one site to the left (plan of run E2); the plan of
+# run E3 keeps every gate in place
 [[goal]]
 figure = "cells_moved"
 max = 1
 
-# the four nets of the moved gate, the two of the delay buffer and the
-# scan clock net that now reaches the fab root mux
+# at most the four nets of the moved gate (plan of run E2), the two of the
+# delay buffer and the scan clock net that now reaches the fab root mux
 [[goal]]
 figure = "nets_rerouted"
 max = 7
