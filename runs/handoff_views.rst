@@ -284,6 +284,17 @@ in perf and low, and the models' s_axil_in hold slack at FF reads -3.0 ps
 (perf) and -3.3 ps (low), as in release 1.2. The abstract check passes, and
 the LEF abstract differs from release 1.2's only in its first line.
 
+The views were written again from run E3's ECO 2 database (every gate in
+place, only the touched nets routed again). The models move by about 0.01
+ps (the decoder gate clockgate$_900 is one size smaller than in E2; the
+fab root's scan net is routed otherwise); the LEF abstract has the same
+lines as before, with the supply pins now listed first, since the E3
+database is read from the spliced DEF. ``make handoff-check`` passes at 0.2
+ps: no group is looser than the block by more than 0.1 ps as the table
+rounds it (m_axi_in hold at SS), the AXI4-Lite groups are 20 to 37 ps
+tighter, and the models' s_axil_in hold slack at FF reads -3.0 ps (perf)
+and -3.3 ps (low), as before. The abstract check passes.
+
 Not checked
 ===========
 
