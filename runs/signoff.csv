@@ -46,7 +46,7 @@ toroa_dtl_eco2,bench_frame_start_ns,1707
 toroa_dtl_eco2,bench_scanout_rate_pct,100
 toroa_dtl_eco2,bench_switch_to_low_ns,14.5
 toroa_dtl_eco2,bench_switch_to_perf_ns,11.2
-toroa_dtl_eco2,cell_area_um2,8157.2
+toroa_dtl_eco2,cell_area_um2,8157.19
 toroa_dtl_eco2,core_area_um2,54965.4
 toroa_dtl_eco2,die_area_um2,56045.5
 toroa_dtl_eco2,excepted_endpoints,11784
@@ -54,8 +54,8 @@ toroa_dtl_eco2,exceptions,31
 toroa_dtl_eco2,hold_slack_ns,0.012229
 toroa_dtl_eco2,max_delays_ns,2.8889
 toroa_dtl_eco2,period_ns,1
-toroa_dtl_eco2,power_mw,87.667
-toroa_dtl_eco2,setup_slack_ns,0.045433
+toroa_dtl_eco2,power_mw,87.6668
+toroa_dtl_eco2,setup_slack_ns,0.041193
 toroa_dtl_eco2,synth_cells,35646
 toroa_dtl_eco2,timed_endpoints,78503
 toroa_dtl_eco2,wire_length_um,654833
