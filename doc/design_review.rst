@@ -123,4 +123,12 @@ E2.4 medium   An RVT ICGx4 in place of clockgate$_900 gains  Fourteen gates go t
               (worst setup +25 to +33 ps, goal +40).         takes ICGx2 SLVT on the free site to its left.  0.040).
                                                              The plan, before the run, expected +45.9 ps on
                                                              the decoder and +45.4 ps worst (a port path).
+                                                             Run E3 keeps clockgate$_900 in place as ICGx1   Run E3: +41.2 ps at the decoder as planned, the
+                                                             SLVT (E2.5).                                    goal met; sign-off goals 15 of 15.
+E2.5 high     The ECO's routing moved 16 neighbouring nets   The touched nets are routed in an OpenROAD      Run E3: nets_rerouted 4 (at most 7), every other
+              (24 rerouted against the planned 7): the       session with every other net held as special    NETS entry of the DEF equal to 8_eco1's. The
+              layout tool's incremental global route         wiring, and spliced into the edited DEF. Moving splice and routing scripts stop on a missing,
+              destroys the wires of nets near the edits      a gate then costs about 7 ps of detours on its  already routed or unrouted net (each seen once
+              (GRT-1278, 30 nets).                           leaf clock and enable nets, so the plan moves   on a bad input).
+                                                             no gate above the 40 ps goal.
 ==== ======== ============================================== =============================================== =================================================

@@ -29,6 +29,7 @@ R10   82962eb    sign-off        +15.4     0         +9.9      0 tracks   0     
 E1    6fc2077    ECO, sign-off   +15.4     0         +9.9      n/a        0     8,151      ``release_1_2.rst``
 1.2   9ba2cfc    release         +15.4     0         +9.9      n/a        0     8,151      ``release_1_2.rst``
 E2    768a408    ECO, sign-off   +44.5     0         n/a       n/a        0     8,157      ``eco2.rst``
+E3    14e50cd    ECO, sign-off   +39.9     0         n/a       n/a        0     8,157      ``eco2.rst``
 ===== ========== =============== ========= ========= ========= ========== ===== ========== =============================
 
 Bench runs that decided something have records here too.
@@ -53,7 +54,12 @@ Run E2 is timing ECO 2 on the routed database of release 1.2, signed off as
 census (24 rerouted nets against 7). Its stage times in perf with OpenROAD's
 extraction, not with the flow constraints and the layout tool's extraction,
 so its WNS is not comparable with the rows above and its hold at the fast
-corner is left out (sign-off: +45.4 ps setup, +12.2 ps hold).
+corner is left out (sign-off: +45.4 ps setup, +12.2 ps hold). Run E3 is the
+same ECO with every gate in place and the touched nets routed with every
+other net's wiring held, signed off with ``--record``: every goal passed
+(+41.2 ps setup, +12.2 ps hold, 4 rerouted nets); the rebuilt check failed
+on the LEF abstract, which the hand-off rebuild beside the run had
+rewritten, and passed once the views were committed.
 
 The hand-off views of R10 and the check of their timing models against the
 block are recorded in ``handoff_views.rst``.
