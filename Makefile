@@ -127,23 +127,27 @@ release-1-2-sums: final eco1-final
 	@for entry in $(RELEASE_1_2_SUMS); do echo "$${entry%%:*}  $${entry#*:}"; done | sha256sum -c -
 
 # release: the release 1.2 layouts rebuilt with their checksums, then the
-# sign-off of the hand-off layout (ECO 2, toroa_dtl_eco2) with the release
-# bars beside the hand-off views, then every own check on it. The two
+# hand-off views (the sign-off's rebuilt check compares them with views/,
+# so they come first), then the sign-off of the hand-off layout (ECO 2,
+# toroa_dtl_eco2) with the release bars beside every own check on it, then
+# the shift hold between branches from the sign-off's timing. The two
 # earlier configurations, whose layouts the checksums show unchanged, are
 # signed off by make signoff and were signed off by release 1.2's run. A
 # release compares its figures with runs/signoff.csv, which a run of its own
 # records (SIGNOFF_ARGS=--record on make signoff).
 release: final eco1-final eco1-synth eco2-final
 	$(MAKE) --no-print-directory release-1-2-sums
+	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff
 	@mkdir -p $(BUILD)/signoff
 	@status=0; \
 	signoff run $(ECO2_CONFIG) -j $(SIGNOFF_THREADS) --release --out $(BUILD)/signoff/toroa_dtl_eco2 \
 	  > $(BUILD)/signoff/toroa_dtl_eco2.log 2>&1 & eco2=$$!; \
-	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff || status=1; \
+	$(MAKE) --no-print-directory eco2-checks > $(BUILD)/signoff/eco2_checks.log 2>&1 || status=1; \
 	wait $$eco2 || status=1; \
 	grep -v "^    " $(BUILD)/signoff/toroa_dtl_eco2.log; \
 	grep -q "^SIGNOFF PASS" $(BUILD)/signoff/toroa_dtl_eco2.log || status=1; \
-	$(MAKE) --no-print-directory eco2-checks || status=1; \
+	grep -h "^check_clocks\|^check_cells\|^SCAN\|^XPROP\|Verdict" $(BUILD)/signoff/eco2_checks.log; \
+	[ $$status = 0 ] || tail -20 $(BUILD)/signoff/eco2_checks.log; \
 	$(MAKE) --no-print-directory eco2-shift-hold || status=1; \
 	exit $$status
 
