@@ -2,19 +2,26 @@
 Release notes
 =============
 
-After release 1.2
-=================
+Release 1.3
+===========
 
-Main holds timing ECO 2, which is not yet a release. It recovers the two
-thin margins of release 1.2 on its routed database (stage 9_eco2): the
-fifteen small clock gates whose decoder registers launched setup paths
-under 50 ps go to SLVT (the worst to the x2 drive), one scan input gets a
-delay buffer for the hold that the earlier launch costs, and the scan-only
-clock buffer in front of the fab root mux goes, so that the fab branch,
-latest in scan shift, clocks earlier. rtl/, constraints/, flow/ and eco/eco1
-are those of release 1.2, which still builds with its checksums. The run
-record ECO 2 gives the plan, the census, the equivalence run and the figures
-before and after.
+Release 1.3 is commit f8bbc49: release 1.2 with timing ECO 2 on its routed
+database (stage 9_eco2, run E3). It recovers the two thin margins of release 1.2:
+the fifteen small clock gates whose decoder registers launched setup paths
+under 50 ps go from RVT to SLVT in place, one scan input gets a delay
+buffer for the hold that the earlier launch costs, and the scan-only clock
+buffer in front of the fab root mux goes, so that the fab branch, latest in
+scan shift, clocks 14.5 ps earlier. Only the nets that these edits touch
+are routed again; every other net keeps its wiring. Worst setup in perf at
+SS is +41.2 ps (was +20.0 ps), scan_clk skew 50.0 ps at SS on the rising
+edge (64.2 ps before, read as 79.7 ps on the falling edge until the clock
+check changed). Pins, outline, abstract and function are release 1.2's;
+the hand-off views are written from the ECO 2 database (run record
+Hand-off views and model check, section ECO 2). rtl/, constraints/, flow/ and
+eco/eco1 are those of release 1.2, whose layouts still build with their
+checksums. The run record ECO 2 gives the plan, the census, the
+equivalence run and the figures before and after; the run record Release
+1.3 gives the release run.
 
 The own clock check now reads scan_clk on the rising edge at every sink.
 Release 1.2's scan_clk skew therefore reads 64.2 ps at SS, not 79.7 ps, and
@@ -27,9 +34,13 @@ clock check on the rising edge of scan_clk,      5613e3c          the falling-ed
 compared with sign-off's arrivals                                 flops see (E2.1)
 ECO stage 9_eco2 with its plan (eco/eco2)        fd286d5, b0523f0 setup of +20.0 ps and scan_clk skew of 64.2 ps
                                                  768a408          were thin for a block placed four times
+ECO 2 routes its nets with every other net's     279f27a, d52cef4 run E2 moved 16 neighbouring nets' wires (E2.5);
+wiring held; no clock gate moves above the goal                   a moved gate cost 7 ps once they were held
 sign-off configuration toroa_dtl_eco2; make      fd286d5, 768a408 the ECO 2 layout is the one handed off, and all
-signoff and make release sign off three layouts                   three layouts stay signed off
-hand-off views from the ECO 2 database           22f898e          the views belong to the layout that is handed off
+signoff signs off three layouts                                   three layouts stay signed off
+make release: release 1.2's checksums, then      f140772, f8bbc49 the two earlier layouts are unchanged, which the
+the hand-off layout with the release bars                         checksums show; the hand-off layout is judged
+hand-off views from the ECO 2 database           22f898e, 6da1eb6 the views belong to the layout that is handed off
 ECO 1's register unit bench in make unit-tests   5033afb          it had run once, by hand
 ================================================ ================ ==================================================
 

@@ -30,6 +30,7 @@ E1    6fc2077    ECO, sign-off   +15.4     0         +9.9      n/a        0     
 1.2   9ba2cfc    release         +15.4     0         +9.9      n/a        0     8,151      ``release_1_2.rst``
 E2    768a408    ECO, sign-off   +44.5     0         n/a       n/a        0     8,157      ``eco2.rst``
 E3    14e50cd    ECO, sign-off   +39.9     0         n/a       n/a        0     8,157      ``eco2.rst``
+1.3   f8bbc49    release         +39.9     0         n/a       n/a        0     8,157      ``release_1_3.rst``
 ===== ========== =============== ========= ========= ========= ========== ===== ========== =============================
 
 Bench runs that decided something have records here too.
@@ -59,7 +60,9 @@ same ECO with every gate in place and the touched nets routed with every
 other net's wiring held, signed off with ``--record``: every goal passed
 (+41.2 ps setup, +12.2 ps hold, 4 rerouted nets); the rebuilt check failed
 on the LEF abstract, which the hand-off rebuild beside the run had
-rewritten, and passed once the views were committed.
+rewritten, and passed once the views were committed. Run 1.3 rebuilt every layout
+from a clean checkout, checked the release 1.2 layouts' checksums and
+signed off the ECO 2 layout with the release bars (SIGNOFF PASS).
 
 The hand-off views of R10 and the check of their timing models against the
 block are recorded in ``handoff_views.rst``.
