@@ -406,6 +406,50 @@ def fetch_stats(memory, config):
     return stats
 
 
+# registers
+
+FETCH_FIELDS = (("outstanding", 0, 6), ("qos_normal", 8, 4), ("qos_urgent", 12, 4), ("qos_lines", 16, 4),
+                ("arcache", 20, 4), ("arprot", 24, 3))
+OUTSTANDING_MAX = 48
+
+
+def pack_fetch(outstanding, qos_normal=0, qos_urgent=0, qos_lines=4, arcache=3, arprot=0):
+    values = dict(outstanding=outstanding, qos_normal=qos_normal, qos_urgent=qos_urgent,
+                  qos_lines=qos_lines, arcache=arcache, arprot=arprot)
+    word = 0
+    for name, low, width in FETCH_FIELDS:
+        if not 0 <= values[name] < 1 << width:
+            raise ValueError(f"FETCH.{name.upper()} of {values[name]} does not fit {width} bits")
+        word |= values[name] << low
+    return word
+
+
+def fetch_fields(word):
+    return {name: (word >> low) & ((1 << width) - 1) for name, low, width in FETCH_FIELDS}
+
+
+def bursts_allowed(outstanding):
+    return min(max(outstanding, 1), OUTSTANDING_MAX)
+
+
+# Values read after core_rst_n, by byte address. STATUS.FLUSHING (bit 2) can
+# still read 1 until the pipe has drained after the reset.
+REGISTER_RESET = {
+    0x000: ("ID", 0x5444_0001),
+    0x004: ("CTRL", 0),
+    0x008: ("STATUS", 0),
+    0x00C: ("IRQ_ENABLE", 0),
+    0x010: ("FRAME_COUNT", 0),
+    0x020: ("SRC_BASE_LO", 0),
+    0x024: ("SRC_BASE_HI", 0),
+    0x028: ("HDR_BASE_LO", 0),
+    0x02C: ("HDR_BASE_HI", 0),
+    0x030: ("SIZE", 0x0001_0001),
+    0x034: ("MODE", 0),
+    0x038: ("FETCH", pack_fetch(OUTSTANDING_MAX)),
+}
+
+
 # line slots and admission
 
 def gray(value):

@@ -315,6 +315,33 @@ class FetchFigures(ModelCase):
         self.assertAlmostEqual(stats["beats_per_tile"], 3.25)
 
 
+class Registers(ModelCase):
+    def test_fetch_reset(self):
+        name, value = dm.REGISTER_RESET[0x038]
+        self.assertEqual(name, "FETCH")
+        self.assertEqual(value, 0x0034_0030)
+        fields = dm.fetch_fields(value)
+        self.assertEqual(fields["outstanding"], 48)
+        self.assertEqual(fields["outstanding"], dm.OUTSTANDING_MAX)
+        self.assertEqual(dm.bursts_allowed(fields["outstanding"]), 48)
+        self.assertEqual((fields["qos_lines"], fields["arcache"]), (4, 3))
+
+    def test_outstanding_range(self):
+        self.assertEqual(dm.bursts_allowed(0), 1)
+        self.assertEqual(dm.bursts_allowed(32), 32)
+        self.assertEqual(dm.bursts_allowed(63), 48)
+        with self.assertRaises(ValueError):
+            dm.pack_fetch(64)
+
+    def test_reset_table(self):
+        self.assertEqual(sorted(dm.REGISTER_RESET), [4 * i for i in (0, 1, 2, 3, 4, 8, 9, 10, 11, 12, 13, 14)])
+        self.assertEqual(dm.REGISTER_RESET[0x000][1], 0x5444_0001)
+        self.assertEqual(dm.REGISTER_RESET[0x030][1], 0x0001_0001)
+        for address, (name, value) in dm.REGISTER_RESET.items():
+            if name not in ("ID", "SIZE", "FETCH"):
+                self.assertEqual(value, 0, name)
+
+
 class CaseFiles(ModelCase):
     def test_cases_agree_with_source(self):
         for name in gen_cases.CASES:

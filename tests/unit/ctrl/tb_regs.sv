@@ -271,7 +271,7 @@ module tb_regs;
     expect_read(12'h02c, 32'h0, "reset HDR_BASE_HI");
     expect_read(12'h030, 32'h0001_0001, "reset SIZE");
     expect_read(12'h034, 32'h0, "reset MODE");
-    expect_read(12'h038, 32'h0034_0020, "reset FETCH");
+    expect_read(12'h038, 32'h0034_0030, "reset FETCH");
     if (irq !== 1'b0 || cfg_ack !== 1'b0 || commit_count !== 2'd0) begin
       $error("reset outputs irq %b cfg_ack %b commit_count %0d", irq, cfg_ack, commit_count);
       errors++;
