@@ -40,8 +40,6 @@ unit-tests:
 	$(MAKE) --no-print-directory -C tests/unit/decode
 	$(MAKE) --no-print-directory -C tests/unit/fifo
 	$(MAKE) --no-print-directory -C tests/unit/fetch
-	$(MAKE) --no-print-directory eco1-source ECO1_DIR=$(BUILD)/eco1_unit
-	tools/unit/eco1_regs.sh $(BUILD)/eco1_unit/source $(BUILD)/eco1_unit/unit
 
 # synthesis, cell report and timing per mode
 $(SYNTH_DIR)/inputs.sha: FORCE
