@@ -683,3 +683,60 @@ pix_clk       350 ps       scan mux and the small tree of the pixel FIFO read si
 ============= ============ ======================================================
 
 Skew within each domain is at most 80 ps.
+
+Revision 2.0
+------------
+
+Revision 2.0 lays the block out again from sources that hold ECO 1, with
+the outline, floorplan, macro places, pins, power grid and pin order of
+release 1.3, so that a top level takes new timing views and an abstract of
+the same content. Release 1.3 carried 6,846 hold buffers from four repair
+rounds (13.7% of its standard cells). The revision changes the flow at the
+two causes that the run records point to, and takes in what ECO 2 changed.
+
+Scan order after the tree
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chains are still stitched at placement, in x order within each clock
+domain, so that the floorplan and scan check traces them on the placed
+design. Once the tree stands (stage 4_cts, before any repair), each chain
+is walked again within each stretch of one clock domain: the flops are
+grouped by tree leaf (flops behind clock gates on one leaf form one group),
+the group nearest the current point is taken next, and within a group the
+flops follow by distance, leaf by leaf. Chain membership, and so the 16
+balanced lengths, the lockup latches and the chain ends, stay as stitched;
+a synchronizer's first stage never ends a chain. The stage writes the steps
+between tree leaves and the link length of each chain before and after. On
+the rolled-in netlist the steps between tree leaves fall from 4,171 to 651
+and the link length from 36.9 to 24.2 mm (4_1_cts of the first build,
+before repair). The chain check of the placed design runs on the final
+layout too.
+
+Hold repair rounds
+~~~~~~~~~~~~~~~~~~
+
+The rounds stay where they are: after the tree (placement estimate), after
+global route (global-routing estimate), then on the routed layout a shift
+round (scan_shift constraints, fast corner alone) and a functional round.
+Both routed rounds now read OpenROAD's extraction of their input with the
+cut resistances set, which equals sign-off's, in place of the router's own
+extraction. Sign-off checks hold at the scan inputs in every mode, so the
+functional round keeps repairing them, and no hold exception is added.
+
+Each round repairs to the hold goal (+8 ps at FF) plus the difference
+between its own estimate and sign-off's figure at FF on the same endpoints,
+measured per mode on release 1.3's final layout. The measurements and the
+margins are in the run record of revision 2.0, section Hold margins, and
+in flow/settings.tcl (hold_margins).
+
+Clock gates and the scan clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the tree and again after global route, a flow step finds every clock
+gate that synthesis inferred whose registers launch setup paths under
+50 ps at the slow corner, and gives it the SLVT cell of the same outline
+and pins (stage reports 4_cts_clock_gates.rpt and 5_1_grt_clock_gates.rpt).
+In release 1.3 that query found fifteen of the decoder's field-extraction
+gates. The don't-use list is unchanged for every other cell. The tree
+builder's buffer on scan_clk in front of the fab root mux is removed once
+the tree is built, since it made the fab branch the latest in shift.

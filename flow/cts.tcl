@@ -58,6 +58,26 @@ unset_dont_use $clock_buffers
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$tree_options
 set_dont_use $clock_buffers
 
+# The tree builder buffers scan_clk on its way into the fab root mux, which
+# only scan shift selects. That buffer made the fab branch the latest in
+# shift, so the mux input takes the buffer's input net again.
+lassign $fab_scan_pin mux_name mux_pin
+set mux_input [[$block findInst $mux_name] findITerm $mux_pin]
+set scan_driver [[$mux_input getNet] getFirstOutput]
+if {$scan_driver ne "NULL" && [string match BUF* [[[$scan_driver getInst] getMaster] getName]]
+    && [llength [[$mux_input getNet] getITerms]] == 2} {
+  set scan_buffer [$scan_driver getInst]
+  set buffered_net [$mux_input getNet]
+  set scan_net [[$scan_buffer findITerm A] getNet]
+  $mux_input disconnect
+  puts "clock tree: [$scan_buffer getName] ([[$scan_buffer getMaster] getName]) in front of $mux_name/$mux_pin removed"
+  odb::dbInst_destroy $scan_buffer
+  odb::dbNet_destroy $buffered_net
+  $mux_input connect $scan_net
+} else {
+  puts "clock tree: no buffer of its own in front of $mux_name/$mux_pin"
+}
+
 # register leaves below a clock net, through the buffers and inverters of the tree
 proc repeater {inst} {
   set master [[$inst getMaster] getName]

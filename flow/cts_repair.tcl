@@ -5,6 +5,11 @@ source $flow_dir/reports.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Chains were stitched by place before the tree existed, so a chain stepped
+# between clock leaves at almost every flop, and each such step needed hold
+# buffers in shift. Each stretch of one clock domain is walked leaf by leaf.
+source $flow_dir/scan_reorder.tcl
+
 # Port budgets and the core_clk generated clock follow the tree, so the
 # constraints are read in a session of their own once it is built. Read a
 # second time over the first set, the clock groups missed core_clk.
@@ -21,10 +26,13 @@ foreach group {core_clk cfg_clk fab_clk pix_clk} {
   report_checks -path_delay max -corner slow -path_group $group -format full_clock_expanded >> $layout_dir/4_cts_root.rpt
 }
 
+set clock_gate_report 4_cts_clock_gates.rpt
+source $flow_dir/clock_gates.tcl
+
 # repair after the tree
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin [dict get $hold_margins 4_cts]
 detailed_placement
 check_placement -verbose
 global_connect

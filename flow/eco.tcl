@@ -16,7 +16,14 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
-time_extracted $layout_dir/${eco_stage}.spef
+# The round repairs on OpenROAD's extraction of its input, which equals
+# sign-off's, where the stage has one.
+set eco_spef [setting_from_env ECO_SPEF ""]
+if {$eco_spef ne ""} {
+  read_spef $eco_spef
+} else {
+  time_extracted $layout_dir/${eco_stage}.spef
+}
 write_timing_report $layout_dir/${eco_stage}_pre_timing.rpt
 
 # Pins and places of every signal net, to find the nets that the edits touch.
@@ -57,7 +64,7 @@ set edits [setting_from_env ECO_EDITS ""]
 if {$edits ne ""} {
   source $edits
 } else {
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin [dict get $hold_margins $eco_stage]
 }
 
 detailed_placement

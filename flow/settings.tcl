@@ -112,10 +112,18 @@ set clock_max_skew 40
 set tree_options {-sink_clustering_size 40 -max_sink_slew 70}
 set macro_clock_pins {clk wclk rclk}
 set forwarded_clock_port cfg_clk_out
+set fab_scan_pin {u_clkgen.u_fab_root.u_mux A1}
+
+# clock gates
+set clock_gate_launch_limit 50.0
+set clock_gate_swaps {ICGx1_ASAP7_75t_R ICGx1_ASAP7_75t_SL}
 
 # timing repair
 set setup_margin 0
-set hold_margin 10
+# Each hold round repairs to the hold goal of 8 ps plus what its estimate
+# was measured to read above sign-off at FF on the same endpoints (plan,
+# section Hold repair).
+set hold_margins {4_cts 10 5_1_grt 10 7_1_shift 10 7_eco 10}
 set report_corners {slow fast}
 
 # global routing
