@@ -20,12 +20,12 @@ FLOORPLAN_INPUTS := $(LAYOUT_NETLIST) $(wildcard constraints/*.sdc) flow/floorpl
 PDN_INPUTS := $(LAYOUT_DIR)/1_floorplan.odb flow/pdn.tcl
 PLACE_INPUTS := $(LAYOUT_DIR)/2_pdn.odb flow/place.tcl flow/scan_stitch.tcl
 CTS_INPUTS := $(LAYOUT_DIR)/3_place.odb flow/cts.tcl $(LAYOUT_HOOKS)
-CTS_REPAIR_INPUTS := $(LAYOUT_DIR)/4_1_cts.odb flow/cts_repair.tcl flow/reports.tcl
-GRT_INPUTS := $(LAYOUT_DIR)/4_cts.odb flow/global_route.tcl flow/reports.tcl flow/congestion_map.py
+CTS_REPAIR_INPUTS := $(LAYOUT_DIR)/4_1_cts.odb flow/cts_repair.tcl flow/reports.tcl flow/scan_reorder.tcl flow/clock_gates.tcl
+GRT_INPUTS := $(LAYOUT_DIR)/4_cts.odb flow/global_route.tcl flow/reports.tcl flow/congestion_map.py flow/clock_gates.tcl
 ROUTE_INPUTS := $(LAYOUT_DIR)/5_1_grt.odb flow/route.tcl flow/reports.tcl
 FINISH_INPUTS := $(LAYOUT_DIR)/5_route.odb flow/finish.tcl flow/reports.tcl
-SHIFT_INPUTS := $(LAYOUT_DIR)/6_final.odb flow/eco.tcl flow/reports.tcl constraints/scan_shift.sdc constraints/environment.sdc
-ECO_INPUTS := $(LAYOUT_DIR)/7_1_shift.odb flow/eco.tcl flow/reports.tcl
+SHIFT_INPUTS := $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/7_1_shift_input.spef flow/eco.tcl flow/reports.tcl constraints/scan_shift.sdc constraints/environment.sdc
+ECO_INPUTS := $(LAYOUT_DIR)/7_1_shift.odb $(LAYOUT_DIR)/7_eco_input.spef flow/eco.tcl flow/reports.tcl
 
 $(LAYOUT_DIR)/%.sha: FORCE
 	@python3 scripts/stamp.py $@ $(LAYOUT_FLOW) $(filter-out FORCE,$^) --text "$(LAYOUT_TOOL) $(LAYOUT_THREADS) $(LAYOUT_SDC)"
@@ -73,14 +73,27 @@ $(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final.odb flow/gds.py
 	$(PYTHON_EXE) flow/gds.py --def $(LAYOUT_DIR)/6_final.def --out $@ > $(LAYOUT_DIR)/6_gds.log 2>&1 || { tail $(LAYOUT_DIR)/6_gds.log; exit 1; }
 
 # Scripted ECO rounds on the finished layout: hold in shift at the fast
-# corner alone, then hold in the functional modes. The second database is
+# corner alone, then hold in the functional modes. Each reads OpenROAD's
+# extraction of its input, which equals sign-off's. The second database is
 # the hand-off.
+$(LAYOUT_DIR)/%_input.spef: scripts/extract_rc.tcl
+	CHECK_DEF=$(LAYOUT_DIR)/$(ECO_INPUT_$*).def CHECK_SPEF=$@.tmp timeout 3600 openroad -no_splash -exit -threads $(LAYOUT_THREADS) \
+	  scripts/extract_rc.tcl > $(LAYOUT_DIR)/$*_input.log 2>&1 || { tail -5 $(LAYOUT_DIR)/$*_input.log; exit 1; }
+	mv $@.tmp $@
+
+ECO_INPUT_7_1_shift := 6_final
+ECO_INPUT_7_eco := 7_1_shift
+$(LAYOUT_DIR)/7_1_shift_input.spef: $(LAYOUT_DIR)/6_final.odb
+$(LAYOUT_DIR)/7_eco_input.spef: $(LAYOUT_DIR)/7_1_shift.odb
+
 $(LAYOUT_DIR)/7_1_shift.odb: $(LAYOUT_DIR)/7_1_shift.sha
 	ECO_INPUT=6_final ECO_STAGE=7_1_shift ECO_SDC=constraints/scan_shift.sdc LAYOUT_CORNERS=fast \
+	  ECO_SPEF=$(LAYOUT_DIR)/7_1_shift_input.spef \
 	  $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit -log $(LAYOUT_DIR)/7_1_shift.log flow/eco.tcl
 
 $(LAYOUT_DIR)/7_eco.odb: $(LAYOUT_DIR)/7_eco.sha
-	ECO_INPUT=7_1_shift $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit -log $(LAYOUT_DIR)/7_eco.log flow/eco.tcl
+	ECO_INPUT=7_1_shift ECO_SPEF=$(LAYOUT_DIR)/7_eco_input.spef \
+	  $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit -log $(LAYOUT_DIR)/7_eco.log flow/eco.tcl
 
 $(LAYOUT_DIR)/7_eco.gds: $(LAYOUT_DIR)/7_eco.odb flow/gds.py
 	$(PYTHON_EXE) flow/gds.py --def $(LAYOUT_DIR)/7_eco.def --out $@ > $(LAYOUT_DIR)/7_gds.log 2>&1 || { tail $(LAYOUT_DIR)/7_gds.log; exit 1; }

@@ -122,3 +122,39 @@ $(EQ_DIR)/passed: $(EQ_DIR)/inputs.sha
 	  code=$$?; grep -h "Verdict" run.out || tail -5 run.out; \
 	  if [ $$code -ne 0 ]; then echo "equivalence check exit $$code"; exit 1; fi
 	touch $@
+
+# The final netlist against the RTL in two steps: the RTL against its
+# synthesized netlist by the job above, then that netlist against the final
+# one with free registers. The first job finds no register relation between
+# the RTL and a routed netlist, while the second proves it in seconds.
+FINAL_EQ_DIR := $(BUILD)/eqfinal
+
+.PHONY: final-equiv
+final-equiv: $(FINAL_EQ_DIR)/passed
+
+$(FINAL_EQ_DIR)/passed: $(SYNTH_DIR)/toroa_dtl.v $(LAYOUT_DIR)/7_eco.odb $(EQ_DIR)/passed scripts/strip_ports.py
+	rm -rf $(FINAL_EQ_DIR)
+	mkdir -p $(FINAL_EQ_DIR)/in
+	python3 scripts/strip_ports.py $(SYNTH_DIR)/toroa_dtl.v $(FINAL_EQ_DIR)/in/synth.v --top toroa_dtl --port scan_out
+	python3 scripts/strip_ports.py $(LAYOUT_DIR)/7_eco.v $(FINAL_EQ_DIR)/in/final.v --top toroa_dtl --port scan_out
+	cp $(EQ_DIR)/in/ref.v.boxes $(FINAL_EQ_DIR)/in/boxes.v
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/synth.v', 'in/boxes.v']" \
+	  "  - ['in/final.v', 'in/boxes.v']" \
+	  "verilog_design1_top: 'toroa_dtl'" \
+	  "verilog_design2_top: 'toroa_dtl'" \
+	  "liberty_files: [$(EQ_LIBS)]" \
+	  "mode: settled" \
+	  "coarse_cells: true" \
+	  "clock: [$(EQ_CLOCKS)]" \
+	  "control_rule: off" \
+	  "constants: {scan_en: 0}" \
+	  "threads: 4" \
+	  "budget_wall_s: 1800" \
+	  "report_json: report.json" \
+	  "log_file: eqcheck.log" > $(FINAL_EQ_DIR)/job.yaml
+	cd $$(realpath $(FINAL_EQ_DIR)) && timeout 2400 $(EQCHECK) --config job.yaml > run.out 2>&1; \
+	  code=$$?; grep -h "Verdict" run.out || tail -5 run.out; \
+	  if [ $$code -ne 0 ]; then echo "equivalence check exit $$code"; exit 1; fi
+	touch $@
