@@ -405,16 +405,28 @@ def check_pins(check, layout, settings, fifos):
         check.expect(False, 'AXI4 read pins and FIFO macros found')
 
 
+def cell_family(master):
+    match = re.match(r'(.+?)x(?:p?\d)', master)
+    return match.group(1) if match else master
+
+
+def master_name(layout, owner):
+    return layout.components[owner]['master']
+
+
+# The clock domain of a flop is the net where its clock leaves clock
+# generation or enters at a port, as scan stitching defines it. Tree buffers,
+# inverters and clock gates on the way are passed through.
 def clock_root(layout, flop, clkgen_pattern):
     net = layout.net_of_pin.get((flop, 'CLK'))
     for _ in range(64):
         if net is None:
-            return None
+            raise CheckError(f'clock of {plain(flop)} is not connected')
         driver = layout.driver(net)
-        if driver is None or driver[0] == 'PIN':
-            return net
+        if driver is None:
+            raise CheckError(f'clock net {plain(net)} of {plain(flop)} has no driver')
         owner = driver[0]
-        if fnmatch.fnmatchcase(plain(owner), tcl_pattern(clkgen_pattern)):
+        if owner == 'PIN' or fnmatch.fnmatchcase(plain(owner), tcl_pattern(clkgen_pattern)):
             return net
         master = layout.masters[layout.components[owner]['master']]
         inputs = [p for p, d in master['pins'].items() if d['direction'] == 'INPUT' and d['use'] == 'SIGNAL']
@@ -423,19 +435,19 @@ def clock_root(layout, flop, clkgen_pattern):
         elif len(inputs) == 1:
             net = layout.net_of_pin.get((owner, inputs[0]))
         else:
-            return net
-    return None
+            raise CheckError(f'clock of {plain(flop)} stops at {plain(owner)} ({master_name(layout, owner)}) '
+                             'outside clock generation')
+    raise CheckError(f'clock of {plain(flop)} does not reach clock generation within 64 cells')
 
 
-def check_scan(check, layout, settings):
+def check_chains(check, layout, settings):
     count = int(setting(settings, 'scan_chain_count'))
     scan_prefix = setting_list(settings, 'scan_flop_map')[1]
-    lockup_master = setting(settings, 'lockup_master')
+    lockup_family = cell_family(setting(settings, 'lockup_master'))
     clkgen_pattern = setting(settings, 'clkgen_pattern')
     first_stage = [tcl_pattern(p) for p in setting_list(settings, 'sync_first_stage_patterns')]
     scan_in = setting(settings, 'scan_in_port')
     scan_out = setting(settings, 'scan_out_port')
-    enable = setting(settings, 'scan_enable_port')
 
     loads = defaultdict(list)
     for net_name, net in layout.nets.items():
@@ -448,71 +460,127 @@ def check_scan(check, layout, settings):
                 return name
         raise CheckError(f'port {base}[{index}] is missing')
 
-    def single_input(owner):
-        master = layout.masters[layout.components[owner]['master']]
-        inputs = [p for p, d in master['pins'].items() if d['direction'] == 'INPUT' and d['use'] == 'SIGNAL']
-        outputs = [p for p, d in master['pins'].items() if d['direction'] == 'OUTPUT']
-        return outputs[0] if len(inputs) == 1 and len(outputs) == 1 and 'CLK' not in master['pins'] else None
+    # Buffers and hold delay cells may sit between a scan output and the next
+    # scan input, placed by repair at placement and by hold repair after the
+    # clock tree. Any other cell ends the search.
+    def passing_output(owner):
+        master = master_name(layout, owner)
+        if not cell_family(master).startswith(('BUF', 'HB')):
+            return None
+        outputs = [p for p, d in layout.masters[master]['pins'].items() if d['direction'] == 'OUTPUT']
+        return outputs[0] if len(outputs) == 1 else None
 
-    # scan loads of a net, passing the buffers that repair put in the way
+    passed = []
+
     def scan_loads(net, end_port):
         found = []
-        frontier = [net]
+        frontier = [(net, ())]
+        visited = set()
         while frontier:
-            current = frontier.pop()
+            current, cells = frontier.pop()
+            if current in visited:
+                continue
+            visited.add(current)
             for owner, pin in loads[current]:
                 if owner == 'PIN':
                     if pin == end_port:
                         found.append((owner, pin))
-                elif pin == 'SI' or (pin == 'D' and layout.components[owner]['master'] == lockup_master):
+                        passed.extend(cells)
+                elif pin == 'SI' or (pin == 'D' and cell_family(master_name(layout, owner)) == lockup_family):
                     found.append((owner, pin))
-                elif layout.direction(owner, pin) == 'INPUT' and single_input(owner):
-                    output_net = layout.net_of_pin.get((owner, single_input(owner)))
+                    passed.extend(cells)
+                elif layout.direction(owner, pin) == 'INPUT' and passing_output(owner):
+                    output_net = layout.net_of_pin.get((owner, passing_output(owner)))
                     if output_net:
-                        frontier.append(output_net)
+                        frontier.append((output_net, cells + (owner,)))
         return found
 
     scan_flops = {n for n, c in layout.components.items() if c['master'].startswith(scan_prefix)}
+    domains = {flop: clock_root(layout, flop, clkgen_pattern) for flop in scan_flops}
     seen = set()
     lengths = []
+    lockups = []
     for chain in range(count):
         net = layout.pins[pin_name(scan_in, chain)]['net']
         end_port = pin_name(scan_out, chain)
         flops = []
-        previous_domain = None
-        latched = False
-        crossings_unlatched = 0
+        latch = None
+        unlatched = []
+        misclocked = []
+        idle = []
         while True:
             if net is None or net not in layout.nets:
                 raise CheckError(f'chain {chain} breaks after {len(flops)} flops')
             step = scan_loads(net, end_port)
             if ('PIN', end_port) in step:
+                if latch:
+                    idle.append(latch)
                 break
             if len(step) != 1:
-                raise CheckError(f'chain {chain} forks or stops after {len(flops)} flops ({len(step)} scan loads)')
+                raise CheckError(f'chain {chain} forks or stops after {len(flops)} flops ({len(step)} scan loads on '
+                                 f'{plain(net)})')
             owner, pin = step[0]
             if pin == 'D':
-                latched = True
+                if latch or not flops:
+                    raise CheckError(f'chain {chain}: lockup latch {plain(owner)} does not follow a scan flop')
+                latch = owner
+                lockups.append(owner)
+                # the latch holds the data of the flop before it for half a cycle of that flop's clock
+                if clock_root(layout, owner, clkgen_pattern) != domains[flops[-1]]:
+                    misclocked.append(plain(owner))
                 net = layout.net_of_pin.get((owner, 'Q'))
                 continue
-            domain = clock_root(layout, owner, clkgen_pattern)
-            if previous_domain is not None and domain != previous_domain and not latched:
-                crossings_unlatched += 1
-            previous_domain = domain
-            latched = False
             if owner in seen:
                 raise CheckError(f'chain {chain} loops at {plain(owner)}')
+            if owner not in domains:
+                raise CheckError(f'chain {chain}: {plain(owner)} ({master_name(layout, owner)}) is not a scan flop')
+            if flops and domains[owner] != domains[flops[-1]]:
+                if not latch:
+                    unlatched.append(f'{plain(flops[-1])} to {plain(owner)}')
+            elif latch:
+                idle.append(latch)
+            latch = None
             seen.add(owner)
             flops.append(owner)
             net = layout.net_of_pin.get((owner, 'QN'))
         lengths.append(len(flops))
-        check.expect(crossings_unlatched == 0, f'chain {chain}: every change of clock domain has a lockup latch ({crossings_unlatched} without)')
+        stretches = 1 + sum(domains[a] != domains[b] for a, b in zip(flops, flops[1:]))
+        check.expect(not unlatched, f'chain {chain}: {len(flops)} flops in {stretches} clock domain stretch'
+                     f'{"es" if stretches > 1 else ""}, every change of domain has a lockup latch'
+                     f' ({len(unlatched)} without{": " + ", ".join(unlatched[:2]) if unlatched else ""})')
+        if misclocked or idle:
+            check.expect(False, f'chain {chain}: lockup latches on the wrong clock ({", ".join(misclocked) or "none"}) '
+                         f'or where the domain does not change ({", ".join(plain(n) for n in idle) or "none"})')
         last = plain(flops[-1]) if flops else ''
         check.expect(flops and not any(fnmatch.fnmatchcase(last, p) for p in first_stage),
                      f'chain {chain}: ends on {last or "nothing"}, not a synchronizer first stage')
     check.expect(len(lengths) == count and max(lengths) - min(lengths) <= 1 and min(lengths) > 0,
                  f'{count} chains of {min(lengths)} to {max(lengths)} flops')
     check.expect(seen == scan_flops, f'{len(seen)} of {len(scan_flops)} scan flops are in a chain')
+    latch_cells = sorted(n for n, c in layout.components.items() if cell_family(c['master']) == lockup_family)
+    check.expect(sorted(lockups) == latch_cells,
+                 f'{len(lockups)} lockup latches in the chains, {len(latch_cells)} in the layout '
+                 f'({", ".join(plain(n) for n in latch_cells)})')
+    sizes = defaultdict(int)
+    for root in domains.values():
+        sizes[root] += 1
+    print('scan domains: ' + ', '.join(f'{plain(root)} {size}' for root, size in sorted(sizes.items())))
+    families = defaultdict(int)
+    for owner in passed:
+        families[master_name(layout, owner).split('_')[0]] += 1
+    print(f'scan links pass {len(passed)} buffers and delay cells: '
+          + (', '.join(f'{family} {number}' for family, number in sorted(families.items())) or 'none'))
+    return f'{count} chains of {min(lengths)} to {max(lengths)} flops, {len(seen)} scan flops, {len(lockups)} lockup latches'
+
+
+def check_scan_enable(check, layout, settings, fanout=True):
+    scan_prefix = setting_list(settings, 'scan_flop_map')[1]
+    enable = setting(settings, 'scan_enable_port')
+    scan_flops = {n for n, c in layout.components.items() if c['master'].startswith(scan_prefix)}
+    loads = defaultdict(list)
+    for net_name, net in layout.nets.items():
+        for owner, pin in net['connections']:
+            loads[net_name].append((owner, pin))
 
     # scan enable reaches every flop through a buffer tree
     enable_net = layout.pins[enable]['net'] if enable in layout.pins else None
@@ -534,8 +602,9 @@ def check_scan(check, layout, settings):
                 if layout.net_of_pin.get((owner, output)):
                     frontier.append(layout.net_of_pin[(owner, output)])
     check.expect(scan_flops <= reached, f'scan enable reaches {len(reached & scan_flops)} of {len(scan_flops)} scan flops')
-    limit = int(setting(settings, 'scan_enable_fanout'))
-    check.expect(max(fanouts) <= limit, f'scan enable tree, largest fanout {max(fanouts)} (limit {limit})')
+    if fanout:
+        limit = int(setting(settings, 'scan_enable_fanout'))
+        check.expect(max(fanouts) <= limit, f'scan enable tree, largest fanout {max(fanouts)} (limit {limit})')
 
 
 def check_layers(check, layout, settings, floorplan_tcl, pdn_tcl):
@@ -667,27 +736,39 @@ def main():
     parser.add_argument('--settings', default='flow/settings.tcl')
     parser.add_argument('--area', help='area record of the floorplan stage')
     parser.add_argument('--platform', default=os.path.join(os.environ.get('FLOW_HOME', '/opt/orfs/flow'), 'platforms/asap7'))
+    parser.add_argument('--chains-only', action='store_true',
+                        help='check the scan chains and scan enable alone, as on a routed DEF')
     args = parser.parse_args()
 
     check = Checker()
+    summary = 'the check could not run'
     try:
         settings = read_settings(args.settings)
         lef_dir = os.path.join(args.platform, 'lef')
         lefs = [os.path.join(lef_dir, f'asap7sc7p5t_28_{vt}_1x_220121a.lef') for vt in setting_list(settings, 'vt_tags')]
         lefs += [os.path.join(lef_dir, f'{m}.lef') for m in setting_list(settings, 'macro_masters')]
         layout = Layout(args.def_file, read_lef_pins(lefs))
-        area = args.area or os.path.join(os.path.dirname(args.def_file), '1_floorplan_area.txt')
-        check_utilization(check, layout, settings, area)
-        fifos = check_macros(check, layout, settings)
-        check_pins(check, layout, settings, fifos)
-        check_scan(check, layout, settings)
-        flow_dir = os.path.dirname(args.settings)
-        check_layers(check, layout, settings, os.path.join(flow_dir, 'floorplan.tcl'), os.path.join(flow_dir, 'pdn.tcl'))
-        check_taps(check, layout, settings)
-        check_supply(check, layout, settings)
+        if args.chains_only:
+            summary = check_chains(check, layout, settings)
+            check_scan_enable(check, layout, settings, fanout=False)
+        else:
+            area = args.area or os.path.join(os.path.dirname(args.def_file), '1_floorplan_area.txt')
+            check_utilization(check, layout, settings, area)
+            fifos = check_macros(check, layout, settings)
+            check_pins(check, layout, settings, fifos)
+            check_chains(check, layout, settings)
+            check_scan_enable(check, layout, settings)
+            flow_dir = os.path.dirname(args.settings)
+            check_layers(check, layout, settings, os.path.join(flow_dir, 'floorplan.tcl'), os.path.join(flow_dir, 'pdn.tcl'))
+            check_taps(check, layout, settings)
+            check_supply(check, layout, settings)
     except (CheckError, OSError, KeyError, ValueError, IndexError) as error:
         check.expect(False, f'check could not run: {error!r}')
-    return check.report()
+    status = check.report()
+    if args.chains_only:
+        print(f'CHAINS {"FAIL" if status else "PASS"} {args.def_file}: {summary}'
+              + (f', {len(check.failures)} failed' if check.failures else ''))
+    return status
 
 
 if __name__ == '__main__':
