@@ -17,6 +17,7 @@ include tools/layout.mk
 include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/hold_buffers.mk
+include scripts/hold_estimates.mk
 
 # test cases from the reference model
 cases:

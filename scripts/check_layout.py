@@ -460,12 +460,13 @@ def check_chains(check, layout, settings):
                 return name
         raise CheckError(f'port {base}[{index}] is missing')
 
-    # Buffers and hold delay cells may sit between a scan output and the next
-    # scan input, placed by repair at placement and by hold repair after the
-    # clock tree. Any other cell ends the search.
+    # Buffers, inverter pairs and hold delay cells may sit between a scan
+    # output and the next scan input, placed by repair at placement and by
+    # timing and hold repair after the clock tree. Any other cell ends the
+    # search, and a link must pass an even number of inverters.
     def passing_output(owner):
         master = master_name(layout, owner)
-        if not cell_family(master).startswith(('BUF', 'HB')):
+        if not cell_family(master).startswith(('BUF', 'HB', 'INV', 'CKINV')):
             return None
         outputs = [p for p, d in layout.masters[master]['pins'].items() if d['direction'] == 'OUTPUT']
         return outputs[0] if len(outputs) == 1 else None
@@ -487,6 +488,9 @@ def check_chains(check, layout, settings):
                         found.append((owner, pin))
                         passed.extend(cells)
                 elif pin == 'SI' or (pin == 'D' and cell_family(master_name(layout, owner)) == lockup_family):
+                    inverters = sum(cell_family(master_name(layout, cell)).startswith(('INV', 'CKINV')) for cell in cells)
+                    if inverters % 2:
+                        raise CheckError(f'the link into {plain(owner)}/{pin} passes {inverters} inverters')
                     found.append((owner, pin))
                     passed.extend(cells)
                 elif layout.direction(owner, pin) == 'INPUT' and passing_output(owner):
@@ -568,7 +572,7 @@ def check_chains(check, layout, settings):
     families = defaultdict(int)
     for owner in passed:
         families[master_name(layout, owner).split('_')[0]] += 1
-    print(f'scan links pass {len(passed)} buffers and delay cells: '
+    print(f'scan links pass {len(passed)} buffers, inverters and delay cells: '
           + (', '.join(f'{family} {number}' for family, number in sorted(families.items())) or 'none'))
     return f'{count} chains of {min(lengths)} to {max(lengths)} flops, {len(seen)} scan flops, {len(lockups)} lockup latches'
 
