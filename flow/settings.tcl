@@ -121,9 +121,10 @@ set clock_gate_swaps {ICGx1_ASAP7_75t_R ICGx1_ASAP7_75t_SL}
 # timing repair
 set setup_margin 0
 # Each hold round repairs to the hold goal of 8 ps plus what its estimate
-# was measured to read above sign-off at FF on the same endpoints (plan,
-# section Hold repair).
-set hold_margins {4_cts 10 5_1_grt 10 7_1_shift 10 7_eco 10}
+# reads above sign-off at FF, measured on release 1.3's layout: the median
+# for the rounds before routing, the largest for the routed rounds, which
+# nothing follows (run record Revision 2.0, section Hold margins).
+set hold_margins {4_cts 8.5 5_1_grt 8.5 7_1_shift 8.6 7_eco 8.6}
 set report_corners {slow fast}
 
 # global routing

@@ -6,7 +6,7 @@ import sys
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_(R|L|SL)$")
 LOCKUP = re.compile(r"^DLLx\d+_ASAP7_75t_(R|L|SL)$")
 BUFFER = re.compile(r"^(BUFx\d+\w*|HB\dxp\d+)_ASAP7_75t_(R|L|SL)$")
-INVERTER = re.compile(r"^INVx\d+\w*_ASAP7_75t_(R|L|SL)$")
+INVERTER = re.compile(r"^(INVx\d+\w*|CKINVDCx\d+)_ASAP7_75t_(R|L|SL)$")
 CHAIN_COUNT = 16
 
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$.\[\]]*)\s*\((.*)\)\s*;\s*$", re.S)

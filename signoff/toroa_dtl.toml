@@ -6,6 +6,37 @@ synth = "build/synth/toroa_dtl.v"
 def = "build/layout/7_eco.def"
 gds = "build/layout/7_eco.gds"
 
+# Goals of revision 2.0, set before its first run with the plan's margins
+# (run record Revision 2.0, section Expectations and goals). The hold goal
+# is the specification's 8 ps hold uncertainty once more beyond the check.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.040
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.008
+
+# release 1.3's 8,157.19 um2 less half of the 368 um2 that the plan expects
+# to save (hold buffers 310, synthesis of the rolled-in sources 58)
+[[goal]]
+figure = "cell_area_um2"
+max = 7973.2
+
+# release 1.3's 87.667 mW less half of the 0.124 mW of switching and
+# leakage power of the 3,846 hold buffers that the plan expects to drop
+[[goal]]
+figure = "power_mw"
+max = 87.605
+
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/handoff/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/handoff/*.lib"
+
 [[mode]]
 name = "perf"
 sdc = ["constraints/perf.sdc"]
