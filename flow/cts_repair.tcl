@@ -26,12 +26,11 @@ foreach group {core_clk cfg_clk fab_clk pix_clk} {
   report_checks -path_delay max -corner slow -path_group $group -format full_clock_expanded >> $layout_dir/4_cts_root.rpt
 }
 
-set clock_gate_report 4_cts_clock_gates.rpt
-source $flow_dir/clock_gates.tcl
-
 # repair after the tree
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+set clock_gate_report 4_cts_clock_gates.rpt
+source $flow_dir/clock_gates.tcl
 repair_timing -hold -hold_margin [dict get $hold_margins 4_cts]
 detailed_placement
 check_placement -verbose

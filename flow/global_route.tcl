@@ -17,13 +17,13 @@ global_route -congestion_report_file $layout_dir/5_1_grt_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
 write_timing_report $layout_dir/5_1_grt_pre_repair_timing.rpt
-set clock_gate_report 5_1_grt_clock_gates.rpt
-source $flow_dir/clock_gates.tcl
 
 # repair on global routes
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+set clock_gate_report 5_1_grt_clock_gates.rpt
+source $flow_dir/clock_gates.tcl
 repair_timing -hold -hold_margin [dict get $hold_margins 5_1_grt]
 detailed_placement
 check_placement -verbose
