@@ -253,10 +253,8 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     }
   }
 
-  set count 0
   set figures {0 0 0 0 0 0}
   foreach stretch $stretches entry $entries {
-    incr count
     lassign $stretch flops sink
     if {[llength $flops] == 0} {
       error "scan reorder: chain $chain has an empty stretch"
@@ -266,15 +264,16 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     }
     set order [order_stretch $entry $flops]
 
-    # A synchronizer's first stage never ends a chain.
-    if {$count == [llength $stretches] && [matches_sync [lindex $order end]]} {
+    # A synchronizer's first stage never ends a chain or a stretch: in
+    # front of a lockup latch it would feed a latch beside its second stage.
+    if {[matches_sync [lindex $order end]]} {
       for {set at [expr {[llength $order] - 2}]} {$at >= 0} {incr at -1} {
         if {![matches_sync [lindex $order $at]]} {
           break
         }
       }
       if {$at < 0} {
-        error "scan reorder: chain $chain ends in synchronizer first stages only"
+        error "scan reorder: a stretch of chain $chain holds synchronizer first stages only"
       }
       set swap [lindex $order $at]
       lset order $at [lindex $order end]

@@ -512,6 +512,7 @@ def check_chains(check, layout, settings):
         unlatched = []
         misclocked = []
         idle = []
+        feeding = []
         while True:
             if net is None or net not in layout.nets:
                 raise CheckError(f'chain {chain} breaks after {len(flops)} flops')
@@ -527,6 +528,8 @@ def check_chains(check, layout, settings):
             if pin == 'D':
                 if latch or not flops:
                     raise CheckError(f'chain {chain}: lockup latch {plain(owner)} does not follow a scan flop')
+                if any(fnmatch.fnmatchcase(plain(flops[-1]), p) for p in first_stage):
+                    feeding.append(f'{plain(flops[-1])} to {plain(owner)}')
                 latch = owner
                 lockups.append(owner)
                 # the latch holds the data of the flop before it for half a cycle of that flop's clock
@@ -555,6 +558,8 @@ def check_chains(check, layout, settings):
         if misclocked or idle:
             check.expect(False, f'chain {chain}: lockup latches on the wrong clock ({", ".join(misclocked) or "none"}) '
                          f'or where the domain does not change ({", ".join(plain(n) for n in idle) or "none"})')
+        check.expect(not feeding, f'chain {chain}: no synchronizer first stage feeds a lockup latch'
+                     f'{" (" + ", ".join(feeding) + ")" if feeding else ""}')
         last = plain(flops[-1]) if flops else ''
         check.expect(flops and not any(fnmatch.fnmatchcase(last, p) for p in first_stage),
                      f'chain {chain}: ends on {last or "nothing"}, not a synchronizer first stage')
