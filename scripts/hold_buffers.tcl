@@ -50,7 +50,8 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
 puts "NOTE $unannotated drivers without parasitics"
 
 set ::clock_tree_built 1
-read_sdc $project_dir/constraints/scan_shift.sdc
+set mode [expr {[info exists env(HOLD_MODE)] ? $env(HOLD_MODE) : "scan_shift"}]
+read_sdc $project_dir/constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 suppress_message STA 1010
 emit SESSION $corner $check [expr {$group eq "" ? "now" : $group}]
@@ -69,8 +70,8 @@ if {[llength $round] == 0} {
   stop "no buffers listed in $env(HOLD_ROUND)"
 }
 foreach name $round {
-  set cell [get_cells -quiet $name]
-  if {$cell eq "" || ![get_property [get_lib_cells -of_objects $cell] is_buffer]} {
+  set cell [sta::find_instance $name]
+  if {$cell eq "NULL" || ![get_property [get_lib_cells -of_objects $cell] is_buffer]} {
     stop "$name is not a buffer of the database"
   }
 }
@@ -91,20 +92,53 @@ proc input_pin {cell} {
   return [get_pins -of_objects $cell -filter "direction == input"]
 }
 
+# The timer finds no net on a top-level port's pin, so the net of every
+# port that drives a buffer is noted by name as the driver is found.
+set port_nets [dict create]
+
+proc net_of {pin} {
+  set name [get_full_name $pin]
+  if {[dict exists $::port_nets $name]} {
+    return [get_nets [dict get $::port_nets $name]]
+  }
+  return [get_nets -quiet -of_objects $pin]
+}
+
+# Pins are found by their exact name. A pattern search walks every
+# instance of the layout on each call.
+proc pin_named {name} {
+  if {[dict exists $::port_nets $name]} {
+    return [sta::get_port_pin [get_ports $name]]
+  }
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    stop "no pin $name"
+  }
+  return $pin
+}
+
 proc loads {pin} {
-  set net [get_nets -quiet -of_objects $pin]
+  set net [net_of $pin]
   if {$net eq ""} {
     return {}
   }
   return [get_pins -quiet -of_objects $net -filter "direction == input"]
 }
 
-proc driver {pin} {
+proc driver {pin {ports 0}} {
   set net [get_nets -quiet -of_objects $pin]
   if {$net eq ""} {
     return ""
   }
-  return [get_pins -quiet -of_objects $net -filter "direction == output"]
+  set source [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {$source eq "" && $ports} {
+    set port [get_ports -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $port] == 1} {
+      dict set ::port_nets [get_full_name $port] [get_full_name $net]
+      set source [sta::get_port_pin $port]
+    }
+  }
+  return $source
 }
 
 # The repair names its buffers hold<n>, so a chain is followed through the
@@ -420,19 +454,20 @@ proc joined {cell base} {
 emit BEFORE [format %.2f [sta::time_sta_ui [sta::worst_slack_cmd $check]]]
 set plans {}
 foreach name $members {
-  set cell [get_cells $name]
-  set source [driver [input_pin $cell]]
+  set cell [sta::find_instance $name]
+  set source [driver [input_pin $cell] 1]
   if {$source eq ""} {
     stop "$name has no driver"
   }
-  if {[dict exists $removing [get_full_name [get_cells -quiet -of_objects $source]]]} {
+  if {![dict exists $port_nets [get_full_name $source]]
+      && [dict exists $removing [get_full_name [get_cells -quiet -of_objects $source]]]} {
     continue
   }
   lappend plans [get_full_name $source]
 }
 set estimates [dict create]
 foreach source_name [lsort -unique $plans] {
-  set source [get_pins $source_name]
+  set source [pin_named $source_name]
   set model [pi_of $source]
   set capacitance [dict create]
   set reached [dict create]
@@ -476,7 +511,7 @@ if {[llength [get_cells $members]] != [llength $members]} {
 remove_buffers {*}$members
 set after [llength [get_cells *]]
 foreach name $members {
-  if {[get_cells -quiet $name] ne ""} {
+  if {[sta::find_instance $name] ne "NULL"} {
     stop "$name was not removed"
   }
 }
@@ -487,7 +522,7 @@ emit REMOVED [llength $members] $before $after
 
 dict for {source_name estimate} $estimates {
   lassign $estimate model capacitance reached
-  set source [get_pins $source_name]
+  set source [pin_named $source_name]
   set now [lmap pin [loads $source] {get_full_name $pin}]
   if {[lsort $now] ne [lsort [dict keys $reached]]} {
     stop "loads of $source_name after the removal are not the ones expected"
@@ -498,7 +533,7 @@ dict for {source_name estimate} $estimates {
       set c1 [expr {[dict get $capacitance $rf $mm] - $c2}]
       sta::set_pi_model_cmd $source $rf $mm $c2 $rpi $c1
       dict for {load_name total} $reached {
-        sta::set_elmore_cmd $source [get_pins $load_name] $rf $mm [dict get $total $rf $mm]
+        sta::set_elmore_cmd $source [pin_named $load_name] $rf $mm [dict get $total $rf $mm]
       }
     }
   }
@@ -507,7 +542,7 @@ emit JOINED [dict size $estimates]
 
 foreach entry $endpoints {
   lassign $entry name of
-  emit SLACK $name $of [slack [get_pins $name]]
+  emit SLACK $name $of [slack [pin_named $name]]
 }
 emit WORST [format %.2f [sta::time_sta_ui [sta::worst_slack_cmd $check]]]
 emit TIME total [seconds]
