@@ -18,6 +18,7 @@ include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/hold_buffers.mk
 include scripts/hold_estimates.mk
+include scripts/revision_table.mk
 
 # test cases from the reference model
 cases:
