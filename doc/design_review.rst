@@ -132,3 +132,37 @@ E2.5 high     The ECO's routing moved 16 neighbouring nets   The touched nets ar
               (GRT-1278, 30 nets).                           leaf clock and enable nets, so the plan moves   on a bad input).
                                                              no gate above the 40 ps goal.
 ==== ======== ============================================== =============================================== =================================================
+
+Findings of revision 2.0
+========================
+
+==== ======== ============================================== =============================================== =================================================
+id   severity failing case                                   fix                                             test or run
+==== ======== ============================================== =============================================== =================================================
+V2.1 high     A plan that took scan inputs as unchecked by   The functional rounds keep repairing scan       Sign-off's hold in perf and low on the revision
+              sign-off in perf and low would drop them from  inputs, and no hold exception is added. The    (hold goal 0.008 ns).
+              the functional rounds, but sign-off reads the  chain order and the margins are the causes
+              worst hold of R10 and run E3 there (+12.2 ps   that change.
+              at u_pixfifo.pix_data[16]/SI, perf, FF).
+V2.2 high     A last round on sign-off's parasitics with a   Each round's margin is the goal plus the        Margins with their measurements in the run
+              margin of only the measured difference (about  measured difference: 8.5 ps before routing,    record Revision 2.0 (section Hold margins, made
+              0 there) repairs to about 0 ps against a +8 ps 8.6 ps in the two routed rounds.                by make hold-estimates), and the hold goal of the
+              goal, and scan inputs across leaves read                                                       revision's sign-off.
+              +6.4 ps by estimate without their buffers.
+V2.3 high     Once the lock holds the rolled-in testbench,   The README and release notes say that f8bbc49   README and release notes entry Release 2.0.
+              release 1.3's own make release fails the lock  rebuilds to the recorded checksums, that its
+              on tb/toroa_dtl_tb.sv, so "rebuilt with its    sign-off now fails the lock only, and that
+              own make release" would be untrue.             release 1.3 stands on its recorded run.
+V2.4 high     Sign-off's rebuilt check compares the LEF      views/ is renewed from the revision's           make abstract-compat (scripts/compare_abstract.py
+              abstract as text; run E3's abstract names      database, and pin compatibility is checked by   against tests/fixtures/toroa_dtl_release_1_3.lef),
+              stage 9_eco2 and lists the supply pins first,  content against release 1.3's abstract.         seen to fail on a pin moved by one track, a
+              so an unchanged views/toroa_dtl.lef cannot                                                     removed obstruction, a changed layer and a
+              equal the revision's and release 2.0 could                                                     truncated file.
+              not pass.
+V2.5 medium   Chains stitched only after the tree would      Stitching stays at placement, reordering stays  make check-chains on the final DEF (16 chains,
+              leave CI's floorplan and scan check with no    within each stretch of one clock domain, and    lockup latches, chain ends), seen to fail on
+              chains on the placed DEF, and chains reordered the chain check runs on the final DEF in make   a link across domains without a latch, a short
+              after it would leave the final chains          signoff.                                        chain, a synchronizer first stage at a chain end
+              unchecked.                                                                                     and an odd inverter count; scan shift simulation
+                                                                                                             through all 16 chains.
+==== ======== ============================================== =============================================== =================================================

@@ -11,8 +11,9 @@ reference of every comparison here.
 Hold buffers of release 1.3
 ===========================
 
-Release 1.3's database holds 6,846 hold buffers (instances named hold*, 5,029
-BUFx2 and 1,817 BUFx4 RVT), 552.06 um2 of its 8,157.19 um2 of cell area. Its
+Release 1.3's database holds 6,847 hold buffers: 6,846 from the flow's
+rounds (instances named hold<n>, 5,029 BUFx2 and 1,817 BUFx4 RVT) and ECO 2's
+delay buffer, 552.13 um2 of its 8,157.19 um2 of cell area. Its
 sign-off power report gives them 0.640 mW internal, 0.219 mW switching and
 0.0007 mW leakage power (0.860 mW of 87.667 mW). The table by round and by
 endpoint is in the section Hold buffers by round and endpoint.
@@ -109,3 +110,98 @@ margins above were set, and is not a candidate for release.
   CKINVDCx20. The chain check and the scan simulation's tracer now follow
   inverters and require an even count; the chain check then passed (16
   chains of 691 to 692 flops, 3 lockup latches).
+
+Run R2-B: the plan's margins
+----------------------------
+
+The committed flow (1a0eb18: margins 8.5, 8.5, 8.6 and 8.6 ps, clock-gate
+step after setup repair). Its sign-off stopped on crossings (section Run
+R2-D), so run R2-D, with that fixed, is the layout of record.
+
+* Chain reorder as in R2-A (the netlist and placement are the same up to
+  the tree).
+* Clock gates: 7 after the tree and 4 after global route go to ICGx1 SLVT
+  (``4_cts_clock_gates.rpt``, ``5_1_grt_clock_gates.rpt``), clockgate$_900
+  among them; release 1.3 swapped 15.
+* Hold buffers: 1,505 after the tree, 1,404 after global route, 464 in the
+  shift round, 422 in the functional round: 3,795 (319.1 um2), against the
+  plan's expectation of about 3,000 and the own limit of 3,400. Cell area
+  7,865.02 um2.
+* Where they go (endpoints fed, counting each buffer once): the tree round
+  feeds 464 pass-through inputs, 154 scan inputs and 157 SRAM pins; the
+  global-route round 439, 199 and 322; the shift round 351 scan inputs;
+  the functional round 210 pass-through inputs and 106 fetch data inputs.
+
+The pass-through inputs take 1,185 buffers for 576 bits (release 1.3:
+1,644). Each wb_in bit is timed from the mean fab_clk arrival (about
+144 ps at FF, sign-off's reference register u_passthru.wb_out[214]), but
+the stage[0] flops sit on leaves that clock about 33 ps later (177 ps), so
+every bit needs about 25 ps of delay beyond its input buffer. The smallest
+hold cell the flow may use, BUFx2, adds about 18 ps, so most bits take two
+or three: on the final layout, bits with two read a median of +31.6 ps and
+bits with three +38.1 ps at FF (perf). The global-route estimate also reads
+the clock branch to the pass-through column about 6 ps later than the tree
+stage's estimate and about 9 ps later than sign-off (clkbuf_3_0_0 to the
+leaf: 182.3 against 177.1 ps at the flop), so that round adds a buffer to
+bits that the tree round had left at about +20 ps.
+
+Run R2-C: no hold repair at global route (not taken)
+----------------------------------------------------
+
+R2-B's database after the tree, with the global-route round's hold repair
+left out, to see what that round's estimate costs. The global-route stage
+still inserted 205 buffers during setup repair; the routed rounds then
+added 1,031 and 911 (1,941 and 1,621 nets rerouted, against 905 and 813):
+3,652 in all, 143 fewer than R2-B, with 7,843.52 um2. The routed rounds
+needed almost all that the global-route round had added, so its estimate
+is not the main cause, and the flow keeps its four rounds.
+
+Run R2-D: no stretch ends on a synchronizer's first stage
+---------------------------------------------------------
+
+Sign-off of R2-B failed crossings::
+
+    fail synchroniser/u_rdfifo.u_wr_pointer.gray*: u_pixfifo.write_gray[3] to
+    u_pixfifo.u_write_pointer_sync.stage[0][3]: stage 1 of 2 must feed one
+    flip-flop of its own clock and nothing else, and feeds scan_lockup_1,
+    u_pixfifo.u_write_pointer_sync.stage[1][3]
+
+The reorder kept a first stage off each chain's end, but not off the end of
+a stretch, where it feeds the lockup latch in front of the next domain. The
+reorder now swaps a first stage away from every stretch end, and the chain
+check fails a first stage that feeds a lockup latch (seen on R2-B's final
+DEF; it passes on the placed DEF and on release 1.3's). R2-D is the
+committed flow at 5757cab, built from an empty layout folder.
+
+* Hold buffers: 1,494 after the tree, 1,360 after global route, 439 in the
+  shift round, 439 in the functional round: 3,732 (313.41 um2). The own
+  limit of 3,400 is missed by 332 (signoff/pending). Cell area 7,870.87
+  um2.
+* Chain check on the final DEF: 16 chains of 691 to 692 flops, 3 lockup
+  latches, no first stage at a stretch end; chain links pass 887 buffers and
+  inverters (667 BUFx2).
+
+Run R2-E: a 20 ps skew bound for the tree (not taken)
+-----------------------------------------------------
+
+The hold buffers across leaves and at the pass-through inputs follow from
+the tree's skew, so R2-E bounded it at 20 ps in place of 40 (``-max_skew``),
+all else as R2-D. It gave 3,589 hold buffers (1,555, 1,269, 400 and 365),
+143 fewer, and 7,881.18 um2, 10 um2 more, with the fab hold at FF reading
++4.6 ps in the layout session against +7.5 ps. Not taken: the gain is small
+and the tree's own figures were not checked in sign-off.
+
+The pass-through clock
+----------------------
+
+At the tree stage the pass-through column's leaves arrive at the fab
+root's median (stage[0] leaves 294 to 296 ps at SS against a median of
+294.1 ps, wb_out leaves 281 to 286 ps), so the tree builder sees nothing to
+balance, and a step that hangs late pass-through leaves on copies aimed at
+the median (as the SRAM clock pins are) found no leaf to move in a test
+session on R2-D's tree. After routing, the long west branch
+(clkbuf_3_0_0 and clkbuf_4_0_0, 25 ps each at FF) makes the stage[0] flops
+clock 33 ps after sign-off's reference register, which sits on an early
+wb_out leaf. The placement estimate of the clock wires does not see it.
+This is the largest group left (1,185 buffers on 576 wb_in bits in R2-B)
+and stays open.
