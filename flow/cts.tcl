@@ -52,6 +52,102 @@ foreach inst [$block getInsts] {
   }
 }
 
+# A clock gate whose registers lie in groups far apart gets a copy for
+# each further group, placed among its registers. Synthesis of the
+# rolled-in sources gave clockgate$_795 six registers at x = 127 um and
+# more at x = 209 um, and the tree under it clocked the first six 70 ps
+# after every other core register (run record Revision 2.0).
+proc register_groups {registers limit} {
+  set groups {}
+  foreach register $registers {
+    lassign [$register getLocation] x y
+    set joined {}
+    set rest {}
+    foreach group $groups {
+      set near 0
+      foreach member $group {
+        lassign [$member getLocation] member_x member_y
+        if {abs($member_x - $x) + abs($member_y - $y) <= $limit} {
+          set near 1
+          break
+        }
+      }
+      if {$near} {
+        lappend joined {*}$group
+      } else {
+        lappend rest $group
+      }
+    }
+    set groups [concat $rest [list [concat $joined [list $register]]]]
+  }
+  return $groups
+}
+
+set gate_limit [ord::microns_to_dbu $clock_gate_group_distance]
+set gate_copies 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]] || [string match $clkgen_pattern [$gate getName]]} {
+    continue
+  }
+  set gated [[$gate findITerm GCLK] getNet]
+  if {$gated eq "NULL"} {
+    continue
+  }
+  set registers {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+      lappend registers [$iterm getInst]
+    }
+  }
+  set groups [register_groups $registers $gate_limit]
+  if {[llength $groups] < 2} {
+    continue
+  }
+
+  # the group nearest the gate keeps it
+  lassign [$gate getLocation] gate_x gate_y
+  set nearest 0
+  set best 1e18
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    foreach member [lindex $groups $index] {
+      lassign [$member getLocation] member_x member_y
+      set gap [expr {abs($member_x - $gate_x) + abs($member_y - $gate_y)}]
+      if {$gap < $best} {
+        set best $gap
+        set nearest $index
+      }
+    }
+  }
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    if {$index == $nearest} {
+      continue
+    }
+    set group [lindex $groups $index]
+    set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy_$gate_copies"]
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block "[$gate getName]_copy_${gate_copies}_gclk"]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    set x 0
+    set y 0
+    foreach member $group {
+      set pin [$member findITerm CLK]
+      $pin disconnect
+      $pin connect $net
+      lassign [$member getLocation] member_x member_y
+      incr x $member_x
+      incr y $member_y
+    }
+    $copy setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $copy setPlacementStatus PLACED
+    puts [format "clock gate: %s copied for %d of its %d registers" [$gate getName] [llength $group] [llength $registers]]
+    incr gate_copies
+  }
+}
+puts "clock gate: $gate_copies copies for register groups over $clock_gate_group_distance um apart"
+
 # The tree uses SLVT buffers to keep the fab and core insertion under 350 ps.
 # They are a few hundred cells, far below the SLVT share.
 unset_dont_use $clock_buffers

@@ -116,6 +116,7 @@ set fab_scan_pin {u_clkgen.u_fab_root.u_mux A1}
 
 # clock gates
 set clock_gate_launch_limit 50.0
+set clock_gate_group_distance 40.0
 set clock_gate_swaps {ICGx1_ASAP7_75t_R ICGx1_ASAP7_75t_SL}
 
 # timing repair

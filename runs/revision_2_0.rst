@@ -205,3 +205,31 @@ clock 33 ps after sign-off's reference register, which sits on an early
 wb_out leaf. The placement estimate of the clock wires does not see it.
 This is the largest group left (1,185 buffers on 576 wb_in bits in R2-B)
 and stays open.
+
+Run R2-F: a clock gate copied for each group of its registers
+-------------------------------------------------------------
+
+The own clock check on R2-D (``make signoff SIGNOFF_ARGS=--record``, beside
+a sign-off run that passed every timing, electrical and layout check it had
+reached) missed the specification's limits on core_clk and scan_clk::
+
+    MISS clock_skew_core_clk_perf_slow  130.3 ps, limit 80
+    MISS clock_insertion_core_clk_perf_slow  406.7 ps, limit 350
+    MISS clock_skew_scan_clk_scan_shift_slow  142.0 ps, limit 80
+
+Six registers set it (``u_gather.pair_store[0][0][2][1][0]`` to ``[5]``,
+405 to 409 ps at SS in scan_shift); the next is at 336.7 ps. Synthesis of
+the rolled-in sources gave their clock gate, clockgate$_795, registers in
+two places 82 um apart (x = 127 and 209 um); the tree put the gate's
+subtree root next to the far group, 64 um from the gate, and came back to
+the six registers through a second 72 um wire. In release 1.3 the same gate
+drove only the six, placed together. Run R2-0 (release 1.3's flow on the
+rolled-in sources) has the same structure.
+
+Before the tree, the flow now gives a clock gate a copy for each group of
+its registers that lies more than 40 um from the others, about what one
+leaf of the tree spans, placed among that group; the group nearest the
+gate keeps it. On R2-D's placement that makes 76 copies (64 at 60 um, 48
+at 80 um), most of them gather gates with one register far from the rest.
+The copies take the gate's clock, enable and test enable, so the function
+is unchanged (final netlist equivalence).

@@ -31,6 +31,12 @@ E1    6fc2077    ECO, sign-off   +15.4     0         +9.9      n/a        0     
 E2    768a408    ECO, sign-off   +44.5     0         n/a       n/a        0     8,157      ``eco2.rst``
 E3    14e50cd    ECO, sign-off   +39.9     0         n/a       n/a        0     8,157      ``eco2.rst``
 1.3   f8bbc49    release         +39.9     0         n/a       n/a        0     8,157      ``release_1_3.rst``
+R2-0  4d6d3da    ECO, GDS        +19.4     0         +10.3     0 tracks   0     8,067      ``revision_2_0.rst``
+R2-A  (trial)    ECO, GDS        +43.6     0         +10.6     23 tracks  0     7,898      ``revision_2_0.rst``
+R2-B  1a0eb18    sign-off        n/a       0         n/a       n/a        0     7,865      ``revision_2_0.rst``
+R2-C  (trial)    ECO, GDS        +47.3     0         +3.6      4 tracks   0     7,844      ``revision_2_0.rst``
+R2-D  5757cab    sign-off        +48.9     0         +7.5      18 tracks  0     7,871      ``revision_2_0.rst``
+R2-E  (trial)    ECO, GDS        +48.6     0         +4.6      8 tracks   0     7,881      ``revision_2_0.rst``
 ===== ========== =============== ========= ========= ========= ========== ===== ========== =============================
 
 Bench runs that decided something have records here too.
@@ -63,6 +69,14 @@ on the LEF abstract, which the hand-off rebuild beside the run had
 rewritten, and passed once the views were committed. Run 1.3 rebuilt every layout
 from a clean checkout, checked the release 1.2 layouts' checksums and
 signed off the ECO 2 layout with the release bars (SIGNOFF PASS).
+
+Runs R2-0 to R2-E lay the block out again from the rolled-in sources
+(revision 2.0). R2-0 is the flow of release 1.3 on them, R2-A to R2-E the
+revision's flow and its trials; their hold figures come from the layout
+session with both corners loaded and the last round's own extraction, so
+they read lower than sign-off's. R2-B's flow report was overwritten by
+R2-D's in the same build folder; its sign-off stopped on crossings. R2-D is
+the layout of record.
 
 The hand-off views of R10 and the check of their timing models against the
 block are recorded in ``handoff_views.rst``.
