@@ -233,3 +233,21 @@ gate keeps it. On R2-D's placement that makes 76 copies (64 at 60 um, 48
 at 80 um), most of them gather gates with one register far from the rest.
 The copies take the gate's clock, enable and test enable, so the function
 is unchanged (final netlist equivalence).
+
+R2-F is the committed flow at a400e74, built from an empty layout folder:
+
+* 76 clock-gate copies; clock gates to SLVT as in the gate reports.
+* Hold buffers: 2,020 after the tree, 1,332 after global route, 477 in the
+  shift round, 371 in the functional round: 4,200 (360.88 um2), about 470
+  more than R2-D, all in the tree round, where the copies' new subtrees add
+  leaves. Cell area 7,865.90 um2.
+* Own clock check at SS: core_clk skew 54.3 ps and insertion 311.6 ps
+  (perf), fab_clk 32.6 and 243.1, cfg_clk 22.7 and 304.0, pix_clk 19.3 and
+  190.2; scan_clk 63.2 ps, over the project's 60 ps key (flops and macro
+  pins alone 55.6 ps): the earliest sink is the lockup latch scan_lockup_0
+  on the fab branch (251.5 ps), the latest bank 5's SRAM clock pin
+  (314.7 ps). In release 1.3 the fab branch clocked latest in shift, which
+  is why ECO 2 took out the scan-only buffer in front of its root mux; in
+  the revision the fab branch clocks earliest, and the flow keeps that
+  buffer out as item 3 of the revision asks.
+* Sign-off's slack check alone: setup +59.1 ps, hold +13.07 ps.

@@ -12,63 +12,37 @@ is placed four times in a west-east row.
 
 ![layout](runs/layout.png)
 
-## Release 1.3
+## Revision 2.0 and release 1.3
 
-Release 1.3 is commit f8bbc49. It hands off the layout of timing ECO 2,
-made on the routed database of release 1.2 (stage 9_eco2, run E3), which
-recovers the two thin margins of release 1.2: the fifteen small clock gates
-whose decoder registers launched setup paths under 50 ps go from RVT to
-SLVT in place (same outline and pins), one scan input gets a delay buffer
-for the hold that the earlier launch costs, and the scan-only clock buffer
-in front of the fab root mux goes, so that the fab branch, latest in scan
-shift, clocks 14.5 ps earlier. Only the three nets that these edits touch
-were routed again; every other net keeps its wiring, held as fixed in the
-routing session. Pins, outline, abstract and function stay; the ECO 2
-netlist is proved equal to ECO 1's, and the hand-off views come from the
-ECO 2 database. The own clock check now reads scan_clk on the rising edge
-at every sink, so release 1.2's scan_clk skew reads 64.2 ps at SS, not the
-79.7 ps of the falling edge. Plan, census, equivalence, worst paths and the
-table before and after are in the run record ECO 2.
-
-`make release` on a clean checkout rebuilt every layout and the hand-off
-views from an empty build folder, found the release 1.1 and ECO 1 layouts
-with release 1.2's checksums, and signed off the ECO 2 layout with the
-release bars in PERF, LOW and scan shift (6,228 s, run record Release 1.3):
+Release 1.3 (commit f8bbc49) is the signed-off hand-off until release 2.0
+passes. Its release run signed off the layout of timing ECO 2 with the
+release bars (6,228 s, run record Release 1.3):
 
     SIGNOFF PASS toroa_dtl_eco2: 31 passed; not applicable: antenna, levels, faults
 
-Every own check then passed on the ECO 2 layout, and the shift hold between
-branches kept every path above 12 ps. The release run signs off the
-hand-off layout only: the release 1.1 and ECO 1 layouts, unchanged by their
-checksums, were signed off by release 1.2's run (`make signoff` signs off
-all three). The record run E3 on the same layout recorded the figures in
-runs/signoff.csv; its rebuilt check failed on the LEF abstract that the
-hand-off rebuild beside it had rewritten, and passed once the views were
-committed. signoff/pending is empty.
+That run rebuilt its layouts to the recorded checksums (ECO 2 DEF
+b22378de..., netlist 8fac584e...). Release 1.3 stands on that recorded run:
+the lock now holds the testbench with ECO 1's change, so a sign-off of a
+checkout of f8bbc49 fails the lock on tb/toroa_dtl_tb.sv, the one file that
+ECO 1 changed (1 of 58 locked files; seen here with `--only lock`).
 
-| figure | release 1.2 | release 1.3 (ECO 2) | source |
-|---|---|---|---|
-| worst setup, perf SS (goal +40 ps) | +20.0 ps | +41.2 ps (decoder; port path m_axi_arready +45.4) | sign-off slack |
-| worst hold, FF (goal at least +12 ps) | +12.2 ps | +12.2 ps | sign-off slack |
-| setup endpoints under 50 ps, perf SS | 25 | 8 | sign-off endpoint list |
-| scan_clk skew, scan shift SS (target 60 ps, rising edge) | 64.2 ps | 50.0 ps (47.3 FF, 46.5 TT) | own check |
-| scan_clk insertion, scan shift SS | 336.8 ps | 322.3 ps | own check |
-| shift hold between branches, FF | 24.8 ps worst | 26.3 ps worst, none under 12 | sign-off endpoint list, make eco2-shift-hold |
-| core_clk skew, perf SS | 40.8 ps | 41.2 ps | own check |
-| cells added, removed, resized, moved | 3, 0, 0, 0 (ECO 1) | 1, 1, 15, 0 | sign-off frozen |
-| nets rerouted (goal at most 7) | 8 (ECO 1) | 4 | sign-off frozen |
-| SLVT share | 3.21% | 3.24% | own check |
-| power, workload (estimate) | 87.654 mW | 87.667 mW | sign-off power |
-
-Release 1.2 (commit 9ba2cfc) handed off functional ECO 1, in which
-FETCH.OUTSTANDING resets to 48 in place of 32 (stage 8_eco1: three OR
-gates with the core reset on free sites, eight nets routed again; run
-record Release 1.2). Its release run signed off the release 1.1 layout as
-`toroa_dtl` and the ECO 1 layout as `toroa_dtl_eco1`, both SIGNOFF PASS.
-rtl/, constraints/ and flow/ are those of release 1.1; the RTL, reference
-model and testbench changes are patches under eco/eco1 that make applies to
-a copy of the sources. They change only with a new release entry
-(doc/release_notes.rst).
+Main holds revision 2.0: ECO 1 rolled into rtl/, the reference model, the
+testbench and the register unit bench (FETCH.OUTSTANDING resets to 48), and
+the block laid out again by the flow with the outline, floorplan, macro
+places, pins, power grid and pin order of release 1.3 (run record Revision
+2.0). The flow takes what ECO 2 taught: clock gates whose registers launch
+setup paths under 50 ps at SS take the SLVT gate of the same outline, and
+the scan-only buffer in front of the fab root mux is left out. Hold repair
+changes at its causes: the scan chains, still stitched at placement, are
+walked again after the tree by clock leaf within each stretch of one clock
+domain, and each of the four hold rounds repairs to the 8 ps hold goal plus
+the measured difference between its estimate and sign-off (8.5 ps before
+routing, 8.6 ps in the two routed rounds, which now read OpenROAD's
+extraction, equal to sign-off's). A clock gate whose registers lie in
+groups more than 40 um apart gets a copy for each group. The hand-off
+abstract equals release 1.3's by content (`make abstract-compat`), and
+doc/pin_order.csv is unchanged, so a top level changes only its Liberty
+views.
 
 ## Documents
 
@@ -80,8 +54,6 @@ a copy of the sources. They change only with a new release entry
 | doc/verification.rst | reference model, test cases and testbench runs |
 | doc/integration.rst | pin order, abutment, clocks, fabric latency, power, supplies and hand-off views for the top level |
 | doc/release_notes.rst | changes since the RTL freeze, hand-off views and known limitations of each release |
-| eco/eco1 | functional ECO 1: patches to the RTL, model and testbench, the ECO stage and its picture script |
-| eco/eco2 | timing ECO 2: the plan, timed one corner a session, the ECO stage and its routing session with every other net held |
 | runs/runs.rst | table of runs and a record of each run that decided something |
 | tools/README.rst | the synthesis, layout, simulation and equivalence tools, their versions and which step each runs |
 
@@ -158,9 +130,7 @@ The test command, which CI runs, is
 
     signoff run signoff/toroa_dtl.toml --only lock,design,bench,mutants,coverage
 
-`.ci/run` runs it beside the ECO's bench (`make eco1-bench`: the patches
-applied to a copy, then lock, design and bench of `toroa_dtl_eco1`), the
-flow through global placement (`make place`),
+`.ci/run` runs it beside the flow through global placement (`make place`),
 the equivalence check of the placed netlist (`make equiv`), the early
 constraint check on the placed DEF (`make early`), the floorplan and scan
 check (`make check-layout`), the clock-generation bench, the decoder-width
@@ -170,22 +140,19 @@ check and the unit benches (`make unit-tests`).
 |---|---|
 | `make cases` | test cases from the reference model |
 | `make synth` | netlist, cell report and timing per mode |
-| `make final` | floorplan to the ECO stage and its GDS (`build/layout/7_eco.*`, the release 1.1 layout) |
-| `make eco1-final` | ECO 1 on the routed release 1.1 database and its GDS (`build/layout/8_eco1.*`) |
-| `make eco1-source`, `make eco1-synth` | the patched copy of the sources (`build/eco1/source`) and its netlist by the release's synthesis script |
-| `make eco1-equiv`, `make eco1-diff` | the ECO netlist against the patched RTL, and against the release 1.1 netlist (only the three changed registers may differ) |
-| `make eco1-checks` | every own check on the ECO layout, then `eco1-diff` |
-| `make eco1-bench`, `make eco1-pictures` | the ECO's testbench as CI runs it; the layout picture and the close-up of the ECO gates |
-| `make eco2`, `make eco2-final`, `make eco2-plan` | ECO 2 on the routed release 1.2 database (`build/layout/9_eco2.*`), after its plan timed one corner a session (`build/eco2/plan.txt`) |
-| `make eco2-equiv`, `make eco2-checks`, `make eco2-shift-hold` | the ECO 2 netlist against ECO 1's; every own check on the ECO 2 layout with the 60 ps scan_clk target; shift hold between branches from sign-off's list |
-| `make compare-sinks`, `make hold-buffers`, `make eco2-pictures` | the clock check's scan_clk arrivals against sign-off's; the shift round's hold buffers by cause; the ECO 2 layout picture |
-| `make handoff` | from the ECO 2 database: GDS, routed database and DEF, netlists, LEF abstract, SPEF, Liberty and port SDC per mode and corner, sign-off SDC, manifest (`build/handoff`) |
+| `make final` | floorplan to the two routed hold rounds and the GDS (`build/layout/7_eco.*`) |
+| `make handoff` | from the final database: GDS, routed database and DEF, netlists, LEF abstract, SPEF, Liberty and port SDC per mode and corner, sign-off SDC, manifest (`build/handoff`) |
 | `make views` | copies the LEF abstract and the six Liberty models from build/handoff to views/ (committed; sign-off holds them equal) |
 | `make handoff-check` | each model against the block per port group, and the abstract against the routed DEF |
-| `make release` | the three layouts, a check that the release 1.2 layouts rebuild with their SHA-256 (`make release-1-2-sums`), the sign-off of the hand-off layout (`toroa_dtl_eco2`) with `--release` beside the hand-off views, then every own check on the ECO 2 layout and its shift hold between branches |
-| `make place-estimate`, `make path-report` | placed timing after a trial repair; one setup path at a stage |
-| `make signoff` | the three layouts and the hand-off views, the whole sign-off of `toroa_dtl`, `toroa_dtl_eco1` and `toroa_dtl_eco2`, two at a time, then every own check on the ECO 2 layout (`SIGNOFF_ARGS=--record` renews runs/signoff.csv, one configuration after the other) |
+| `make abstract-compat` | the hand-off abstract against release 1.3's by content (size, every pin's layer and shapes, obstructions) |
+| `make signoff` | the layout and the hand-off views, then the whole sign-off of `toroa_dtl` beside every own check on the final layout, then the shift hold between branches (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
+| `make release` | the same with the release bars (`--release`) |
+| `make layout-checks` | every own check on the final layout: clock skew and insertion with the 60 ps scan_clk key, cell mix and outline, scan shift, four-state reset, chain check on the final DEF, hold-buffer count (at most 3,400), final netlist equivalence, abstract against release 1.3 |
 | `make own-checks` | clock skew and insertion, cell mix and outline, scan shift, four-state reset |
+| `make check-chains`, `make hold-count`, `make final-equiv` | the chain check on a DEF (default the final one); the hold buffers of a build by round against the limit; the final netlist against the RTL in two steps |
+| `make hold-account`, `make hold-estimates`, `make revision-table` | hold buffers by round, endpoint and clock relation with sign-off's slack with and without them; each round's estimate against sign-off on release 1.3's layout; the table of release 1.3 against the revision |
+| `make compare-sinks`, `make hold-buffers` | the clock check's scan_clk arrivals against sign-off's; the shift round's hold buffers by cause |
+| `make place-estimate`, `make path-report` | placed timing after a trial repair; one setup path at a stage |
 | `make clkgen-test`, `make elab-check` | clock-generation bench, decoder-width rejection |
 | `make ci-faults` | planted faults that CI through placement must stop, after `make place` (doc/verification.rst) |
-| `make unit-tests` | unit benches of the gather, reader, pixel FIFO, registers, flush, clock generation, decoder, FIFOs and walker, and ECO 1's register bench on a patched copy |
+| `make unit-tests` | unit benches of the gather, reader, pixel FIFO, registers, flush, clock generation, decoder, FIFOs and walker |
