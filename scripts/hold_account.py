@@ -385,6 +385,17 @@ def table(args):
     relations = [name for name in order + ["no hold check"] if name in related.values()]
     round_names = [name for _, name in ROUNDS if name in rounds.values()]
 
+    # counts by round, kind and relation for the before-and-after table
+    if args.tsv:
+        groups = collections.defaultdict(list)
+        for name in cells:
+            groups[(rounds[name], kind[name], related[name])].append(name)
+        with open(args.tsv, "w") as handle:
+            for (round_name, kind_name, relation_name), members in sorted(groups.items()):
+                area = sum(masters[cells[name][0]]["area"] for name in members)
+                total_power = sum(sum(power[name][index] for index in range(3)) for name in members)
+                handle.write(f"{round_name}\t{kind_name}\t{relation_name}\t{len(members)}\t{area:.3f}\t{total_power:.5f}\n")
+
     sessions = {}
     for mode in modes:
         for group in ["all"] + [slug(name) for name in round_names]:
@@ -525,6 +536,7 @@ def main():
     command.add_argument("--timing", nargs="+", required=True, help="MODE=sign-off's sta.tsv at FF")
     command.add_argument("--sessions", type=pathlib.Path, required=True)
     command.add_argument("-o", "--out", type=pathlib.Path, required=True)
+    command.add_argument("--tsv", type=pathlib.Path, help="counts, area and power by round, kind and relation")
     command.set_defaults(run=table)
     args = parser.parse_args()
     return args.run(args)

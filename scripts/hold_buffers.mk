@@ -48,6 +48,7 @@ HOLD_ACCOUNT_SIGNOFF ?= $(BUILD)/signoff/toroa_dtl
 HOLD_ACCOUNT_SINKS ?= $(CHECKS_DIR)/clocks/scan_shift-fast.sinks.tsv
 HOLD_ACCOUNT_MODES ?= perf scan_shift low
 HOLD_ACCOUNT_TABLE ?= runs/hold_account_table.rst
+HOLD_ACCOUNT_TSV ?= $(HOLD_ACCOUNT_DIR)/account.tsv
 HOLD_ACCOUNT_DEFS = $(foreach stage,$(HOLD_ACCOUNT_STAGES),$(HOLD_ACCOUNT_LAYOUT)/$(stage).def)
 HOLD_ACCOUNT_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -84,7 +85,7 @@ hold-account:
 	python3 scripts/hold_account.py table $(HOLD_ACCOUNT_DEFS) --lef $(HOLD_ACCOUNT_LEF) --sinks $(HOLD_ACCOUNT_SINKS) \
 	  --power $(HOLD_ACCOUNT_SIGNOFF)/power/instances.tsv --sessions $(HOLD_ACCOUNT_DIR)/sessions \
 	  --timing $(foreach mode,$(HOLD_ACCOUNT_MODES),$(mode)=$(HOLD_ACCOUNT_SIGNOFF)/timing/$(mode)/FF/sta.tsv) \
-	  -o $(HOLD_ACCOUNT_TABLE)
+	  -o $(HOLD_ACCOUNT_TABLE) --tsv $(HOLD_ACCOUNT_TSV)
 
 # The revision's final layout carries at most HOLD_LIMIT hold buffers.
 HOLD_LIMIT ?= 3400
