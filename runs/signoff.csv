@@ -1,24 +1,24 @@
 name,figure,value
 toroa_dtl,bench_decoder_rate_pct,100
 toroa_dtl,bench_fourbeat_rate_pct,83.7
-toroa_dtl,bench_frame_end_ns,65703
-toroa_dtl,bench_frame_start_ns,1701
+toroa_dtl,bench_frame_end_ns,65709
+toroa_dtl,bench_frame_start_ns,1707
 toroa_dtl,bench_scanout_rate_pct,100
-toroa_dtl,bench_switch_to_low_ns,12.9
-toroa_dtl,bench_switch_to_perf_ns,10.6
-toroa_dtl,cell_area_um2,8157.12
+toroa_dtl,bench_switch_to_low_ns,14.5
+toroa_dtl,bench_switch_to_perf_ns,11.2
+toroa_dtl,cell_area_um2,7865.9
 toroa_dtl,core_area_um2,54965.4
 toroa_dtl,die_area_um2,56045.5
 toroa_dtl,excepted_endpoints,11784
 toroa_dtl,exceptions,31
-toroa_dtl,hold_slack_ns,0.012229
+toroa_dtl,hold_slack_ns,0.01307
 toroa_dtl,max_delays_ns,2.8889
 toroa_dtl,period_ns,1
-toroa_dtl,power_mw,87.6545
-toroa_dtl,setup_slack_ns,0.019957
-toroa_dtl,synth_cells,35817
-toroa_dtl,timed_endpoints,78503
-toroa_dtl,wire_length_um,654807
+toroa_dtl,power_mw,87.528
+toroa_dtl,setup_slack_ns,0.059077
+toroa_dtl,synth_cells,35646
+toroa_dtl,timed_endpoints,78731
+toroa_dtl,wire_length_um,626056
 toroa_dtl_eco1,bench_decoder_rate_pct,100
 toroa_dtl_eco1,bench_fourbeat_rate_pct,83.7
 toroa_dtl_eco1,bench_frame_end_ns,65709
