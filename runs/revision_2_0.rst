@@ -251,3 +251,55 @@ R2-F is the committed flow at a400e74, built from an empty layout folder:
   the revision the fab branch clocks earliest, and the flow keeps that
   buffer out as item 3 of the revision asks.
 * Sign-off's slack check alone: setup +59.1 ps, hold +13.07 ps.
+
+Run R2-G: lockup latches at the median (not taken)
+--------------------------------------------------
+
+R2-F's scan_clk skew of 63.2 ps runs from the lockup latch scan_lockup_0
+on the fab branch (251.5 ps at SS) to bank 5's SRAM clock pin (314.7 ps).
+R2-G hung each lockup latch's clock pin on a leaf copy aimed at its root's
+median, as the SRAM clock pins are, all else as R2-F. The tree stage
+estimated the fab latch at 276.8 ps, but after routing it read 253.9 ps,
+and the skew 60.5 ps (flops and macros 53.5 ps), still over the key.
+Sign-off's slack check read setup +46.6 ps (R2-F +59.1) and hold
++10.73 ps, with 4,162 hold buffers and core_clk skew 47.2 ps. Not taken:
+it misses the key still and costs 12.5 ps of setup. In release 1.3 the fab
+branch clocked latest in shift, which is why ECO 2 took out the scan-only
+buffer in front of its root mux; on the revision's tree the fab branch is
+the earliest, and the flow keeps that buffer out as the revision asks.
+
+Record run
+----------
+
+``make signoff SIGNOFF_ARGS=--record SIGNOFF_THREADS=12`` on R2-F's layout
+(commit c8e9b19 with its views), the last check ending 2,198 s into the sign-off:
+
+    SIGNOFF PASS toroa_dtl: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Goals 9 of 9: setup_slack_ns 0.059077 (at least 0.040), hold_slack_ns
+0.01307 (at least 0.008), cell_area_um2 7,865.9 (at most 7,973.2), power_mw
+87.528 (at most 87.605, an estimate as the SRAM power is assumed). The own
+checks beside it:
+
+* clock check: every functional clock within the specification's limits at
+  every corner (core_clk 54.3 ps skew and 311.6 ps insertion at SS in perf,
+  314.5 ps in low; fab_clk 32.6 and 243.1; cfg_clk 22.7 and 306.9; pix_clk
+  19.3 and 190.2); scan_clk 63.2 ps at SS, over the project's 60 ps key
+  (listed), 52.3 ps at FF;
+* cells: SLVT share 3.54% (1,656 of 46,803), start utilization 51.92%;
+* scan shift through all 16 chains; four-state reset check on the RTL and
+  the netlist;
+* chain check on the final DEF: 16 chains of 691 to 692 flops, 3 lockup
+  latches, no first stage at a stretch end;
+* hold buffers 4,200 against 3,400 (listed);
+* final netlist equal to the RTL: RTL against its synthesized netlist
+  (mode replace) and that netlist against the routed one (mode settled),
+  both EQUIVALENT;
+* abstract against release 1.3's by content: PASS;
+* shift hold between branches and through the lockup latches
+  (``make shift-hold``): 144 paths, none under 8 ps, worst 29.1 ps.
+
+The model check (``make handoff-check``) finds the wb_in hold arc of the
+perf and low FF models 0.218 ps looser than the block (18.604 against
+18.386 ps), over its 0.2 ps; this is listed. The AXI4-Lite groups are 20 to
+32 ps tighter than the block, as before.

@@ -37,6 +37,8 @@ R2-B  1a0eb18    sign-off        n/a       0         n/a       n/a        0     
 R2-C  (trial)    ECO, GDS        +47.3     0         +3.6      4 tracks   0     7,844      ``revision_2_0.rst``
 R2-D  5757cab    sign-off        +48.9     0         +7.5      18 tracks  0     7,871      ``revision_2_0.rst``
 R2-E  (trial)    ECO, GDS        +48.6     0         +4.6      8 tracks   0     7,881      ``revision_2_0.rst``
+R2-F  a400e74    sign-off        +55.5     0         +13.4     0 tracks   0     7,866      ``revision_2_0.rst``
+R2-G  (trial)    ECO, GDS        +33.3     0         +10.8     15 tracks  0     7,841      ``revision_2_0.rst``
 ===== ========== =============== ========= ========= ========= ========== ===== ========== =============================
 
 Bench runs that decided something have records here too.
@@ -75,8 +77,11 @@ Runs R2-0 to R2-E lay the block out again from the rolled-in sources
 revision's flow and its trials; their hold figures come from the layout
 session with both corners loaded and the last round's own extraction, so
 they read lower than sign-off's. R2-B's flow report was overwritten by
-R2-D's in the same build folder; its sign-off stopped on crossings. R2-D is
-the layout of record.
+R2-D's in the same build folder; its sign-off stopped on crossings. R2-D's
+own clock check then missed core_clk skew and insertion, which R2-F's
+clock-gate copies mend; R2-F is the layout of record, signed off with
+``--record`` (SIGNOFF PASS). R2-G tried lockup latches at the median and
+was not taken.
 
 The hand-off views of R10 and the check of their timing models against the
 block are recorded in ``handoff_views.rst``.

@@ -59,64 +59,48 @@ views.
 
 ## Status
 
-Figures come from the release 1.3 run on the ECO 2 layout (run E3's
-layout, rebuilt): its sign-off as `toroa_dtl_eco2` with the release bars
-(the same figures recorded by run E3 in runs/signoff.csv), the project's
-own checks on that layout, and ECO 1's patched testbench. The
-placed-timing row is from R10, which neither ECO touched. Figures that
-touch the SRAM macros rest on their typical-only views and assumed power,
-and are estimates.
+Figures come from the record run of revision 2.0 on run R2-F's layout
+(`make signoff SIGNOFF_ARGS=--record`: SIGNOFF PASS toroa_dtl, 29 passed,
+figures in runs/signoff.csv), the project's own checks on that layout and
+the rolled-in testbench, with release 1.3's (run E3's layout) beside them.
+Figures that touch the SRAM macros rest on their typical-only views and
+assumed power, and are estimates.
 
-| target (specification) | limit | measured | source | status |
-|---|---|---|---|---|
-| placed timing at SS, perf, before the tree | within about 5% of each period | core -49.2 (5.5%) as placed, +33.4 after a trial setup repair; fab +54.1, cfg +304.5, cfg_clk_out +596.2, pix +782.3 ps, scan lockup paths aside | placement report and `make place-estimate` of R10 | met with the trial repair; 0.5 point over as placed (cause in the closure record) |
-| setup at SS, 0.63 V, 100 C, perf (core 1.125 GHz, fab 1.0 GHz, cfg, pix 360 MHz) | slack >= 0 | +41.2 ps worst | sign-off slack | met |
-| setup at SS, low (core 562.5 MHz, pix 150 MHz) | slack >= 0 | +45.4 ps worst | sign-off slack | met |
-| setup at SS, scan shift (100 MHz) | slack >= 0 | +1,248.3 ps worst | sign-off slack | met |
-| hold at FF, every mode | slack >= 0 | +12.2 ps worst | sign-off slack | met |
-| setup uncertainty 3% of each period, hold 8 ps; port budgets | as specified | held to the limits file | sign-off sdc, constrained, exceptions, clocks | met |
-| skew within each domain | 80 ps | fab 40.8, core 41.2, cfg 20.2, pix 21.9, scan 50.0 ps at SS (scan_clk on the rising edge) | own check | met |
-| insertion delay, core (through the mux), fab, pix | 350 ps | core 313.0, fab 263.7, pix 187.9 ps at SS | own check | met |
-| insertion delay, cfg_clk | 420 ps | 303.1 ps at SS | own check | met |
-| starting utilization | 52% | 51.94% with the frozen outline | own check | met |
-| outline | 2:1, west-east | 334.800 x 167.400 um | own check | met |
-| clock-pin slew at TT (sign-off) | 60 ps | 44.4 ps | sign-off clocks | met |
-| SLVT share | 32% of cells | 3.24% | own check | met |
-| static IR drop per rail | 3% | VDD 1.60%, VSS 1.30% (estimate) | sign-off ir | met |
-| decoder throughput on coded tiles | 100% of 4 px/cycle | 100% at FETCH.OUTSTANDING's reset value, 100 ns fabric latency | bench workload | met |
-| four-beat coded tiles (port bound) | reported | 83.7% | bench fourbeat | reported |
-| scan-out throughput | 2 px per pix_clk | 100% | bench workload | met |
-| no underflow across a 10 us fabric stall, PERF, 90 degrees | none | none, two stalls | bench stall | met |
-| mode switch PERF-LOW-PERF | 30 ns, no phase under 400 ps | 14.5 / 11.2 ns at the pins; no short phase in the clock-generation bench | bench modeswitch, make clkgen-test | met |
-| pass-through latency | exactly 2 fab_clk cycles | 2 cycles in every run | bench | met |
-| instances | about 50,000 | 35,827 synthesized (release 1.1); 50,074 standard cells placed and routed, taps and fill aside (release 1.1's 50,071, ECO 1's 3 gates, ECO 2's one buffer in and one out) | synthesis, layout | met |
-| scan shift through every chain | 16 chains | 16 of 16 pass | own check | met |
-| DRC, LVS, routing, equivalence, gate-level simulation, crossings, coverage | pass | pass on the ECO 2 layout | release 1.3 sign-off | met |
-| ECO census (own goals) | ECO 2: 1 cell added, 1 removed, 15 resized, at most 1 moved, at most 7 nets rerouted | 1, 1, 15, 0, 4 | sign-off frozen and goals | met |
-| mutants | every survivor answered | 30 of 30 and 18 of 20 caught; 105 and 106 seen by no port, caught by unit benches | sign-off mutants, make unit-tests | met |
-| no control output unknown after reset (four states) | none | none on the patched RTL and its synthesized netlist | own check | met |
+| target (specification or goal) | limit | revision 2.0 | release 1.3 | source | status |
+|---|---|---|---|---|---|
+| setup at SS, every mode (goal +40 ps) | slack >= 0 | +59.1 ps | +41.2 ps | sign-off slack | met |
+| hold at FF, every mode (goal +8 ps) | slack >= 0 | +13.07 ps | +12.2 ps | sign-off slack | met |
+| cell area (goal 7,973.2 um2) | | 7,865.9 um2 | 8,157.19 um2 | sign-off | met |
+| power, workload, TT (goal 87.605 mW) | | 87.528 mW (estimate) | 87.667 mW | sign-off power | met |
+| hold buffers (own, at most 3,400) | | 4,200 | 6,847 | make hold-count | missed, listed |
+| skew within each domain at SS | 80 ps | core 54.3, fab 32.6, cfg 22.7, pix 19.3, scan 63.2 ps | 41.2, 40.8, 20.2, 21.9, 50.0 ps | own check | met |
+| scan_clk skew key (own, rising edge) | 60 ps | 63.2 ps (flops and macros 55.6) | 50.0 ps | own check | missed, listed |
+| insertion, core (through the mux), fab, pix | 350 ps | 311.6 (low 314.5), 243.1, 190.2 ps | 313.0, 263.7, 187.9 ps | own check | met |
+| insertion, cfg_clk | 420 ps | 306.9 ps | 303.1 ps | own check | met |
+| static IR drop, worst rail | 3% | 1.34% (estimate) | 1.60% | sign-off ir | met |
+| SLVT share | 32% of cells | 3.54% | 3.24% | own check | met |
+| starting utilization, outline | 52%, 334.8 x 167.4 um | 51.92%, same outline and pins | 51.94% | own check, make abstract-compat | met |
+| shift hold between branches, FF | 8 ps | 29.1 ps worst, 144 paths | 26.3 ps | make shift-hold | met |
+| scan shift, chain check | 16 chains | 16 of 16; chains check on the final DEF | 16 of 16 | own checks | met |
+| four-state reset check | none unknown | none | none | own check | met |
+| final netlist against the RTL | equal | EQUIVALENT (two steps) | ECO chain | make final-equiv | met |
+| timing models against the block | at most 0.2 ps looser | wb_in hold at FF 0.218 ps looser | 0.1 ps | make handoff-check | missed, listed |
+| decoder rate on coded tiles at 100 ns | 100% | 100% at the reset value 48 | 100% | bench workload | met |
+| DRC, LVS, routing, equivalence, gate-level simulation, crossings, coverage, mutants | pass | pass | pass | sign-off | met |
 
 ## Open items
 
-Each item below is open or thin on release 1.3. Figures name their run.
+Each item below is open or thin on revision 2.0. Figures name their run.
 
 | item | figure | run or record |
 |---|---|---|
-| setup margin, perf at SS | release 1.3: +41.2 ps, 1.2 ps above the ECO's goal of +40 ps (the decoder path behind clockgate$_900, now ICGx1 SLVT in place; the port path of m_axi_arready follows at +45.4 ps); release 1.2: +20.0 ps. Run E2 reached +45.4 ps with that gate in ICGx2 SLVT one site to the left, which rerouted 24 nets; with every other net held, the move cost about 7 ps of detours and was dropped | sign-off; run record ECO 2, section Run E3 |
-| scan_clk skew in scan shift | release 1.3: 50.0 ps at SS, 46.5 at TT, 47.3 at FF on the rising edge (target 60 ps); release 1.2: 64.2 ps (core tree earliest, 272.6 ps; fab tree latest, 336.8 ps at a FIFO macro's write clock) | own check; run record ECO 2 |
-| placed timing as placed | -49.2 ps (5.5%) before any setup repair; +33.4 ps after a trial repair, 13.4 ps above the sign-off figure | Closure record (placed timing before the tree) |
-| fabric latency | the decoder rate holds up to 105 ns at FETCH.OUTSTANDING's reset value of 48 (100% at the plan's 100 ns without writing the field); software that writes 32, release 1.1's reset value, gets 75 ns and 86.2% at 100 ns; above 105 ns the walker's header lookahead limits it | Fabric latency tolerance; Release 1.2 |
-| timing models of release 1.0 | looser than the block at every output (about 5%) and at the fab and pix inputs (8.5 to 8.9 ps); replaced in release 1.1 and, from the ECO databases, in releases 1.2 and 1.3; a top must use those of release 1.3 | Hand-off views and model check |
-| timing models of release 1.3 (from the ECO 2 database) | up to 0.1 ps looser than the block as the check's table rounds it (m_axi_in hold at SS); the AXI4-Lite ports 20 to 37 ps tighter, as a model cannot credit the clock path they share with cfg_clk_out, so their hold slack at FF reads -3.0 ps (perf) and -3.3 ps (low) in the model and a top needs a few hold buffers there; exceptions given with -through or -to are left out (none ends at a port) | Hand-off views and model check |
-| ECO register names | the three registers of the ECO keep their names from synthesis, which end in PP0P (reset to 0), although they now reset to 1 | Release 1.2 |
+| hold buffers | 4,200 against the own limit of 3,400 (release 1.3: 6,847); about 1,200 sit on the 576 wb_in bits, whose stage[0] flops clock about 33 ps after sign-off's reference register once routed although the tree stage reads them at the median; the clock-gate copies added about 470 in the tree round | run record Revision 2.0, sections The pass-through clock and Run R2-F |
+| scan_clk skew | 63.2 ps at SS against the project's 60 ps key (80 ps limit met): the fab branch now clocks earliest in shift (lockup latch scan_lockup_0 at 251.5 ps), the latest is bank 5's SRAM clock pin (314.7 ps); lockup latches on leaf copies at the median gave 60.5 ps and cost 12.5 ps of setup (run R2-G, not taken) | run record Revision 2.0 |
+| timing model of wb_in hold | the perf and low FF models read wb_in hold 0.218 ps looser than the block (check limit 0.2 ps); the AXI4-Lite ports 20 to 32 ps tighter, so a top needs a few hold buffers there | make handoff-check; integration notes |
+| pass-through clock | the placement estimate of the clock wires does not see the slow west branch to the pass-through column, so the tree builder leaves those leaves 33 ps late after routing | run record Revision 2.0 |
 | mutants 105 and 106 | survive the top-level bench in every sign-off run; no port can see them, and the unit benches catch them | sign-off mutants; verification notes |
-| SRAM views | typical only, with assumed power: SRAM paths, IR drop (VDD 1.60%, VSS 1.30%) and power (87.65 mW) are estimates | sign-off |
-| the layout tool's extraction | differs from sign-off's on 52,818 of 53,268 nets, so the flow's own slack reads +15.4 ps where sign-off reads +20.0 ps, and the ECO rounds repair on it; the hand-off SPEF and the own checks use OpenROAD's extraction, which equals sign-off's | Hand-off views and model check |
-| shift-round hold buffers | 2,040, of which 1,777 on scan inputs keep at least +8.5 ps at FF without them and 242 on data inputs from the core mux to the fab root are needed (12 endpoints would fail, an estimate); input to a later power and area job | run record ECO 2, section Hold buffers by cause |
-
-The hold buffers of the two ECO rounds (2,040 and 670) are accounted for in
-the closure record, and the rounds repair different endpoints; nothing is
-open there.
+| SRAM views | typical only, with assumed power: SRAM paths, IR drop and power are estimates | sign-off |
+| placed timing as placed | R10's -49.2 ps (5.5%) before any setup repair; not measured again on the revision | Closure record |
 
 ## Building and testing
 
