@@ -303,3 +303,45 @@ The model check (``make handoff-check``) finds the wb_in hold arc of the
 perf and low FF models 0.218 ps looser than the block (18.604 against
 18.386 ps), over its 0.2 ps; this is listed. The AXI4-Lite groups are 20 to
 32 ps tighter than the block, as before.
+
+Before and after
+================
+
+``make revision-table`` writes the table of release 1.3 (run E3's layout)
+against the revision (R2-F) at every mode and corner: ``revision_table.rst``
+(generated). The revision's hold buffers by round, endpoint and clock
+relation are in ``revision_hold_account_table.rst`` (``make hold-account``,
+generated), release 1.3's in ``hold_account_table.rst``. Causes of the
+figures that move:
+
+* Setup +41.2 to +59.1 ps at SS, and no setup endpoint under 50 ps in perf
+  (8 before): the clock-gate step swapped the gates whose registers still
+  launched under 50 ps after repair (15 in the two stages), and the tree,
+  placement and repair are new.
+* Hold +12.2 to +13.07 ps at FF: the routed rounds repair to 8.6 ps on
+  sign-off's parasitics, and the buffer steps (BUFx2 adds about 18 ps)
+  leave the worst endpoint above that.
+* Hold buffers 6,847 to 4,200: scan inputs 3,277 to 602 (chains walked by
+  clock leaf: steps between tree leaves 4,171 to 651, and the shift round
+  2,040 to 477); data inputs from ports 2,162 to 2,439 and SRAM pins 944 to
+  982, which the chain order does not touch; the tree round keeps the most
+  (2,020), with about 470 from the clock-gate copies' new leaves.
+* Hold-buffer power 0.860 to 1.015 mW although there are fewer: the
+  buffers left are mostly on data inputs from ports, which switch with the
+  workload (0.95 mW), where scan-input buffers switch only in shift; and
+  1,876 of them are BUFx4 against 1,817.
+* Cell area 8,157.19 to 7,865.90 um2 (-291.3): hold buffers -191.3 um2, the
+  rest from synthesis of the rolled-in sources (35,646 cells against
+  35,817) and repair; 76 clock-gate copies add about 22 um2.
+* Power 87.667 to 87.528 mW: combinational -0.61 mW (fewer cells), clock
+  network +0.21 mW (76 gate copies and their leaves), registers +0.11 mW,
+  hold buffers +0.15 mW.
+* core_clk skew 41.2 to 54.3 ps at SS, fab insertion 263.7 to 243.1 ps, fab
+  skew 40.8 to 32.6 ps: new tree on the revision's netlist and placement;
+  scan_clk 50.0 to 63.2 ps follows (run R2-G).
+* IR drop 1.60% to 1.34% (VDD): fewer cells near the south edge; an
+  estimate, as the SRAM power is assumed.
+* Scan wire length 93.5 to 84.3 mm over the chain links, total wire length
+  654.8 to 626.1 mm: shorter chains and 2,647 fewer buffers.
+* SLVT share 3.24% to 3.54%: unchanged flow settings; the tree's SLVT
+  buffers for 76 more gated subtrees.
