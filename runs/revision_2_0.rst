@@ -316,7 +316,8 @@ figures that move:
 
 * Setup +41.2 to +59.1 ps at SS, and no setup endpoint under 50 ps in perf
   (8 before): the clock-gate step swapped the gates whose registers still
-  launched under 50 ps after repair (15 in the two stages), and the tree,
+  launched under 50 ps after repair (15 after the tree, 1 after global
+  route), and the tree,
   placement and repair are new.
 * Hold +12.2 to +13.07 ps at FF: the routed rounds repair to 8.6 ps on
   sign-off's parasitics, and the buffer steps (BUFx2 adds about 18 ps)
@@ -343,5 +344,6 @@ figures that move:
   estimate, as the SRAM power is assumed.
 * Scan wire length 93.5 to 84.3 mm over the chain links, total wire length
   654.8 to 626.1 mm: shorter chains and 2,647 fewer buffers.
-* SLVT share 3.24% to 3.54%: unchanged flow settings; the tree's SLVT
-  buffers for 76 more gated subtrees.
+* SLVT share 3.24% to 3.54% (1,656 cells): the tree's buffers are SLVT,
+  and the 76 gate copies bring subtrees of their own, with 16 gates in
+  SLVT; the split between the two was not counted.
