@@ -740,3 +740,10 @@ In release 1.3 that query found fifteen of the decoder's field-extraction
 gates. The don't-use list is unchanged for every other cell. The tree
 builder's buffer on scan_clk in front of the fab root mux is removed once
 the tree is built, since it made the fab branch the latest in shift.
+
+Before the tree, a clock gate whose registers lie in groups more than 40 um
+apart gets a copy for each further group, placed among its registers; the
+group nearest the gate keeps it. This step came after the first runs of the
+revision, when one gate of the rolled-in netlist with registers 82 um apart
+put core_clk over its skew and insertion limits (run record Revision 2.0,
+run R2-F).
