@@ -2,6 +2,58 @@
 Release notes
 =============
 
+Revision 2.0 (release candidate)
+================================
+
+Revision 2.0 is on main from commit d676e69, whose ``make release`` on a
+clean checkout signed it off (run record Revision 2.0, section Release
+run). It is not released as 2.0, because three of the project's own keys
+are missed and listed in signoff/pending (hold buffers 4,200 against 3,400,
+scan_clk skew 63.2 ps against 60 ps, one timing-model arc 0.218 ps looser
+than the block against 0.2 ps), and the routed netlist's own equivalence
+proof ends inconclusive; release 1.3 stays the signed-off hand-off.
+Revision 2.0 is ECO 1 rolled into
+the sources and the block laid out again by the flow, with release 1.3's
+outline, floorplan, macro places and orientations, pins, power grid and pin
+order. FETCH.OUTSTANDING resets to 48 in rtl/, the reference model, the
+testbench and the register unit bench, and the three registers now take
+names from synthesis that match their reset value. No other functional
+change is part of it. Sign-off's equivalence and rtl checks pass; the
+project's own proof of the routed netlist against the synthesized one ends
+inconclusive on the clock-gate copies (listed). A top level that used release 1.3 changes only the six Liberty
+views: the abstract equals release 1.3's by content and doc/pin_order.csv
+is unchanged (integration notes, section Hand-off views).
+
+The flow takes what ECO 2 taught and repairs hold at its causes (plan,
+section Revision 2.0; run record Revision 2.0):
+
+================================================ ================ ==================================================
+change                                           commits          reason
+================================================ ================ ==================================================
+ECO 1's patches applied to the sources; ECO      05c4792, 01a07c3 the revision builds from its sources, and the
+stages, configurations and make targets leave    209791d          lock holds the rolled-in testbench
+chains walked again after the tree by clock      e62edb7, 5757cab a chain stepped between leaves at almost every
+leaf within each stretch of one domain                            flop (6,320 steps), each needing hold buffers
+hold margin per round: the 8 ps goal plus the    033870d          a fixed 10 ps on estimates that differ from
+measured estimate-over-sign-off difference;                       sign-off at each stage
+routed rounds on OpenROAD's extraction
+clock-gate step: SLVT gates where registers      e62edb7, 1a0eb18 ECO 2 found fifteen by hand; the flow now finds
+launch under 50 ps at SS                                          them by query after setup repair
+tree's scan-only buffer in front of the fab      e62edb7          ECO 2 removed it from the release 1.2 layout
+root mux left out
+clock gates copied for register groups more      a400e74          the rolled-in netlist gave one gate registers
+than 40 um apart                                                  82 um apart (core_clk skew 130 ps in run R2-D)
+one configuration, toroa_dtl; make signoff and   209791d          the revision replaces the stacked ECOs
+make release with every own check
+================================================ ================ ==================================================
+
+Release 1.3 (commit f8bbc49) stands on its recorded release run. Its
+``make release`` rebuilt its layouts to the recorded checksums (ECO 2 DEF
+b22378de..., netlist 8fac584e...). A sign-off of a checkout of f8bbc49 now
+fails the lock on tb/toroa_dtl_tb.sv alone, which the lock holds with ECO
+1's change since revision 2.0 (seen with ``--only lock``: 1 of 58 locked
+files changed); its other checks were not run again.
+
 Release 1.3
 ===========
 

@@ -232,7 +232,8 @@ leaf of the tree spans, placed among that group; the group nearest the
 gate keeps it. On R2-D's placement that makes 76 copies (64 at 60 um, 48
 at 80 um), most of them gather gates with one register far from the rest.
 The copies take the gate's clock, enable and test enable, so the function
-is unchanged (final netlist equivalence).
+is unchanged; the final netlist equivalence job does not prove it, since it
+finds no partner for the copies (section Record run).
 
 R2-F is the committed flow at a400e74, built from an empty layout folder:
 
@@ -292,9 +293,12 @@ checks beside it:
 * chain check on the final DEF: 16 chains of 691 to 692 flops, 3 lockup
   latches, no first stage at a stretch end;
 * hold buffers 4,200 against 3,400 (listed);
-* final netlist equal to the RTL: RTL against its synthesized netlist
-  (mode replace) and that netlist against the routed one (mode settled),
-  both EQUIVALENT;
+* final netlist against the RTL: the RTL against its synthesized netlist
+  (mode replace) EQUIVALENT; that netlist against the routed one (mode
+  settled) INCONCLUSIVE (exit 2): "no relation between the registers was
+  found" after 669 s, with the 76 clock-gate copies and scan_lockup_0 left
+  without partner. Not proved; listed. Sign-off's own equivalence and rtl
+  checks pass;
 * abstract against release 1.3's by content: PASS;
 * shift hold between branches and through the lockup latches
   (``make shift-hold``): 144 paths, none under 8 ps, worst 29.1 ps.
@@ -347,3 +351,24 @@ figures that move:
 * SLVT share 3.24% to 3.54% (1,656 cells): the tree's buffers are SLVT,
   and the 76 gate copies bring subtrees of their own, with 16 gates in
   SLVT; the split between the two was not counted.
+
+Release run
+===========
+
+``make release`` on a clean checkout of d676e69 with an empty build folder
+(3,648 s: flow, hand-off views, then the sign-off with the release bars
+beside every own check) rebuilt the layout of record byte for byte (DEF
+d1cca783..., netlist d8ad90aa..., synthesized netlist 39552ef4..., each
+equal to the record run's) and ended::
+
+    SIGNOFF PASS toroa_dtl: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The record check passed 22 of 22 against runs/signoff.csv and rebuilt 7 of
+7 against views/. The own checks read as in the record run: scan shift 16
+of 16, four-state, cells, chains and abstract pass, the RTL against the
+synthesized netlist is EQUIVALENT, and the listed misses stand (scan_clk
+63.2 ps, hold buffers 4,200, the routed netlist's equivalence INCONCLUSIVE
+after its 560 s share); the shift hold between branches keeps 144 paths, none
+under 8 ps. ``make release`` therefore exits 2. By the issue's bar (every
+own check passing) the run does not cut release 2.0, and release 1.3 stays
+the signed-off hand-off.

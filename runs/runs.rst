@@ -39,6 +39,7 @@ R2-D  5757cab    sign-off        +48.9     0         +7.5      18 tracks  0     
 R2-E  (trial)    ECO, GDS        +48.6     0         +4.6      8 tracks   0     7,881      ``revision_2_0.rst``
 R2-F  a400e74    sign-off        +55.5     0         +13.4     0 tracks   0     7,866      ``revision_2_0.rst``
 R2-G  (trial)    ECO, GDS        +33.3     0         +10.8     15 tracks  0     7,841      ``revision_2_0.rst``
+2.0rc d676e69    release         +55.5     0         +13.4     0 tracks   0     7,866      ``revision_2_0.rst``
 ===== ========== =============== ========= ========= ========= ========== ===== ========== =============================
 
 Bench runs that decided something have records here too.
@@ -81,7 +82,9 @@ R2-D's in the same build folder; its sign-off stopped on crossings. R2-D's
 own clock check then missed core_clk skew and insertion, which R2-F's
 clock-gate copies mend; R2-F is the layout of record, signed off with
 ``--record`` (SIGNOFF PASS). R2-G tried lockup latches at the median and
-was not taken.
+was not taken. Run 2.0rc rebuilt R2-F from a clean checkout and signed it
+off with the release bars (SIGNOFF PASS); three own keys and the routed
+netlist's equivalence proof stay listed, so it is not release 2.0.
 
 The hand-off views of R10 and the check of their timing models against the
 block are recorded in ``handoff_views.rst``.

@@ -44,6 +44,18 @@ abstract equals release 1.3's by content (`make abstract-compat`), and
 doc/pin_order.csv is unchanged, so a top level changes only its Liberty
 views.
 
+`make release` on a clean checkout of d676e69 with an empty build folder
+rebuilt the revision's layout byte for byte and signed it off with the
+release bars (3,648 s, run record Revision 2.0, section Release run):
+
+    SIGNOFF PASS toroa_dtl: 30 passed; not applicable: frozen, antenna, levels, faults
+
+It is not release 2.0: three of the project's own keys are missed (hold
+buffers 4,200 against 3,400, scan_clk skew 63.2 ps against 60 ps, the wb_in
+hold model 0.218 ps looser than the block against 0.2 ps) and the routed
+netlist's own equivalence proof ends inconclusive on the clock-gate copies,
+each listed in signoff/pending and under Open items below.
+
 ## Documents
 
 | document | contents |
@@ -83,7 +95,7 @@ assumed power, and are estimates.
 | shift hold between branches, FF | 8 ps | 29.1 ps worst, 144 paths | 26.3 ps | make shift-hold | met |
 | scan shift, chain check | 16 chains | 16 of 16; chains check on the final DEF | 16 of 16 | own checks | met |
 | four-state reset check | none unknown | none | none | own check | met |
-| final netlist against the RTL | equal | EQUIVALENT (two steps) | ECO chain | make final-equiv | met |
+| final netlist against the RTL (own) | equal | RTL to synthesized netlist EQUIVALENT; synthesized to routed INCONCLUSIVE (76 clock-gate copies without partner) | ECO chain, EQUIVALENT | make final-equiv | not proved, listed |
 | timing models against the block | at most 0.2 ps looser | wb_in hold at FF 0.218 ps looser | 0.1 ps | make handoff-check | missed, listed |
 | decoder rate on coded tiles at 100 ns | 100% | 100% at the reset value 48 | 100% | bench workload | met |
 | DRC, LVS, routing, equivalence, gate-level simulation, crossings, coverage, mutants | pass | pass | pass | sign-off | met |
@@ -97,6 +109,7 @@ Each item below is open or thin on revision 2.0. Figures name their run.
 | hold buffers | 4,200 against the own limit of 3,400 (release 1.3: 6,847); about 1,200 sit on the 576 wb_in bits, whose stage[0] flops clock about 33 ps after sign-off's reference register once routed although the tree stage reads them at the median; the clock-gate copies added about 470 in the tree round | run record Revision 2.0, sections The pass-through clock and Run R2-F |
 | scan_clk skew | 63.2 ps at SS against the project's 60 ps key (80 ps limit met): the fab branch now clocks earliest in shift (lockup latch scan_lockup_0 at 251.5 ps), the latest is bank 5's SRAM clock pin (314.7 ps); lockup latches on leaf copies at the median gave 60.5 ps and cost 12.5 ps of setup (run R2-G, not taken) | run record Revision 2.0 |
 | timing model of wb_in hold | the perf and low FF models read wb_in hold 0.218 ps looser than the block (check limit 0.2 ps); the AXI4-Lite ports 20 to 32 ps tighter, so a top needs a few hold buffers there | make handoff-check; integration notes |
+| final netlist equivalence | the routed netlist against the synthesized one ends INCONCLUSIVE (exit 2) in mode settled: the 76 clock-gate copies have no partner; sign-off's equiv and rtl checks pass | make final-equiv; run record Revision 2.0 |
 | pass-through clock | the placement estimate of the clock wires does not see the slow west branch to the pass-through column, so the tree builder leaves those leaves 33 ps late after routing | run record Revision 2.0 |
 | mutants 105 and 106 | survive the top-level bench in every sign-off run; no port can see them, and the unit benches catch them | sign-off mutants; verification notes |
 | SRAM views | typical only, with assumed power: SRAM paths, IR drop and power are estimates | sign-off |
