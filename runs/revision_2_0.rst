@@ -299,8 +299,11 @@ checks beside it:
   found" after 669 s, with the 76 clock-gate copies and scan_lockup_0 left
   without partner. A try with the checker's clock gates read as enables
   (not committed) also ended inconclusive after its 465 s share, naming
-  u_passthru.wb_out[455] and scan_lockup_0 without partner too. Not proved;
-  listed. Sign-off's own equivalence and rtl checks pass;
+  u_passthru.wb_out[455] and scan_lockup_0 without partner too, and one
+  with registers paired and cloned gates allowed (not committed) stopped on
+  "unmatched-registers": two compare points rest on u_passthru.wb_out[455],
+  which it found merged with scan_lockup_0. The cause was not traced. Not
+  proved; listed. Sign-off's own equivalence and rtl checks pass;
 * abstract against release 1.3's by content: PASS;
 * shift hold between branches and through the lockup latches
   (``make shift-hold``): 144 paths, none under 8 ps, worst 29.1 ps.
