@@ -1,5 +1,7 @@
 BUILD := build
 SYNTH_DIR := $(BUILD)/synth
+# set here as well as in tools/layout.mk, since tools/tools.mk names it in prerequisites
+LAYOUT_DIR ?= $(BUILD)/layout
 SIGNOFF_CONFIG := signoff/toroa_dtl.toml
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 MODES := perf low scan_shift

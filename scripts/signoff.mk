@@ -132,6 +132,7 @@ SELFTEST_TREE ?= $(FINAL_DEF)
 own-checks-selftest: check-clocks-selftest $(CLOCK_VIEW_FILES)
 	@mkdir -p $(SELFTEST_DIR)/constraints
 	python3 scripts/check_cells.py --selftest
+	python3 scripts/drop_lockups.py --selftest
 	@CHECK_DEF=$(SELFTEST_LAYOUT) CHECK_MODE=perf CHECK_CORNER=slow CHECK_PARASITICS=estimate CHECK_VIEWS=$(CLOCK_VIEWS) \
 	  timeout 3600 openroad -no_splash -exit -threads 1 scripts/check_clocks.tcl > $(SELFTEST_DIR)/no_tree.log 2>&1; \
 	  if [ $$? -eq 1 ] && grep -q "^MISS clock_skew" $(SELFTEST_DIR)/no_tree.log; then \
