@@ -125,27 +125,26 @@ $(EQ_DIR)/passed: $(EQ_DIR)/inputs.sha
 
 # The final netlist against the RTL in two steps: the RTL against its
 # synthesized netlist by the job above, then that netlist against the final
-# one with free registers. The first job finds no register relation between
-# the RTL and a routed netlist, while the second proves it in seconds.
+# one, register by register. The first job finds no register relation
+# between the RTL and a routed netlist, while the second proves it in
+# minutes. The tree's clock-gate copies are taken as copies of their gate
+# (cloned_gates: allow), and the scan lockup latches leave the final netlist
+# with the buffers behind them (scripts/drop_lockups.py), as their outputs
+# reach only scan inputs, which scan_en held low never reads; the placed
+# netlist gives the number of lockups that must be found. In mode settled,
+# with free registers, the checker found no relation in its share of time,
+# and with the lockups kept it paired scan_lockup_0 with the pass-through
+# register whose data net a repair buffer shares.
 FINAL_EQ_DIR := $(BUILD)/eqfinal
-
-.PHONY: final-equiv
-final-equiv: $(FINAL_EQ_DIR)/passed
-
-$(FINAL_EQ_DIR)/passed: $(SYNTH_DIR)/toroa_dtl.v $(LAYOUT_DIR)/7_eco.odb $(EQ_DIR)/passed scripts/strip_ports.py
-	rm -rf $(FINAL_EQ_DIR)
-	mkdir -p $(FINAL_EQ_DIR)/in
-	python3 scripts/strip_ports.py $(SYNTH_DIR)/toroa_dtl.v $(FINAL_EQ_DIR)/in/synth.v --top toroa_dtl --port scan_out
-	python3 scripts/strip_ports.py $(LAYOUT_DIR)/7_eco.v $(FINAL_EQ_DIR)/in/final.v --top toroa_dtl --port scan_out
-	cp $(EQ_DIR)/in/ref.v.boxes $(FINAL_EQ_DIR)/in/boxes.v
-	printf '%s\n' \
+FINAL_EQ_JOB = printf '%s\n' \
 	  "input_paths:" \
 	  "  - ['in/synth.v', 'in/boxes.v']" \
 	  "  - ['in/final.v', 'in/boxes.v']" \
 	  "verilog_design1_top: 'toroa_dtl'" \
 	  "verilog_design2_top: 'toroa_dtl'" \
 	  "liberty_files: [$(EQ_LIBS)]" \
-	  "mode: settled" \
+	  "registers: paired" \
+	  "cloned_gates: allow" \
 	  "coarse_cells: true" \
 	  "clock: [$(EQ_CLOCKS)]" \
 	  "control_rule: off" \
@@ -153,8 +152,37 @@ $(FINAL_EQ_DIR)/passed: $(SYNTH_DIR)/toroa_dtl.v $(LAYOUT_DIR)/7_eco.odb $(EQ_DI
 	  "threads: 4" \
 	  "budget_wall_s: 1800" \
 	  "report_json: report.json" \
-	  "log_file: eqcheck.log" > $(FINAL_EQ_DIR)/job.yaml
+	  "log_file: eqcheck.log" > $(1)/job.yaml
+
+.PHONY: final-equiv final-equiv-selftest
+final-equiv: $(FINAL_EQ_DIR)/passed
+
+$(FINAL_EQ_DIR)/passed: $(SYNTH_DIR)/toroa_dtl.v $(LAYOUT_DIR)/7_eco.odb $(LAYOUT_DIR)/3_place.odb $(EQ_DIR)/passed \
+    scripts/strip_ports.py scripts/drop_lockups.py
+	rm -rf $(FINAL_EQ_DIR)
+	mkdir -p $(FINAL_EQ_DIR)/in
+	python3 scripts/strip_ports.py $(SYNTH_DIR)/toroa_dtl.v $(FINAL_EQ_DIR)/in/synth.v --top toroa_dtl --port scan_out
+	python3 scripts/strip_ports.py $(LAYOUT_DIR)/7_eco.v $(FINAL_EQ_DIR)/final_ports.v --top toroa_dtl --port scan_out
+	lockups=$$(grep -c '^ *DLL[^ ]* scan_lockup_[0-9]* ' $(LAYOUT_DIR)/3_place.v); \
+	  python3 scripts/drop_lockups.py $(FINAL_EQ_DIR)/final_ports.v $(FINAL_EQ_DIR)/in/final.v --count $$lockups
+	cp $(EQ_DIR)/in/ref.v.boxes $(FINAL_EQ_DIR)/in/boxes.v
+	$(call FINAL_EQ_JOB,$(FINAL_EQ_DIR))
 	cd $$(realpath $(FINAL_EQ_DIR)) && timeout 2400 $(EQCHECK) --config job.yaml > run.out 2>&1; \
 	  code=$$?; grep -h "Verdict" run.out || tail -5 run.out; \
 	  if [ $$code -ne 0 ]; then echo "equivalence check exit $$code"; exit 1; fi
 	touch $@
+
+# The same job on the final netlist with one gate changed (the first
+# AND2x2 becomes an OR2x2) must end NOT EQUIVALENT (exit 1).
+FINAL_EQ_BAD_DIR := $(BUILD)/eqfinal_selftest
+final-equiv-selftest: $(FINAL_EQ_DIR)/passed
+	rm -rf $(FINAL_EQ_BAD_DIR)
+	mkdir -p $(FINAL_EQ_BAD_DIR)/in
+	cp $(FINAL_EQ_DIR)/in/synth.v $(FINAL_EQ_DIR)/in/boxes.v $(FINAL_EQ_BAD_DIR)/in/
+	sed '0,/ AND2x2_ASAP7_75t_R /s// OR2x2_ASAP7_75t_R /' $(FINAL_EQ_DIR)/in/final.v > $(FINAL_EQ_BAD_DIR)/in/final.v
+	@cmp -s $(FINAL_EQ_DIR)/in/final.v $(FINAL_EQ_BAD_DIR)/in/final.v && { echo "selftest final equivalence: no gate changed"; exit 1; } || true
+	$(call FINAL_EQ_JOB,$(FINAL_EQ_BAD_DIR))
+	cd $$(realpath $(FINAL_EQ_BAD_DIR)) && timeout 2400 $(EQCHECK) --config job.yaml > run.out 2>&1; \
+	  code=$$?; grep -h "Verdict" run.out || tail -5 run.out; \
+	  if [ $$code -eq 1 ]; then echo "selftest final equivalence: a changed gate fails (exit 1)"; \
+	  else echo "selftest final equivalence: a changed gate gave exit $$code, not 1"; exit 1; fi
