@@ -17,6 +17,7 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+source $flow_dir/clock_balance.tcl
 write_clock_report $layout_dir/4_cts_tree_clocks.rpt
 write_timing_report $layout_dir/4_cts_tree_timing.rpt
 

@@ -87,6 +87,10 @@ set scan_exclude_patterns [list $clkgen_pattern]
 set sync_first_stage_patterns [list {*.stage\[0\]*}]
 set scan_flop_map {DFFHQN SDFH}
 set lockup_master DLLx1_ASAP7_75t_R
+set lockup_pattern scan_lockup_*
+# the buffer that a lockup latch clocking before every scan flop takes in
+# front of its clock pin in the shift round (flow/lockup_clocks.tcl)
+set lockup_clock_buffer BUFx2_ASAP7_75t_R
 set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_enable_port scan_en
@@ -113,6 +117,12 @@ set tree_options {-sink_clustering_size 40 -max_sink_slew 70}
 set macro_clock_pins {clk wclk rclk}
 set forwarded_clock_port cfg_clk_out
 set fab_scan_pin {u_clkgen.u_fab_root.u_mux A1}
+# A link of the tree that is taken out to bring a branch nearer its clock's
+# mean at the fast corner may leave it this far before the mean at the slow
+# corner (flow/clock_balance.tcl). In scan shift at SS the pass-through
+# stage[0] flops of run R2-F clocked 19.5 ps after the earliest scan flop,
+# so a branch may lose about one link's slow delay (20 ps) there at most.
+set clock_balance_slow_limit 10.0
 
 # clock gates
 set clock_gate_launch_limit 50.0
