@@ -20,11 +20,13 @@ FLOORPLAN_INPUTS := $(LAYOUT_NETLIST) $(wildcard constraints/*.sdc) flow/floorpl
 PDN_INPUTS := $(LAYOUT_DIR)/1_floorplan.odb flow/pdn.tcl
 PLACE_INPUTS := $(LAYOUT_DIR)/2_pdn.odb flow/place.tcl flow/scan_stitch.tcl
 CTS_INPUTS := $(LAYOUT_DIR)/3_place.odb flow/cts.tcl $(LAYOUT_HOOKS)
-CTS_REPAIR_INPUTS := $(LAYOUT_DIR)/4_1_cts.odb flow/cts_repair.tcl flow/reports.tcl flow/scan_reorder.tcl flow/clock_gates.tcl
+CTS_REPAIR_INPUTS := $(LAYOUT_DIR)/4_1_cts.odb flow/cts_repair.tcl flow/reports.tcl flow/scan_reorder.tcl flow/clock_gates.tcl \
+  flow/clock_balance.tcl
 GRT_INPUTS := $(LAYOUT_DIR)/4_cts.odb flow/global_route.tcl flow/reports.tcl flow/congestion_map.py flow/clock_gates.tcl
 ROUTE_INPUTS := $(LAYOUT_DIR)/5_1_grt.odb flow/route.tcl flow/reports.tcl
 FINISH_INPUTS := $(LAYOUT_DIR)/5_route.odb flow/finish.tcl flow/reports.tcl
-SHIFT_INPUTS := $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/7_1_shift_input.spef flow/eco.tcl flow/reports.tcl constraints/scan_shift.sdc constraints/environment.sdc
+SHIFT_INPUTS := $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/7_1_shift_input.spef flow/eco.tcl flow/reports.tcl constraints/scan_shift.sdc constraints/environment.sdc \
+  flow/lockup_clocks.tcl $(LAYOUT_DIR)/7_1_shift_lockups.txt
 ECO_INPUTS := $(LAYOUT_DIR)/7_1_shift.odb $(LAYOUT_DIR)/7_eco_input.spef flow/eco.tcl flow/reports.tcl
 
 $(LAYOUT_DIR)/%.sha: FORCE
@@ -86,8 +88,17 @@ ECO_INPUT_7_eco := 7_1_shift
 $(LAYOUT_DIR)/7_1_shift_input.spef: $(LAYOUT_DIR)/6_final.odb
 $(LAYOUT_DIR)/7_eco_input.spef: $(LAYOUT_DIR)/7_1_shift.odb
 
+# the lockup latches' scan_clk arrivals at the slow corner, for the shift
+# round's lockup step, on the same extraction
+$(LAYOUT_DIR)/7_1_shift_lockups.txt: $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/7_1_shift_input.spef scripts/lockup_arrivals.tcl \
+    scripts/timing_session.tcl constraints/scan_shift.sdc constraints/environment.sdc
+	TIMING_DEF=$(LAYOUT_DIR)/6_final.def TIMING_SPEF=$(LAYOUT_DIR)/7_1_shift_input.spef TIMING_MODE=scan_shift TIMING_CORNER=slow \
+	  TIMING_OUT=$@.tmp timeout 1800 openroad -no_splash -exit -threads $(LAYOUT_THREADS) scripts/lockup_arrivals.tcl \
+	  > $(LAYOUT_DIR)/7_1_shift_lockups.log 2>&1 || { tail -5 $(LAYOUT_DIR)/7_1_shift_lockups.log; exit 1; }
+	mv $@.tmp $@
+
 $(LAYOUT_DIR)/7_1_shift.odb: $(LAYOUT_DIR)/7_1_shift.sha
-	ECO_INPUT=6_final ECO_STAGE=7_1_shift ECO_SDC=constraints/scan_shift.sdc LAYOUT_CORNERS=fast \
+	ECO_INPUT=6_final ECO_STAGE=7_1_shift ECO_SDC=constraints/scan_shift.sdc LAYOUT_CORNERS=fast ECO_EDITS=flow/lockup_clocks.tcl \
 	  ECO_SPEF=$(LAYOUT_DIR)/7_1_shift_input.spef \
 	  $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit -log $(LAYOUT_DIR)/7_1_shift.log flow/eco.tcl
 
