@@ -47,11 +47,12 @@ remove_fillers
 set before [net_footprints]
 
 # Cells that stand stay where they are. Only new and resized cells move.
+# Held by name, since an edit may take cells out.
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
-    lappend locked $inst
+    lappend locked [$inst getName]
   }
 }
 
@@ -68,8 +69,11 @@ if {$edits ne ""} {
 }
 
 detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+foreach name $locked {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setPlacementStatus PLACED
+  }
 }
 check_placement -verbose
 

@@ -136,6 +136,10 @@ set setup_margin 0
 # for the rounds before routing, the largest for the routed rounds, which
 # nothing follows (run record Revision 2.0, section Hold margins).
 set hold_margins {4_cts 8.5 5_1_grt 8.5 7_1_shift 8.6 7_eco 8.6}
+# The functional round takes out a hold buffer only where the worst hold
+# slack through it, less its delay, keeps the round's margin and this
+# beside it (flow/hold_recovery.tcl).
+set hold_recovery_guard 1.0
 set report_corners {slow fast}
 
 # global routing
