@@ -27,7 +27,7 @@ ROUTE_INPUTS := $(LAYOUT_DIR)/5_1_grt.odb flow/route.tcl flow/reports.tcl
 FINISH_INPUTS := $(LAYOUT_DIR)/5_route.odb flow/finish.tcl flow/reports.tcl
 SHIFT_INPUTS := $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/7_1_shift_input.spef flow/eco.tcl flow/reports.tcl constraints/scan_shift.sdc constraints/environment.sdc \
   flow/lockup_clocks.tcl $(LAYOUT_DIR)/7_1_shift_lockups.txt
-ECO_INPUTS := $(LAYOUT_DIR)/7_1_shift.odb $(LAYOUT_DIR)/7_eco_input.spef flow/eco.tcl flow/reports.tcl
+ECO_INPUTS := $(LAYOUT_DIR)/7_1_shift.odb $(LAYOUT_DIR)/7_eco_input.spef flow/eco.tcl flow/reports.tcl flow/hold_recovery.tcl
 
 $(LAYOUT_DIR)/%.sha: FORCE
 	@python3 scripts/stamp.py $@ $(LAYOUT_FLOW) $(filter-out FORCE,$^) --text "$(LAYOUT_TOOL) $(LAYOUT_THREADS) $(LAYOUT_SDC)"
@@ -103,7 +103,7 @@ $(LAYOUT_DIR)/7_1_shift.odb: $(LAYOUT_DIR)/7_1_shift.sha
 	  $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit -log $(LAYOUT_DIR)/7_1_shift.log flow/eco.tcl
 
 $(LAYOUT_DIR)/7_eco.odb: $(LAYOUT_DIR)/7_eco.sha
-	ECO_INPUT=7_1_shift ECO_SPEF=$(LAYOUT_DIR)/7_eco_input.spef \
+	ECO_INPUT=7_1_shift ECO_SPEF=$(LAYOUT_DIR)/7_eco_input.spef ECO_EDITS=flow/hold_recovery.tcl \
 	  $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit -log $(LAYOUT_DIR)/7_eco.log flow/eco.tcl
 
 $(LAYOUT_DIR)/7_eco.gds: $(LAYOUT_DIR)/7_eco.odb flow/gds.py
