@@ -729,6 +729,17 @@ measured per mode on release 1.3's final layout. The measurements and the
 margins are in the run record of revision 2.0, section Hold margins, and
 in flow/settings.tcl (hold_margins).
 
+The functional round, the last, then takes out hold buffers that the
+earlier rounds put in beyond need: the rounds before routing repair on
+estimates of wires and slews that the routed layout does not keep, and
+sign-off read the pass-through inputs of run R2-F at +48.4 ps in the
+median against the +8 ps goal. On the round's extraction, equal to
+sign-off's, a hold buffer goes when the worst hold slack through it, less
+its own delay, keeps the round's margin and a guard of 1 ps, and only
+where every pin that it reaches through further hold buffers is a register
+input, since an SRAM pin's hold requirement grows with the slew that a
+removal changes (run record Revision 2.0, run R2-J).
+
 Clock gates and the scan clock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -747,3 +758,19 @@ group nearest the gate keeps it. This step came after the first runs of the
 revision, when one gate of the rolled-in netlist with registers 82 um apart
 put core_clk over its skew and insertion limits (run record Revision 2.0,
 run R2-F).
+
+Once the constraints are read after the tree, links of the tree (buffers
+stacked in one place that drive one other tree buffer alone, with which
+the builder evens a branch at the slow corner) are weighed at both
+corners: a link goes where that brings its registers' mean arrival at the
+fast corner nearer their clock's mean and leaves it at most 10 ps before
+the mean at the slow corner. A branch whose delay lies much in long wires,
+as the fab branch to the pass-through stage[0] flops does, clocks late at
+the fast corner, where cell delays shrink and wire delays do not
+(report 4_cts_clock_balance.rpt; run record Revision 2.0, run R2-H).
+
+In the shift round, a lockup latch that clocks before every scan flop at
+the slow corner in scan_shift takes a buffer in front of its clock pin; a
+lockup latch's paths keep hundreds of ps in every mode, and run R2-F's
+fab latch set scan_clk's skew at 63.2 ps against the project's 60 ps key
+(report 7_1_shift_lockup_clocks.rpt).

@@ -269,8 +269,123 @@ branch clocked latest in shift, which is why ECO 2 took out the scan-only
 buffer in front of its root mux; on the revision's tree the fab branch is
 the earliest, and the flow keeps that buffer out as the revision asks.
 
-Record run
-----------
+Run R2-H: tree links weighed at both corners, the lockup latch buffered
+----------------------------------------------------------------------
+
+Sign-off read R2-F's pass-through inputs (``u_passthru.stage[*]/D``) at
++48.4 ps of hold at FF in the median and +19.9 ps at the worst, against the
++8 ps goal, and their stage[0] flops clocked late at FF: the tree's branch
+to them runs through 19 and 18 ps of wire from the fab root (about 290 um)
+and then through links, tree buffers stacked in one place that drive one
+other tree buffer alone. Wire delay is the same at both corners while cell
+delay shrinks at FF, so a branch that the builder evens at the slow corner
+with links clocks late at the fast one. The tree stage's placement estimate
+of those two wires equals their routed delay within 0.4 ps, so the
+estimate is not the cause. The two sessions of a plain OpenROAD timer on
+R2-F's final database, one with the flow constraints and one with perf's,
+read stage[100]/D at +50.38 and +51.15 ps, the same as sign-off, so the
+flow constraints are not the cause of this endpoint's excess either (the
+note in section Hold margins had found the flow sessions 9 to 17 ps below
+sign-off at these endpoints on release 1.3; only stage[100] was compared
+here, 0.8 ps apart).
+
+R2-H (commit ac490cb) adds two flow steps:
+
+* After the tree, ``flow/clock_balance.tcl`` takes out a link where that
+  brings its registers' mean arrival at FF nearer their clock's mean and
+  leaves it at most 10 ps before the mean at SS (report
+  4_cts_clock_balance.rpt). It took out clkbuf_3_0_0 and clkbuf_3_1_0 of
+  the fab tree (213 and 363 stage[0] flops, +15.1 and +16.6 ps at FF, +10.7
+  and +12.8 ps at SS, 12.9 to 13.0 ps of delay at FF and 20.1 to 20.2 ps at
+  SS) and kept clkbuf_4_0_0, which would have left its flops 19.8 ps before
+  the mean at SS, where stage[0] already came 19.5 ps after the earliest
+  scan flop in shift (the limit of 10 ps is set from that).
+* The shift round buffers the clock pin of a lockup latch that clocks
+  before every scan flop at SS in scan_shift, measured by a session of its
+  own on the round's extraction (scripts/lockup_arrivals.tcl, report
+  7_1_shift_lockup_clocks.rpt). At FF scan_lockup_0 came 1.9 ps after the
+  earliest flop, so the test is made at SS. It buffered scan_lockup_0
+  (251.7 ps against 259.4 ps at u_passthru.wb_out[338]).
+
+Hold buffers 3,815 (tree 1,585, global route 1,536, shift 454, functional
+240; DEF 0e8bcda7...). The global-route round now took 826 buffers on
+stage[0]/D against 656 in R2-F, since the global-routing estimate reads the
+branch a few ps later than the tree stage. The own clock check on an
+OpenROAD extraction of the layout (the hand-off's SPEF) read scan_clk
+55.3 ps at SS (259.4 to 314.7 ps, bank 5's SRAM clock pin latest), core_clk
+48.2 ps and 311.4 ps of insertion, fab_clk 25.2 ps, all in limits. Its
+hand-off was stopped for run R2-J.
+
+Run R2-I: wide wires on late branches (trial, not taken)
+--------------------------------------------------------
+
+A trial gave tree nets with a wire over 10 ps at FF to a load whose
+registers clocked over 5 ps after their clock's mean there, and no such
+wire to an early load, twice the width and spacing (``create_ndr``,
+``assign_ndr``) before the links were weighed: six nets, among them the two
+fab nets to the stage[0] branch. The tree stage's estimate then read the
+stage[0] flops at +3.6 ps at FF and -0.8 ps at SS, and no link went. But
+the router laid those nets at the default width (every segment TAPER in
+the DEF), so the routed branch came back late, and the functional round
+added 1,006 buffers (767 on stage[0]/D): 4,039 in all. Not taken; the step
+left the flow.
+
+Run R2-J: hold buffers beyond need taken out in the functional round
+--------------------------------------------------------------------
+
+The rounds before routing repair on estimates of wires and slews that the
+routed layout does not keep: on R2-F the BUFx4 that the tree round put
+beside stage[100]'s flop took 47 ps at FF once the input buffer at the pin
+drove it through a routed wire of 64 ps slew, and the four hold buffers on
+that input added 82 ps where the path needed about 25. The functional round
+(flow/hold_recovery.tcl) now repairs hold as before and then takes out a
+hold buffer when the worst hold slack through it, less its own delay,
+keeps the round's margin (8.6 ps) and a guard of 1 ps, passing again until
+none goes, one buffer of each chain a pass (report 7_eco_hold_recovery.rpt).
+The joined net has no extracted wire until it is routed, which reads hold
+earlier than it is, so later passes stay on the safe side.
+
+A first version on R2-H's database took out 2,203 buffers (1,612 left);
+sign-off's slack check (``signoff run --only slack``) read hold +2.96 ps,
+with seven SRAM data pins under +8 ps (bank 3 wd_in[213] the worst): an
+SRAM pin's hold requirement grows with the slew that a removal changes,
+which the joined net's missing wire hides. Every other endpoint kept
++9.18 ps or more. The step now takes out only buffers whose every pin
+reached through further hold buffers is a register input. On R2-H's
+database that took out 1,523 (2,292 left: tree 1,431, global route 720,
+shift 45, functional 96), and the slack check read setup +61.9 ps and hold
++9.74 ps. The ECO stage now holds its locked cells by name, since an edit
+can take cells out.
+
+Final equivalence job
+---------------------
+
+The final netlist job (``make final-equiv``) now compares the routed
+netlist with the synthesized one register by register (registers:
+paired), with the tree's clock-gate copies taken as copies of their gate
+(cloned_gates: allow), and with the scan lockup latches and the repair
+buffers behind them taken out of the routed netlist by
+scripts/drop_lockups.py, their scan inputs tied low: with scan_en held low
+nothing reads them, and the script refuses a lockup that reaches anything
+but scan inputs, and a lockup count other than the placed netlist's. Why
+the earlier tries ended inconclusive: on R2-F a setup-repair inverter
+(rebuffer7875) drives both scan_lockup_0's data pin, which follows the fab
+stretch's last flop, stage[455], and, through a second inverter,
+u_passthru.wb_out[455]/D, so the checker took the latch for a copy of that
+register. On R2-F's netlist
+the job ended::
+
+    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode strict, register by register, assuming inputs held at constants: scan_en=0; control_rule: off (glitches on clocks and resets are not looked for); cloned_gates: allow (copies of a clock gate are taken to power up alike); boxes, compared at their pins alone: 10
+
+With the first AND2x2 of the routed netlist made an OR2x2
+(``make final-equiv-selftest``) it did not pass: "INCONCLUSIVE (exit 2):
+unmatched-registers m_axi_arvalid differs, with registers that no name
+pairs"; the checker does not call it NOT EQUIVALENT while the clock-gate
+copies stand unpaired. scripts/drop_lockups.py has a selftest of one good
+and three bad netlists in ``make own-checks-selftest``.
+
+Record run of R2-F
+------------------
 
 ``make signoff SIGNOFF_ARGS=--record SIGNOFF_THREADS=12`` on R2-F's layout
 (commit c8e9b19 with its views), the last check ending 2,198 s into the sign-off:
