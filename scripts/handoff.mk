@@ -55,8 +55,14 @@ $(HANDOFF_WORK)/toroa_dtl_%.block.tsv: $(HANDOFF_LAYOUT)/7_eco.odb flow/handoff_
 	  timeout 3600 openroad -no_splash -exit -threads $(LAYOUT_THREADS) flow/handoff_ports.tcl \
 	  > $(HANDOFF_WORK)/$*.block.log 2>&1 || { tail $(HANDOFF_WORK)/$*.block.log; exit 1; }
 
-$(HANDOFF_DIR)/toroa_dtl_%.lib: $(HANDOFF_WORK)/toroa_dtl_%.lib $(HANDOFF_WORK)/toroa_dtl_%.block.tsv scripts/model_derate.py
-	python3 scripts/model_derate.py $< $(HANDOFF_WORK)/toroa_dtl_$*.block.sdc -o $@ \
+# Each hold constraint of the models carries a guard of this many ps, since
+# the models read input hold up to 0.22 ps looser than the block (see
+# scripts/model_derate.py).
+MODEL_HOLD_GUARD := 0.5
+
+$(HANDOFF_DIR)/toroa_dtl_%.lib: $(HANDOFF_WORK)/toroa_dtl_%.lib $(HANDOFF_WORK)/toroa_dtl_%.block.tsv scripts/model_derate.py \
+    scripts/handoff.mk
+	python3 scripts/model_derate.py $< $(HANDOFF_WORK)/toroa_dtl_$*.block.sdc -o $@ --hold-guard $(MODEL_HOLD_GUARD) \
 	  --header "$(call HANDOFF_HEADER,flow/handoff.tcl and scripts/model_derate.py)"
 
 $(HANDOFF_DIR)/toroa_dtl_%.sdc: $(HANDOFF_WORK)/toroa_dtl_%.block.tsv scripts/port_sdc.py
