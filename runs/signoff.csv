@@ -6,19 +6,19 @@ toroa_dtl,bench_frame_start_ns,1707
 toroa_dtl,bench_scanout_rate_pct,100
 toroa_dtl,bench_switch_to_low_ns,14.5
 toroa_dtl,bench_switch_to_perf_ns,11.2
-toroa_dtl,cell_area_um2,7865.9
+toroa_dtl,cell_area_um2,7696.59
 toroa_dtl,core_area_um2,54965.4
 toroa_dtl,die_area_um2,56045.5
 toroa_dtl,excepted_endpoints,11784
 toroa_dtl,exceptions,31
-toroa_dtl,hold_slack_ns,0.01307
+toroa_dtl,hold_slack_ns,0.009741
 toroa_dtl,max_delays_ns,2.8889
 toroa_dtl,period_ns,1
-toroa_dtl,power_mw,87.528
-toroa_dtl,setup_slack_ns,0.059077
+toroa_dtl,power_mw,86.8951
+toroa_dtl,setup_slack_ns,0.061886
 toroa_dtl,synth_cells,35646
 toroa_dtl,timed_endpoints,78731
-toroa_dtl,wire_length_um,626056
+toroa_dtl,wire_length_um,622252
 toroa_dtl_eco1,bench_decoder_rate_pct,100
 toroa_dtl_eco1,bench_fourbeat_rate_pct,83.7
 toroa_dtl_eco1,bench_frame_end_ns,65709
