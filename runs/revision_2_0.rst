@@ -428,6 +428,74 @@ perf and low FF models 0.218 ps looser than the block (18.604 against
 18.386 ps), over its 0.2 ps; this is listed. The AXI4-Lite groups are 20 to
 32 ps tighter than the block, as before.
 
+Release-candidate run of R2-F
+-----------------------------
+
+``make release`` on a clean checkout of d676e69 with an empty build folder
+(3,648 s: flow, hand-off views, then the sign-off with the release bars
+beside every own check) rebuilt the layout of record byte for byte (DEF
+d1cca783..., netlist d8ad90aa..., synthesized netlist 39552ef4..., each
+equal to the record run's) and ended::
+
+    SIGNOFF PASS toroa_dtl: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The record check passed 22 of 22 against runs/signoff.csv and rebuilt 7 of
+7 against views/. The own checks read as in the record run: scan shift 16
+of 16, four-state, cells, chains and abstract pass, the RTL against the
+synthesized netlist is EQUIVALENT, and the listed misses stand (scan_clk
+63.2 ps, hold buffers 4,200, the routed netlist's equivalence INCONCLUSIVE
+after its 560 s share); the shift hold between branches keeps 144 paths, none
+under 8 ps. ``make release`` therefore exits 2. By the issue's bar (every
+own check passing) the run does not cut release 2.0, and release 1.3 stays
+the signed-off hand-off.
+
+Record run
+==========
+
+``make signoff SIGNOFF_ARGS=--record SIGNOFF_THREADS=12`` on R2-J's layout
+(commit 1d82e64 with its views; DEF 3982a42d..., the same as the trial's),
+the last check ending 1,960 s into the sign-off, beside every own check::
+
+    SIGNOFF PASS toroa_dtl: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Goals 9 of 9: setup_slack_ns 0.061886 (at least 0.040), hold_slack_ns
+0.009741 (at least 0.008), cell_area_um2 7,696.6 (at most 7,973.2),
+power_mw 86.895 (at most 87.605, an estimate as the SRAM power is assumed).
+The own checks beside it all pass (``make signoff`` exit 0):
+
+* clock check: core_clk 48.1 ps skew and 311.3 ps insertion at SS in perf
+  (313.7 ps in low), fab_clk 25.2 and 243.5, cfg_clk 22.1 and 303.2,
+  pix_clk 19.2 and 190.2; scan_clk 55.3 ps at SS, within the project's
+  60 ps key (259.4 ps at u_passthru.wb_out[338] to 314.7 ps at bank 5's
+  SRAM clock pin), 52.3 ps at FF;
+* cells: SLVT share 3.95% (1,774 cells), start utilization 51.92%;
+* scan shift through all 16 chains; four-state reset check on the RTL and
+  the netlist;
+* chain check on the final DEF: 16 chains of 691 to 692 flops, 3 lockup
+  latches;
+* hold buffers 2,292 against 3,400 (tree 1,431, global route 720, shift 45,
+  functional 96);
+* final netlist against the RTL: the RTL against its synthesized netlist
+  EQUIVALENT (mode replace), and that netlist against the routed one
+  EQUIVALENT (mode strict, register by register; inputs held:
+  scan_en=0; cloned_gates: allow; 10 boxes compared at their pins);
+* abstract against release 1.3's by content: PASS;
+* shift hold between branches and through the lockup latches: 147 paths,
+  none under 8 ps.
+
+``make handoff-check`` on the views of this layout: every model within
+0.2 ps of the block or tighter once each hold constraint carries the 0.5 ps
+guard (wb_in hold at FF 9.705 against 9.983 ps; without the guard 10.205,
+0.222 ps looser, as R2-F's 0.218 ps); the abstract check passes. The
+AXI4-Lite inputs' hold at FF reads +3.9 ps in the block without input
+drivers and -16.8 ps in the model (R2-F +17.8 and -2.3 ps): the recovery
+took their buffers down to sign-off's +10.5 ps with the environment's
+drivers.
+
+CI (``.ci/run`` on a clean clone of a15d878, empty HOME) passed 8 of 8 in
+849 s, niced beside this sign-off; the commits after it change records,
+views of record and documents only.
+
 Before and after
 ================
 
@@ -472,23 +540,3 @@ figures that move:
   and the 76 gate copies bring subtrees of their own, with 16 gates in
   SLVT; the split between the two was not counted.
 
-Release run
-===========
-
-``make release`` on a clean checkout of d676e69 with an empty build folder
-(3,648 s: flow, hand-off views, then the sign-off with the release bars
-beside every own check) rebuilt the layout of record byte for byte (DEF
-d1cca783..., netlist d8ad90aa..., synthesized netlist 39552ef4..., each
-equal to the record run's) and ended::
-
-    SIGNOFF PASS toroa_dtl: 30 passed; not applicable: frozen, antenna, levels, faults
-
-The record check passed 22 of 22 against runs/signoff.csv and rebuilt 7 of
-7 against views/. The own checks read as in the record run: scan shift 16
-of 16, four-state, cells, chains and abstract pass, the RTL against the
-synthesized netlist is EQUIVALENT, and the listed misses stand (scan_clk
-63.2 ps, hold buffers 4,200, the routed netlist's equivalence INCONCLUSIVE
-after its 560 s share); the shift hold between branches keeps 144 paths, none
-under 8 ps. ``make release`` therefore exits 2. By the issue's bar (every
-own check passing) the run does not cut release 2.0, and release 1.3 stays
-the signed-off hand-off.

@@ -40,6 +40,9 @@ R2-E  (trial)    ECO, GDS        +48.6     0         +4.6      8 tracks   0     
 R2-F  a400e74    sign-off        +55.5     0         +13.4     0 tracks   0     7,866      ``revision_2_0.rst``
 R2-G  (trial)    ECO, GDS        +33.3     0         +10.8     15 tracks  0     7,841      ``revision_2_0.rst``
 2.0rc d676e69    release         +55.5     0         +13.4     0 tracks   0     7,866      ``revision_2_0.rst``
+R2-H  ac490cb    ECO, GDS        n/a       0         n/a       2 tracks   0     n/a        ``revision_2_0.rst``
+R2-I  (trial)    ECO, GDS        n/a       0         n/a       n/a        0     n/a        ``revision_2_0.rst``
+R2-J  b03025e    sign-off        +50.6     0         +4.0      2 tracks   0     7,697      ``revision_2_0.rst``
 ===== ========== =============== ========= ========= ========= ========== ===== ========== =============================
 
 Bench runs that decided something have records here too.
@@ -85,6 +88,14 @@ clock-gate copies mend; R2-F is the layout of record, signed off with
 was not taken. Run 2.0rc rebuilt R2-F from a clean checkout and signed it
 off with the release bars (SIGNOFF PASS); three own keys and the routed
 netlist's equivalence proof stay listed, so it is not release 2.0.
+R2-H weighs the tree's links at both corners and buffers a lockup latch
+that clocks first in shift (3,815 hold buffers, scan_clk 55.3 ps); its
+flow figures were overwritten by R2-J's in the same build folder. R2-I
+tried wider clock wires and was not taken. R2-J adds the hold-buffer
+recovery of the functional round (2,292 hold buffers) and is the layout of
+record, signed off with ``--record`` (SIGNOFF PASS, every own check
+passing); its flow hold figure comes from the layout session with both
+corners loaded (sign-off +9.74 ps).
 
 The hand-off views of R10 and the check of their timing models against the
 block are recorded in ``handoff_views.rst``.
