@@ -500,43 +500,51 @@ Before and after
 ================
 
 ``make revision-table`` writes the table of release 1.3 (run E3's layout)
-against the revision (R2-F) at every mode and corner: ``revision_table.rst``
-(generated). The revision's hold buffers by round, endpoint and clock
-relation are in ``revision_hold_account_table.rst`` (``make hold-account``,
-generated), release 1.3's in ``hold_account_table.rst``. Causes of the
-figures that move:
+against the revision (R2-J, the record run's layout) at every mode and
+corner: ``revision_table.rst`` (generated). The revision's hold buffers by
+round, endpoint and clock relation are in ``revision_hold_account_table.rst``
+(``make hold-account``, generated), release 1.3's in
+``hold_account_table.rst``. Causes of the figures that move:
 
-* Setup +41.2 to +59.1 ps at SS, and no setup endpoint under 50 ps in perf
+* Setup +41.2 to +61.9 ps at SS, and no setup endpoint under 50 ps in perf
   (8 before): the clock-gate step swapped the gates whose registers still
-  launched under 50 ps after repair (15 after the tree, 1 after global
-  route), and the tree,
-  placement and repair are new.
-* Hold +12.2 to +13.07 ps at FF: the routed rounds repair to 8.6 ps on
-  sign-off's parasitics, and the buffer steps (BUFx2 adds about 18 ps)
-  leave the worst endpoint above that.
-* Hold buffers 6,847 to 4,200: scan inputs 3,277 to 602 (chains walked by
-  clock leaf: steps between tree leaves 4,171 to 651, and the shift round
-  2,040 to 477); data inputs from ports 2,162 to 2,439 and SRAM pins 944 to
-  982, which the chain order does not touch; the tree round keeps the most
-  (2,020), with about 470 from the clock-gate copies' new leaves.
-* Hold-buffer power 0.860 to 1.015 mW although there are fewer: the
-  buffers left are mostly on data inputs from ports, which switch with the
-  workload (0.95 mW), where scan-input buffers switch only in shift; and
-  1,876 of them are BUFx4 against 1,817.
-* Cell area 8,157.19 to 7,865.90 um2 (-291.3): hold buffers -191.3 um2, the
+  launched under 50 ps after repair, and the tree, placement and repair are
+  new; the hold-buffer recovery takes delay off paths only.
+* Hold +12.2 to +9.7 ps at FF: the functional round now takes out hold
+  buffers down to its margin of 8.6 ps plus the 1 ps guard on sign-off's
+  parasitics, where the buffer steps had left the worst endpoint higher.
+  The worst is a scan input, u_gather.stage_data[18]/SI (+9.74 ps), then
+  u_decode.load_tile[35]/SI (+9.87 ps) and the AXI4-Lite inputs (+10.5 ps).
+* Hold buffers 6,847 to 2,292: scan inputs 3,277 to 126 (chains walked by
+  clock leaf, and the recovery), data inputs 2,584 to 1,096 (the pass-through
+  inputs, whose stage[0] flops no longer clock late at FF after the tree's
+  two links went, and the recovery), SRAM pins 944 to 998 (left to the
+  rounds: the recovery skips them). By round: tree 2,594 to 1,431, global
+  route 1,542 to 720, shift 2,040 to 45, functional 670 to 96, the last two
+  after the recovery took out 1,523.
+* Hold-buffer area 552.13 to 206.65 um2 and power 0.860 to 0.471 mW: 4,555
+  fewer buffers; 1,357 of those left are BUFx4.
+* Cell area 8,157.19 to 7,696.59 um2 (-460.6): hold buffers -345.5 um2, the
   rest from synthesis of the rolled-in sources (35,646 cells against
-  35,817) and repair; 76 clock-gate copies add about 22 um2.
-* Power 87.667 to 87.528 mW: combinational -0.61 mW (fewer cells), clock
-  network +0.21 mW (76 gate copies and their leaves), registers +0.11 mW,
-  hold buffers +0.15 mW.
-* core_clk skew 41.2 to 54.3 ps at SS, fab insertion 263.7 to 243.1 ps, fab
-  skew 40.8 to 32.6 ps: new tree on the revision's netlist and placement;
-  scan_clk 50.0 to 63.2 ps follows (run R2-G).
+  35,817) and repair; 76 clock-gate copies add about 22 um2. Placed cells
+  50,220 to 44,869, utilization 56.70% to 55.86%.
+* Power 87.667 to 86.895 mW: combinational -0.65 mW (fewer cells), hold
+  buffers -0.39 mW, clock network +0.18 mW (76 gate copies and their
+  leaves), registers +0.09 mW.
+* fab_clk skew 40.8 to 25.2 ps and insertion 263.7 to 243.5 ps at SS: new
+  tree, and the two links above the pass-through stage[0] flops taken out
+  (their latest arrival at FF 163.4 to 151.8 ps against R2-F). core_clk
+  skew 41.2 to 48.1 ps: new tree on the revision's netlist and placement.
+* scan_clk 50.0 to 55.3 ps at SS: the fab branch, latest in shift in
+  release 1.3, now clocks early (its latest 322.3 to 284.6 ps); the lockup
+  latch that clocked first (R2-F 251.5 ps) takes a clock buffer (275.0 ps),
+  and the earliest sink is a wb_out flop at 259.4 ps.
 * IR drop 1.60% to 1.34% (VDD): fewer cells near the south edge; an
   estimate, as the SRAM power is assumed.
-* Scan wire length 93.5 to 84.3 mm over the chain links, total wire length
-  654.8 to 626.1 mm: shorter chains and 2,647 fewer buffers.
-* SLVT share 3.24% to 3.54% (1,656 cells): the tree's buffers are SLVT,
-  and the 76 gate copies bring subtrees of their own, with 16 gates in
-  SLVT; the split between the two was not counted.
+* Scan wire length 93.5 to 83.9 mm over the chain links, total wire length
+  654.8 to 622.3 mm: shorter chains and 4,555 fewer buffers.
+* SLVT share 3.24% to 3.95% (1,774 cells): the tree's buffers are SLVT,
+  the 76 gate copies bring subtrees of their own, and 9 gates went to
+  SLVT (8 after the tree, 1 after global route); the hold buffers that
+  left were RVT, so the share of the rest grows. The split was not counted.
 
