@@ -481,7 +481,7 @@ The own checks beside it all pass (``make signoff`` exit 0):
   scan_en=0; cloned_gates: allow; 10 boxes compared at their pins);
 * abstract against release 1.3's by content: PASS;
 * shift hold between branches and through the lockup latches: 147 paths,
-  none under 8 ps.
+  none under 8 ps (worst 29.7 ps).
 
 ``make handoff-check`` on the views of this layout: every model within
 0.2 ps of the block or tighter once each hold constraint carries the 0.5 ps

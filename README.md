@@ -71,7 +71,7 @@ each listed in signoff/pending and under Open items below.
 
 ## Status
 
-Figures come from the record run of revision 2.0 on run R2-F's layout
+Figures come from the record run of revision 2.0 on run R2-J's layout
 (`make signoff SIGNOFF_ARGS=--record`: SIGNOFF PASS toroa_dtl, 29 passed,
 figures in runs/signoff.csv), the project's own checks on that layout and
 the rolled-in testbench, with release 1.3's (run E3's layout) beside them.
@@ -80,23 +80,23 @@ assumed power, and are estimates.
 
 | target (specification or goal) | limit | revision 2.0 | release 1.3 | source | status |
 |---|---|---|---|---|---|
-| setup at SS, every mode (goal +40 ps) | slack >= 0 | +59.1 ps | +41.2 ps | sign-off slack | met |
-| hold at FF, every mode (goal +8 ps) | slack >= 0 | +13.07 ps | +12.2 ps | sign-off slack | met |
-| cell area (goal 7,973.2 um2) | | 7,865.9 um2 | 8,157.19 um2 | sign-off | met |
-| power, workload, TT (goal 87.605 mW) | | 87.528 mW (estimate) | 87.667 mW | sign-off power | met |
-| hold buffers (own, at most 3,400) | | 4,200 | 6,847 | make hold-count | missed, listed |
-| skew within each domain at SS | 80 ps | core 54.3, fab 32.6, cfg 22.7, pix 19.3, scan 63.2 ps | 41.2, 40.8, 20.2, 21.9, 50.0 ps | own check | met |
-| scan_clk skew key (own, rising edge) | 60 ps | 63.2 ps (flops and macros 55.6) | 50.0 ps | own check | missed, listed |
-| insertion, core (through the mux), fab, pix | 350 ps | 311.6 (low 314.5), 243.1, 190.2 ps | 313.0, 263.7, 187.9 ps | own check | met |
-| insertion, cfg_clk | 420 ps | 306.9 ps | 303.1 ps | own check | met |
+| setup at SS, every mode (goal +40 ps) | slack >= 0 | +61.9 ps | +41.2 ps | sign-off slack | met |
+| hold at FF, every mode (goal +8 ps) | slack >= 0 | +9.74 ps | +12.2 ps | sign-off slack | met |
+| cell area (goal 7,973.2 um2) | | 7,696.6 um2 | 8,157.19 um2 | sign-off | met |
+| power, workload, TT (goal 87.605 mW) | | 86.895 mW (estimate) | 87.667 mW | sign-off power | met |
+| hold buffers (own, at most 3,400) | | 2,292 | 6,847 | make hold-count | met |
+| skew within each domain at SS | 80 ps | core 48.1, fab 25.2, cfg 22.1, pix 19.2, scan 55.3 ps | 41.2, 40.8, 20.2, 21.9, 50.0 ps | own check | met |
+| scan_clk skew key (own, rising edge) | 60 ps | 55.3 ps | 50.0 ps | own check | met |
+| insertion, core (through the mux), fab, pix | 350 ps | 311.3 (low 313.7), 243.5, 190.2 ps | 313.0, 263.7, 187.9 ps | own check | met |
+| insertion, cfg_clk | 420 ps | 303.2 ps | 303.1 ps | own check | met |
 | static IR drop, worst rail | 3% | 1.34% (estimate) | 1.60% | sign-off ir | met |
-| SLVT share | 32% of cells | 3.54% | 3.24% | own check | met |
+| SLVT share | 32% of cells | 3.95% | 3.24% | own check | met |
 | starting utilization, outline | 52%, 334.8 x 167.4 um | 51.92%, same outline and pins | 51.94% | own check, make abstract-compat | met |
-| shift hold between branches, FF | 8 ps | 29.1 ps worst, 144 paths | 26.3 ps | make shift-hold | met |
+| shift hold between branches, FF | 8 ps | 29.7 ps worst, 147 paths | 26.3 ps | make shift-hold | met |
 | scan shift, chain check | 16 chains | 16 of 16; chains check on the final DEF | 16 of 16 | own checks | met |
 | four-state reset check | none unknown | none | none | own check | met |
-| final netlist against the RTL (own) | equal | RTL to synthesized netlist EQUIVALENT; synthesized to routed INCONCLUSIVE (76 clock-gate copies without partner) | ECO chain, EQUIVALENT | make final-equiv | not proved, listed |
-| timing models against the block | at most 0.2 ps looser | wb_in hold at FF 0.218 ps looser | 0.1 ps | make handoff-check | missed, listed |
+| final netlist against the RTL (own) | equal | EQUIVALENT in two steps (RTL to synthesized, synthesized to routed register by register) | ECO chain, EQUIVALENT | make final-equiv | met |
+| timing models against the block | at most 0.2 ps looser | every group within 0.2 ps or tighter (hold constraints with a 0.5 ps guard) | 0.1 ps | make handoff-check | met |
 | decoder rate on coded tiles at 100 ns | 100% | 100% at the reset value 48 | 100% | bench workload | met |
 | DRC, LVS, routing, equivalence, gate-level simulation, crossings, coverage, mutants | pass | pass | pass | sign-off | met |
 
@@ -106,11 +106,11 @@ Each item below is open or thin on revision 2.0. Figures name their run.
 
 | item | figure | run or record |
 |---|---|---|
-| hold buffers | 4,200 against the own limit of 3,400 (release 1.3: 6,847); about 1,200 sit on the 576 wb_in bits, whose stage[0] flops clock about 33 ps after sign-off's reference register once routed although the tree stage reads them at the median; the clock-gate copies added about 470 in the tree round | run record Revision 2.0, sections The pass-through clock and Run R2-F |
-| scan_clk skew | 63.2 ps at SS against the project's 60 ps key (80 ps limit met): the fab branch now clocks earliest in shift (lockup latch scan_lockup_0 at 251.5 ps), the latest is bank 5's SRAM clock pin (314.7 ps); lockup latches on leaf copies at the median gave 60.5 ps and cost 12.5 ps of setup (run R2-G, not taken) | run record Revision 2.0 |
-| timing model of wb_in hold | the perf and low FF models read wb_in hold 0.218 ps looser than the block (check limit 0.2 ps); the AXI4-Lite ports 20 to 32 ps tighter, so a top needs a few hold buffers there | make handoff-check; integration notes |
-| final netlist equivalence | the routed netlist against the synthesized one ends INCONCLUSIVE (exit 2) in mode settled: the 76 clock-gate copies have no partner; sign-off's equiv and rtl checks pass | make final-equiv; run record Revision 2.0 |
-| pass-through clock | the placement estimate of the clock wires does not see the slow west branch to the pass-through column, so the tree builder leaves those leaves 33 ps late after routing | run record Revision 2.0 |
+| timing-model hold guard | the models read input hold up to 0.22 ps looser than the block (wb_in at FF, runs R2-F and R2-J); the cause is not separated, and every hold constraint carries a 0.5 ps guard | make handoff-check; run record Revision 2.0, section Record run |
+| AXI4-Lite hold at the top | the models read s_axil_in hold at FF at -16.8 ps (perf), as they cannot credit the clock path that cfg_clk_out shares with the cfg registers (20 ps tighter than the block), and the block now keeps only what sign-off needs there (+10.5 ps with the environment's drivers); a top timed with the models needs about 17 ps of hold delay on those inputs | integration notes, section Hand-off views |
+| SRAM pins in the hold recovery | the functional round leaves the hold buffers in front of SRAM pins (998), since a removal there changes the slew that their hold requirement follows; a first version that took them out left seven SRAM data pins at +3.0 to +6.8 ps | run record Revision 2.0, run R2-J |
+| final equivalence selftest | a changed gate makes the final job end INCONCLUSIVE (exit 2, the differing port named), not NOT EQUIVALENT, while the clock-gate copies stand unpaired | make final-equiv-selftest |
+| layout-session hold figures | the flow's own reports, with both corners loaded, read hold lower than sign-off (fab_clk +4.0 ps at FF in R2-J against sign-off's +9.74 ps) | runs/runs.rst |
 | mutants 105 and 106 | survive the top-level bench in every sign-off run; no port can see them, and the unit benches catch them | sign-off mutants; verification notes |
 | SRAM views | typical only, with assumed power: SRAM paths, IR drop and power are estimates | sign-off |
 | placed timing as placed | R10's -49.2 ps (5.5%) before any setup repair; not measured again on the revision | Closure record |
@@ -146,7 +146,7 @@ check and the unit benches (`make unit-tests`).
 | `make release` | the same with the release bars (`--release`) |
 | `make layout-checks` | every own check on the final layout: clock skew and insertion with the 60 ps scan_clk key, cell mix and outline, scan shift, four-state reset, chain check on the final DEF, hold-buffer count (at most 3,400), final netlist equivalence, abstract against release 1.3 |
 | `make own-checks` | clock skew and insertion, cell mix and outline, scan shift, four-state reset |
-| `make check-chains`, `make hold-count`, `make final-equiv` | the chain check on a DEF (default the final one); the hold buffers of a build by round against the limit; the final netlist against the RTL in two steps |
+| `make check-chains`, `make hold-count`, `make final-equiv`, `make final-equiv-selftest` | the chain check on a DEF (default the final one); the hold buffers of a build by round against the limit; the final netlist against the RTL in two steps; the second step with one gate changed, which must not pass |
 | `make hold-account`, `make hold-estimates`, `make revision-table` | hold buffers by round, endpoint and clock relation with sign-off's slack with and without them; each round's estimate against sign-off on release 1.3's layout; the table of release 1.3 against the revision |
 | `make compare-sinks`, `make hold-buffers` | the clock check's scan_clk arrivals against sign-off's; the shift round's hold buffers by cause |
 | `make place-estimate`, `make path-report` | placed timing after a trial repair; one setup path at a stage |
