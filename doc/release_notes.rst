@@ -2,27 +2,30 @@
 Release notes
 =============
 
-Revision 2.0 (release candidate)
-================================
+Release 2.0
+===========
 
-Revision 2.0 is on main from commit d676e69, whose ``make release`` on a
-clean checkout signed it off (run record Revision 2.0, section Release
-run). It is not released as 2.0, because three of the project's own keys
-are missed and listed in signoff/pending (hold buffers 4,200 against 3,400,
-scan_clk skew 63.2 ps against 60 ps, one timing-model arc 0.218 ps looser
-than the block against 0.2 ps), and the routed netlist's own equivalence
-proof ends inconclusive; release 1.3 stays the signed-off hand-off.
-Revision 2.0 is ECO 1 rolled into
-the sources and the block laid out again by the flow, with release 1.3's
+Release 2.0 is commit 794ba0d: revision 2.0, ECO 1 rolled into the sources
+and the block laid out again by the flow (run R2-J), with release 1.3's
 outline, floorplan, macro places and orientations, pins, power grid and pin
-order. FETCH.OUTSTANDING resets to 48 in rtl/, the reference model, the
-testbench and the register unit bench, and the three registers now take
-names from synthesis that match their reset value. No other functional
-change is part of it. Sign-off's equivalence and rtl checks pass; the
-project's own proof of the routed netlist against the synthesized one ends
-inconclusive on the clock-gate copies (listed). A top level that used release 1.3 changes only the six Liberty
+order. Its ``make release`` on a clean checkout with an empty build folder
+rebuilt the layout of record byte for byte and signed it off with the
+release bars beside every own check (3,464 s, run record Revision
+2.0, section Release 2.0)::
+
+    SIGNOFF PASS toroa_dtl: 30 passed; not applicable: frozen, antenna, levels, faults
+
+FETCH.OUTSTANDING resets to 48 in rtl/, the reference model, the testbench
+and the register unit bench, and the three registers now take names from
+synthesis that match their reset value. No other functional change is part
+of it. A top level that used release 1.3 changes only the six Liberty
 views: the abstract equals release 1.3's by content and doc/pin_order.csv
-is unchanged (integration notes, section Hand-off views).
+is unchanged (integration notes, section Hand-off views). Against release
+1.3 (run record Revision 2.0, section Before and after): setup +41.2 to
++61.9 ps at SS, hold +12.2 to +9.74 ps at FF (goal +8 ps), hold buffers
+6,847 to 2,292, cell area 8,157.19 to 7,696.59 um2, power 87.667 to
+86.895 mW (an estimate, as the SRAM power is assumed), scan_clk skew 50.0
+to 55.3 ps at SS (project key 60 ps).
 
 The flow takes what ECO 2 taught and repairs hold at its causes (plan,
 section Revision 2.0; run record Revision 2.0):
@@ -43,9 +46,24 @@ tree's scan-only buffer in front of the fab      e62edb7          ECO 2 removed 
 root mux left out
 clock gates copied for register groups more      a400e74          the rolled-in netlist gave one gate registers
 than 40 um apart                                                  82 um apart (core_clk skew 130 ps in run R2-D)
+tree links weighed at both corners               5bf5193, ac490cb the pass-through stage[0] flops clocked late at FF
+                                                                  behind long wires (run R2-H)
+a lockup latch that clocks before every scan     5bf5193, ac490cb the fab stretch's latch set scan_clk's skew at
+flop at SS gets a clock buffer in shift                           63.2 ps (run R2-F)
+hold buffers beyond need taken out in the        563dda8, b03025e the rounds before routing repaired the
+functional round, SRAM pins left alone                            pass-through inputs to +48 ps (run R2-J)
+final netlist proved equal to the synthesized    4020b8a, 0c516e3 mode settled found no register relation; the
+one register by register, lockup latches taken   500948e          lockup latch looked like a copy of a register
+out
+a 0.5 ps guard on the models' hold constraints   e98aacc          the models read input hold up to 0.22 ps looser
+                                                                  than the block
 one configuration, toroa_dtl; make signoff and   209791d          the revision replaces the stacked ECOs
 make release with every own check
 ================================================ ================ ==================================================
+
+Open and thin items are in the README. A top timed with the models needs
+about 17 ps of hold delay on the AXI4-Lite inputs at FF (integration
+notes, section Hand-off views).
 
 Release 1.3 (commit f8bbc49) stands on its recorded release run. Its
 ``make release`` rebuilt its layouts to the recorded checksums (ECO 2 DEF
@@ -53,6 +71,17 @@ b22378de..., netlist 8fac584e...). A sign-off of a checkout of f8bbc49 now
 fails the lock on tb/toroa_dtl_tb.sv alone, which the lock holds with ECO
 1's change since revision 2.0 (seen with ``--only lock``: 1 of 58 locked
 files changed); its other checks were not run again.
+
+Revision 2.0, release candidate on run R2-F
+-------------------------------------------
+
+Commit d676e69 carried revision 2.0 on run R2-F's layout, whose ``make
+release`` on a clean checkout signed it off (run record Revision 2.0,
+section Release-candidate run of R2-F). It was not released: three of the
+project's own keys were missed (hold buffers 4,200 against 3,400, scan_clk
+skew 63.2 ps against 60 ps, one timing-model arc 0.218 ps looser than the
+block against 0.2 ps), and the routed netlist's own equivalence proof ended
+inconclusive. Release 2.0 closes each of them.
 
 Release 1.3
 ===========

@@ -548,3 +548,27 @@ round, endpoint and clock relation are in ``revision_hold_account_table.rst``
   SLVT (8 after the tree, 1 after global route); the hold buffers that
   left were RVT, so the share of the rest grows. The split was not counted.
 
+Release 2.0
+===========
+
+``make release`` on a clean checkout of 794ba0d with an empty build folder
+(3,464 s: synthesis, flow, hand-off views, then the sign-off with the
+release bars beside every own check) rebuilt the layout of record byte for
+byte (DEF 3982a42d..., netlist 0080fdbd..., synthesized netlist
+39552ef4..., each equal to the record run's; the models equal views/) and
+ended::
+
+    SIGNOFF PASS toroa_dtl: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The record check passed 22 of 22 against runs/signoff.csv and rebuilt 7 of
+7 against views/. Every own check passed, and ``make release`` exited 0:
+cells, scan shift through 16 chains, four-state reset check, the clock
+check with scan_clk at 55.3 ps against the 60 ps key, the chain check on
+the final DEF (16 chains of 691 to 692 flops, 3 lockup latches), 2,292
+hold buffers against 3,400, the final netlist EQUIVALENT in both steps,
+the abstract equal to release 1.3's by content, and the shift hold between
+branches (147 paths, none under 8 ps). ``make handoff-check`` on the same
+build passed: no model looser than the block by more than 0.2 ps, and the
+abstract check. The table of release 1.3 against the revision is
+``revision_table.rst`` (section Before and after), made from the record
+run, whose layout this run rebuilt.

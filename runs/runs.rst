@@ -43,6 +43,7 @@ R2-G  (trial)    ECO, GDS        +33.3     0         +10.8     15 tracks  0     
 R2-H  ac490cb    ECO, GDS        n/a       0         n/a       2 tracks   0     n/a        ``revision_2_0.rst``
 R2-I  (trial)    ECO, GDS        n/a       0         n/a       n/a        0     n/a        ``revision_2_0.rst``
 R2-J  b03025e    sign-off        +50.6     0         +4.0      2 tracks   0     7,697      ``revision_2_0.rst``
+2.0   794ba0d    release         +50.6     0         +4.0      2 tracks   0     7,697      ``revision_2_0.rst``
 ===== ========== =============== ========= ========= ========= ========== ===== ========== =============================
 
 Bench runs that decided something have records here too.
@@ -96,6 +97,9 @@ recovery of the functional round (2,292 hold buffers) and is the layout of
 record, signed off with ``--record`` (SIGNOFF PASS, every own check
 passing); its flow hold figure comes from the layout session with both
 corners loaded (sign-off +9.74 ps).
+Run 2.0 rebuilt R2-J from a clean checkout of 794ba0d and signed it off
+with the release bars beside every own check (SIGNOFF PASS, make release
+exit 0): release 2.0.
 
 The hand-off views of R10 and the check of their timing models against the
 block are recorded in ``handoff_views.rst``.

@@ -12,49 +12,42 @@ is placed four times in a west-east row.
 
 ![layout](runs/layout.png)
 
-## Revision 2.0 and release 1.3
+## Release 2.0
 
-Release 1.3 (commit f8bbc49) is the signed-off hand-off until release 2.0
-passes. Its release run signed off the layout of timing ECO 2 with the
-release bars (6,228 s, run record Release 1.3):
-
-    SIGNOFF PASS toroa_dtl_eco2: 31 passed; not applicable: antenna, levels, faults
-
-That run rebuilt its layouts to the recorded checksums (ECO 2 DEF
-b22378de..., netlist 8fac584e...). Release 1.3 stands on that recorded run:
-the lock now holds the testbench with ECO 1's change, so a sign-off of a
-checkout of f8bbc49 fails the lock on tb/toroa_dtl_tb.sv, the one file that
-ECO 1 changed (1 of 58 locked files; seen here with `--only lock`).
-
-Main holds revision 2.0: ECO 1 rolled into rtl/, the reference model, the
-testbench and the register unit bench (FETCH.OUTSTANDING resets to 48), and
-the block laid out again by the flow with the outline, floorplan, macro
-places, pins, power grid and pin order of release 1.3 (run record Revision
-2.0). The flow takes what ECO 2 taught: clock gates whose registers launch
-setup paths under 50 ps at SS take the SLVT gate of the same outline, and
-the scan-only buffer in front of the fab root mux is left out. Hold repair
-changes at its causes: the scan chains, still stitched at placement, are
-walked again after the tree by clock leaf within each stretch of one clock
-domain, and each of the four hold rounds repairs to the 8 ps hold goal plus
-the measured difference between its estimate and sign-off (8.5 ps before
-routing, 8.6 ps in the two routed rounds, which now read OpenROAD's
-extraction, equal to sign-off's). A clock gate whose registers lie in
-groups more than 40 um apart gets a copy for each group. The hand-off
-abstract equals release 1.3's by content (`make abstract-compat`), and
-doc/pin_order.csv is unchanged, so a top level changes only its Liberty
-views.
-
-`make release` on a clean checkout of d676e69 with an empty build folder
-rebuilt the revision's layout byte for byte and signed it off with the
-release bars (3,648 s, run record Revision 2.0, section Release run):
+Release 2.0 is commit 794ba0d, the signed-off hand-off: revision 2.0, with
+ECO 1 rolled into rtl/, the reference model, the testbench and the register
+unit bench (FETCH.OUTSTANDING resets to 48), and the block laid out again
+by the flow (run R2-J) with the outline, floorplan, macro places, pins,
+power grid and pin order of release 1.3. `make release` on a clean checkout
+of 794ba0d with an empty build folder rebuilt the layout of record byte for
+byte and signed it off with the release bars beside every own check
+(3,464 s, run record Revision 2.0, section Release 2.0):
 
     SIGNOFF PASS toroa_dtl: 30 passed; not applicable: frozen, antenna, levels, faults
 
-It is not release 2.0: three of the project's own keys are missed (hold
-buffers 4,200 against 3,400, scan_clk skew 63.2 ps against 60 ps, the wb_in
-hold model 0.218 ps looser than the block against 0.2 ps) and the routed
-netlist's own equivalence proof ends inconclusive on the clock-gate copies,
-each listed in signoff/pending and under Open items below.
+The flow takes what ECO 2 taught: clock gates whose registers launch setup
+paths under 50 ps at SS take the SLVT gate of the same outline, and the
+scan-only buffer in front of the fab root mux is left out. Hold repair
+changes at its causes: the scan chains, still stitched at placement, are
+walked again after the tree by clock leaf within each stretch of one clock
+domain; each of the four hold rounds repairs to the 8 ps hold goal plus the
+measured difference between its estimate and sign-off (8.5 ps before
+routing, 8.6 ps in the two routed rounds, which read OpenROAD's extraction,
+equal to sign-off's); the tree's links are weighed at both corners, so that
+branches with long wires do not clock late at FF; and the functional round
+takes out the hold buffers that the earlier rounds put in beyond need,
+SRAM pins apart. A clock gate whose registers lie in groups more than 40 um
+apart gets a copy for each group, and a lockup latch that clocks before
+every scan flop in shift gets a clock buffer. The hand-off abstract equals
+release 1.3's by content (`make abstract-compat`), and doc/pin_order.csv is
+unchanged, so a top level changes only its Liberty views.
+
+Release 1.3 (commit f8bbc49) stands on its recorded release run (6,228 s,
+run record Release 1.3), which rebuilt its layouts to the recorded
+checksums (ECO 2 DEF b22378de..., netlist 8fac584e...). The lock now holds
+the testbench with ECO 1's change, so a sign-off of a checkout of f8bbc49
+fails the lock on tb/toroa_dtl_tb.sv, the one file that ECO 1 changed (1
+of 58 locked files; seen here with `--only lock`).
 
 ## Documents
 
