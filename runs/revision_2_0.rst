@@ -381,7 +381,9 @@ With the first AND2x2 of the routed netlist made an OR2x2
 (``make final-equiv-selftest``) it did not pass: "INCONCLUSIVE (exit 2):
 unmatched-registers m_axi_arvalid differs, with registers that no name
 pairs"; the checker does not call it NOT EQUIVALENT while the clock-gate
-copies stand unpaired. scripts/drop_lockups.py has a selftest of one good
+copies stand unpaired. On R2-J's netlist ``make final-equiv-selftest``
+ended the same way, naming m_axi_rready ("selftest final equivalence: a
+changed gate fails (exit 2)"). scripts/drop_lockups.py has a selftest of one good
 and three bad netlists in ``make own-checks-selftest``.
 
 Record run of R2-F
