@@ -574,3 +574,6 @@ build passed: no model looser than the block by more than 0.2 ps, and the
 abstract check. The table of release 1.3 against the revision is
 ``revision_table.rst`` (section Before and after), made from the record
 run, whose layout this run rebuilt.
+
+CI (``.ci/run`` on a clean clone of 3cc69d8, empty HOME) passed 8 of 8 in
+733 s; the commits after it change records only.
