@@ -12,8 +12,14 @@ create_clock -name fab_clk -period 1000.0 $fab_source
 set_clock_uncertainty -setup 30.0 [get_clocks fab_clk]
 set_clock_uncertainty -hold 8.0 [get_clocks fab_clk]
 
-create_clock -name core_a -period 888.9 $core_a_source
-set_clock_uncertainty -setup 26.67 [get_clocks core_a]
+# The core_a period comes from CORE_A_PERIOD where a speed grade sets it.
+# Every period and bound of the core root below follows from it.
+set core_a_period 888.9
+if {[info exists ::env(CORE_A_PERIOD)]} {
+  set core_a_period $::env(CORE_A_PERIOD)
+}
+create_clock -name core_a -period $core_a_period $core_a_source
+set_clock_uncertainty -setup [expr {ceil(3.0 * $core_a_period) / 100.0}] [get_clocks core_a]
 set_clock_uncertainty -hold 8.0 [get_clocks core_a]
 
 create_clock -name core_b -period 1777.8 [get_ports core_b_clk]
@@ -25,7 +31,7 @@ set_clock_uncertainty -setup [expr {0.03 * $pix_period}] [get_clocks pix_clk]
 set_clock_uncertainty -hold 8.0 [get_clocks pix_clk]
 
 # core root
-set core_period [expr {$core_source eq "core_a" ? 888.9 : 1777.8}]
+set core_period [expr {$core_source eq "core_a" ? $core_a_period : 1777.8}]
 set core_mux u_clkgen.u_coremux
 set idle_source [expr {$core_source eq "core_a" ? "core_b" : "core_a"}]
 set idle_gate [expr {$core_source eq "core_a" ? "u_gate_b" : "u_gate_a"}]
@@ -45,6 +51,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set gate_net [get_nets -of_objects [get_pins $core_mux.u_gate_a.u_cell/GCLK]]
   set mux_cell [get_cells -of_objects [get_pins -of_objects $gate_net -filter "direction == input"]]
   set core_root [get_pins -of_objects $mux_cell -filter "direction == output"]
+  # A mux gate built as a NOR and an inverter ends at the inverter.
+  set root_loads [get_pins -of_objects [get_nets -of_objects $core_root] -filter "direction == input"]
+  if {[llength $root_loads] == 1 && [string match INV* [get_property [get_cells -of_objects $root_loads] ref_name]]} {
+    set core_root [get_pins -of_objects [get_cells -of_objects $root_loads] -filter "direction == output"]
+  }
   create_generated_clock -name core_clk -combinational -source [get_ports ${core_source}_clk] -master_clock $core_source $core_root
   set_clock_uncertainty -setup [expr {0.03 * $core_period}] [get_clocks core_clk]
   set_clock_uncertainty -hold 8.0 [get_clocks core_clk]

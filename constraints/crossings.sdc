@@ -1,10 +1,10 @@
 # Every crossing and asynchronous input is bounded by one core_a period
-# (888.9 ps, the fastest clock in both rate modes), with clock latency left
+# (the fastest clock in both rate modes), with clock latency left
 # out. A Gray pointer's bits then arrive within one period of any source
 # clock, and a held word settles long before the synchronized flag that
 # qualifies it. Hold is not checked on these paths because the receiving
 # side samples them asynchronously.
-set crossing_bound 888.9
+set crossing_bound $core_a_period
 
 # asynchronous inputs
 # The select and the resets are asynchronous pins. They get a zero input

@@ -40,14 +40,17 @@ built = "build/handoff/*.lib"
 [[mode]]
 name = "perf"
 sdc = ["constraints/perf.sdc"]
+vars = { CORE_A_PERIOD = "888.9" }
 
 [[mode]]
 name = "low"
 sdc = ["constraints/low.sdc"]
+vars = { CORE_A_PERIOD = "888.9" }
 
 [[mode]]
 name = "scan_shift"
 sdc = ["constraints/scan_shift.sdc"]
+vars = { CORE_A_PERIOD = "888.9" }
 
 [[macro]]
 name = "fakeram7_256x256"
