@@ -15,8 +15,11 @@ all: synth
 
 include tools/tools.mk
 include tools/layout.mk
+include tools/grade.mk
+include tools/grade_bench.mk
 -include scripts/signoff.mk
 include scripts/checks.mk
+include scripts/mux_phase.mk
 include scripts/handoff.mk
 include scripts/hold_buffers.mk
 include scripts/hold_estimates.mk

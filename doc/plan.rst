@@ -388,10 +388,14 @@ A change of ``core_clk_sel`` hands a token from the old source to the new one.
 The old source closes its gate at its next falling phase and passes the token
 on after its enable has fallen (four edges of the old source); the new source
 synchronizes the token and opens its gate (three edges of the new source). A
-switch takes about 9 to 11 ns in either direction, against the 30 ns limit,
-and the shortest phase at the mux output is the 444 ps half period of core_a,
-against the 400 ps limit. A select that keeps toggling delays the switch but
-never shortens a phase. Scan-out continues across the switch, because the
+switch takes about 9 to 11 ns in either direction, against the 30 ns limit.
+No phase at the mux output is shorter than the half period of core_a less
+the difference between the fall and rise delays of the clock path up to the
+mux output, against the 400 ps limit: in release 2.0 the OR3x4 gate falls
+about 27 ps after it rises at SS, which leaves a low phase of 414.2 ps, and
+the 1,200 MHz grade's NOR3 and inverter keep both phases near its 416.7 ps
+half period (section Speed grade 1,200 MHz). A select that keeps toggling
+delays the switch but never shortens a phase. Scan-out continues across the switch, because the
 pixel FIFO and line banks cover the missing core cycles.
 
 Test mode
@@ -774,3 +778,155 @@ the slow corner in scan_shift takes a buffer in front of its clock pin; a
 lockup latch's paths keep hundreds of ps in every mode, and run R2-F's
 fab latch set scan_clk's skew at 63.2 ps against the project's 60 ps key
 (report 7_1_shift_lockup_clocks.rpt).
+
+Speed grade 1,200 MHz
+=====================
+
+The 1,200 MHz grade (``toroa_dtl_1200``) runs core_a at 1,200 MHz in PERF,
+so cfg_clk and cfg_clk_out run at 600 MHz there. core_b, LOW, fab_clk,
+pix_clk and scan_clk are as in the base grade. The grade is made from
+release 2.0's routed database (stage 7_eco) by a scripted ECO stage
+(8_grade), so a top level takes it with the same abstract and pin order and
+with its own timing models and SDC. The cell name stays ``toroa_dtl``.
+Release 2.0 stays the base grade and is built and signed off as before.
+
+The constraints take the core_a period from ``CORE_A_PERIOD`` (888.9 ps
+unless set; 833.3 ps for the grade). core_a's setup uncertainty is 3% of
+the period rounded up to 0.01 ps, and core_clk, cfg_clk, cfg_clk_out, the
+AXI4-Lite budget of half the cfg period and the crossing bound of one core_a
+period follow from the period. Each sign-off configuration sets the
+variable in every mode.
+
+Release 2.0's layout at 1,200 MHz
+---------------------------------
+
+Release 2.0's layout as make rebuilds it, timed by sign-off's timing checks
+with the grade's constraints (run B1200 in the run table), passes every
+timing check but keeps only 8.0 ps of setup slack at SS:
+
+========== ============= ============= ============= =============
+mode       setup SS (ps) setup FF (ps) hold SS (ps)  hold FF (ps)
+========== ============= ============= ============= =============
+perf       +8.0          +294.5        +27.0         +9.7
+low        +82.6         +294.5        +27.0         +9.7
+scan_shift +1,333.3      +1,656.0      +27.0         +9.7
+========== ============= ============= ============= =============
+
+Every setup endpoint under +25 ps at SS is a core_clk endpoint of the
+decoder (31 endpoints, the px_data and skid_data registers behind the
+pointer loop). The twenty worst paths start at the window_offset and
+window_data registers (SDFH LVT, behind ICGx1 RVT clock gates) and pass 6
+to 11 LVT and 10 to 18 SLVT cells each, no RVT cell: synthesis mapped the
+loop in all three classes already. Under the 833.3 ps period the crossing
+bounds keep at least 283.9 ps at SS (descriptor words), the AXI4-Lite inputs
++269.9 ps of setup and +10.5 ps of hold at FF, the outputs +506.4 ps, and the
+paths from cfg_clk to core_clk +148.8 ps (core_clk to cfg_clk +623.5 ps).
+The four figures come from ``scripts/path_groups.tcl`` on sign-off's
+parasitics.
+
+The core mux's OR3x4 falls later than it rises, so the low phase at the mux
+output is shorter than the half period. The mux phase check (make
+mux-phase) reads 414.2 ps for it at SS on release 2.0, where the constraints
+give 444.5 ps, and 386.4 ps at SS and 402.5 ps at FF with core_a at
+833.3 ps, against the 400 ps limit. Of the 30.2 ps between the late fall and
+rise arrivals at SS, 27.4 ps are the OR3x4's own.
+
+Threshold swaps
+---------------
+
+A swap replaces a cell by the cell of another threshold class with the same
+outline and pins, so no wire moves. The swaps are chosen on OpenROAD's
+extraction of release 2.0's layout, one mode and corner a session
+(``eco/grade_1200/plan.sh``). At SS in perf, every path still under a
+target of 28 ps takes one class faster at a time: combinational cells RVT
+to LVT, then LVT to SLVT, then the launch and capture registers. After each
+pass every mode is timed at FF with all swaps applied, and a proposed cell
+goes back where the hold slack of any path through it falls under 8.6 ps:
+the 8 ps hold goal plus the 0.6 ps that the revision's own sessions read
+above sign-off at FF. Because the slack is read after the swap, it already
+holds the delay that the swap takes off at FF. Clock buffers, clock gates,
+latches, macros and the clock generation never swap, so the clock tree
+below the mux stays as release 2.0 has it. Hold buffers are added only
+where a path can be closed no other way, each named in the plan with its
+reason.
+
+The plan for release 2.0's layout swaps 137 cells, all on decoder paths:
+
+============= ===== ============================================
+swap          cells where
+============= ===== ============================================
+RVT to LVT    11    combinational
+LVT to SLVT   125   123 combinational, two launch registers
+RVT to SLVT   1     combinational
+============= ===== ============================================
+
+The worst setup slack at SS then reads +28.4 ps in the plan's session. The
+least hold slack through a swapped cell is 17.6 ps at FF, so no swap goes
+back and no hold buffer is planned. SLVT cells rise from 3.95% to 4.24% of
+the standard cells (1,901 of 44,870), against the 32% limit. The swaps add
+0.002 mW of leakage at TT (0.011 mW at SS) by the kit's tables.
+
+Core mux gate
+-------------
+
+The mux's output gate is rebuilt as an SLVT NOR3x2 followed by an SLVT
+INVx4, the NOR3x2 on free sites next to the old gate and the inverter in its
+place. By the kit's tables at 30 ps input slew and 10 fF (``scripts/
+cell_edges.py``):
+
+=================== ====== ====== =========== ====== ====== ===========
+gate                rise   fall   fall - rise rise   fall   fall - rise
+                    SS     SS     SS          FF     FF     FF
+=================== ====== ====== =========== ====== ====== ===========
+OR3x4 RVT           50.2   94.7   +44.5       27.6   47.0   +19.4
+OR3x4 LVT           39.2   70.5   +31.3       22.3   38.8   +16.5
+OR3x4 SLVT          32.2   57.4   +25.3       18.9   34.7   +15.8
+NOR3x2, INVx4 SLVT  33.0   30.1   -2.9        19.8   18.3   -1.5
+=================== ====== ====== =========== ====== ====== ===========
+
+Its rise delay equals the OR3x4's within 1 ps, so core_clk's insertion
+does not move. With the 2.8 ps that the source's own path adds at SS, both
+phases at the mux output are expected within 3 ps of the 416.7 ps half
+period at SS and FF. The four nets of the old gate and the new inner net are
+routed again in a session where every other net's wiring is held
+(``eco/grade_1200/route_held.py``) and spliced into the edited layout
+(``scripts/def_splice.py``). The constraints find the mux output through
+the inverter.
+
+The shortest phase at the mux output
+------------------------------------
+
+In both grades the shortest phase at the mux output is set by the mux
+gate's edges, not by the half period alone: the mux phase check times it
+after each sign-off run in perf and low at SS and FF, pairing late with
+late and early with early arrivals, and fails any phase under 400 ps.
+
+Goals and power
+---------------
+
+The grade's goals, set before its first ECO run, stand in
+signoff/toroa_dtl_1200.toml: setup slack at least +25 ps over every mode
+and corner (the grade's 3% setup uncertainty once more beyond the check),
+hold at least +8 ps, cell area at most 7,696.84 um2 (release 2.0's 7,696.59
+um2 and the mux gate's 0.25 um2) and power at most 88.72 mW. The power goal
+is release 2.0's 86.895 mW, plus 1.8 mW of SRAM power assumed at 1.2 GHz,
+the swaps' leakage and 0.02 mW for the internal power of the swapped cells
+and the new gate, an estimate. Sign-off's power reads the locked
+testbench's activity at 1.125 GHz.
+
+At 1,200 MHz the decoder's 4 pixels per cycle take 300 Mtile/s, so the
+port feeds it only while tiles average at most 3.33 beats including header
+beats (3.08 data beats at 90 and 270 degrees, 3.21 at 0 and 180). The
+workload case averages 2.45 beats per tile. The grade's testbench runs
+(make grade-bench) put the largest fabric latency that holds the decoder
+rate at about 101 ns, against 105 ns at 1,125 MHz.
+
+Runs
+----
+
+The base layout is built once (about 10 minutes), and the grade's stage on
+it (about 12 minutes, most of it the plan's sessions). The grade's record
+run signs off toroa_dtl_1200 alone, since the base layout and its figures
+do not move. A release builds both layouts and both hand-off sets, then
+signs off the two grades side by side with the threads split (each about
+40 to 60 minutes at 6 threads).
