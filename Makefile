@@ -1,4 +1,8 @@
 BUILD := build
+# Every step that times a grade is given its core_a period on its own command
+# line, so that a value in the caller's environment never reaches synthesis
+# or the layout.
+unexport CORE_A_PERIOD
 SYNTH_DIR := $(BUILD)/synth
 # set here as well as in tools/layout.mk, since tools/tools.mk names it in prerequisites
 LAYOUT_DIR ?= $(BUILD)/layout
@@ -7,10 +11,10 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 MODES := perf low scan_shift
 
 # hand-off views come from the final layout
-HANDOFF_STAGE := 7_eco
+HANDOFF_STAGE ?= 7_eco
 HANDOFF_LAYOUT = $(LAYOUT_DIR)
 
-.PHONY: all cases lint bench synth-netlist unit-tests clkgen-test elab-check synth equiv early ci-faults bumps signoff release layout-checks shift-hold pin-order FORCE
+.PHONY: all cases lint bench synth-netlist unit-tests clkgen-test elab-check synth equiv early early-grade ci-faults bumps signoff release layout-checks shift-hold pin-order FORCE
 all: synth
 
 include tools/tools.mk
@@ -70,6 +74,10 @@ EARLY_INPUT ?= $(LAYOUT_DIR)/3_place.def
 early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) --out $(BUILD)/ci/early -j 4
 
+# the 1,200 MHz grade's constraints on the same placed design
+early-grade: $(EARLY_INPUT)
+	signoff run $(GRADE_CONFIG) --early $(EARLY_INPUT) --out $(BUILD)/ci/early_1200 -j 4
+
 # planted faults that CI through placement must stop, on the placed design
 ci-faults: $(LAYOUT_DIR)/3_place.odb
 	LAYOUT_COMMAND="$(LAYOUT_TOOL) -threads $(LAYOUT_THREADS)" tests/ci_faults/run.sh
@@ -78,35 +86,60 @@ ci-faults: $(LAYOUT_DIR)/3_place.odb
 bumps: $(LAYOUT_DIR)/2_pdn.odb
 	python3 scripts/bumps.py --def $(LAYOUT_DIR)/2_pdn.def -o signoff/toroa_dtl.bumps.toml
 
-# Sign-off of the final layout, after the hand-off views (its rebuilt check
-# compares them with views/ when it starts), with every own check beside
-# it, then the shift hold between branches from its timing. A release run
+# Sign-off of each grade's layout, after its hand-off views (the rebuilt
+# check compares them with the committed views when it starts), with every
+# own check beside it, then the checks that read the run's timing: the shift
+# hold between branches and the phases at the core mux output. A release run
 # (make release) adds the release bars; its figures are compared with
-# runs/signoff.csv, which a run of its own records (SIGNOFF_ARGS=--record).
+# runs/signoff.csv, which a run of its own records (SIGNOFF_ARGS=--record for
+# the base grade, GRADE_SIGNOFF_ARGS=--record for the 1,200 MHz grade).
+# make signoff and make release sign off both grades side by side.
 SIGNOFF_THREADS ?= 8
+PAIR_THREADS ?= 6
 HANDOFF_JOBS ?= 2
+GRADE_CONFIG := signoff/toroa_dtl_1200.toml
+GRADE_SIGNOFF_ARGS ?=
 
-define signoff_run
-	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff
+# the grade's hand-off set and the variables of its own checks
+GRADE_HANDOFF_VARS := HANDOFF_STAGE=$(GRADE_STAGE) HANDOFF_CORE_A_PERIOD=$(GRADE_PERIOD) HANDOFF_DIR=$(BUILD)/handoff_1200 \
+  HANDOFF_CHECK_DIR=$(BUILD)/handoff_check_1200 VIEWS_DIR=views_1200
+GRADE_CHECK_VARS := FINAL_DEF=$(LAYOUT_DIR)/$(GRADE_STAGE).def FINAL_NETLIST=$(LAYOUT_DIR)/$(GRADE_STAGE).v \
+  CHECKS_DIR=$(BUILD)/checks_1200 CHAINS_DEF=$(LAYOUT_DIR)/$(GRADE_STAGE).def HANDOFF_DIR=$(BUILD)/handoff_1200 \
+  ABSTRACT_REFERENCE=views/toroa_dtl.lef FINAL_EQ_STAGE=$(GRADE_STAGE) FINAL_EQ_DIR=$(BUILD)/eqfinal_1200 \
+  HOLD_COUNT_STAGES="4_1_cts 4_cts 5_1_grt 6_final 7_1_shift 7_eco $(GRADE_STAGE)" \
+  CHECK_CORE_A_PERIOD=$(GRADE_PERIOD) MUX_PHASE_CONFIG=toroa_dtl_1200 MUX_PHASE_DEF=$(LAYOUT_DIR)/$(GRADE_STAGE).def MUX_PHASE_PERIOD=$(GRADE_PERIOD) \
+  SHIFT_HOLD_RUN=$(BUILD)/signoff/toroa_dtl_1200
+
+# one configuration: name, file, sign-off options, own checks, checks after the run
+define signoff_config
 	@mkdir -p $(BUILD)/signoff
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(1) --out $(BUILD)/signoff/toroa_dtl \
-	  > $(BUILD)/signoff/toroa_dtl.log 2>&1 & run=$$!; \
-	$(MAKE) --no-print-directory layout-checks > $(BUILD)/signoff/layout_checks.log 2>&1 || status=1; \
+	signoff run $(2) -j $(SIGNOFF_THREADS) $(3) --out $(BUILD)/signoff/$(1) > $(BUILD)/signoff/$(1).log 2>&1 & run=$$!; \
+	$(MAKE) --no-print-directory $(4) > $(BUILD)/signoff/$(1)_checks.log 2>&1 || status=1; \
 	wait $$run || status=1; \
-	grep -v "^    " $(BUILD)/signoff/toroa_dtl.log; \
-	grep -q "^SIGNOFF PASS" $(BUILD)/signoff/toroa_dtl.log || status=1; \
-	grep -h "^check_\|^SCAN\|^XPROP\|^CHAINS\|^HOLD\|^ABSTRACT\|Verdict" $(BUILD)/signoff/layout_checks.log; \
-	[ $$status = 0 ] || tail -20 $(BUILD)/signoff/layout_checks.log; \
-	$(MAKE) --no-print-directory shift-hold || status=1; \
+	grep -v "^    " $(BUILD)/signoff/$(1).log; \
+	grep -q "^SIGNOFF PASS" $(BUILD)/signoff/$(1).log || status=1; \
+	grep -h "^check_\|^SCAN\|^XPROP\|^CHAINS\|^HOLD\|^ABSTRACT\|^BENCH\|^selftest\|Verdict" $(BUILD)/signoff/$(1)_checks.log; \
+	[ $$status = 0 ] || tail -20 $(BUILD)/signoff/$(1)_checks.log; \
+	$(MAKE) --no-print-directory $(5) || status=1; \
 	exit $$status
 endef
 
-signoff: final
-	$(call signoff_run,$(SIGNOFF_ARGS))
+.PHONY: signoff-base signoff-grade grade-layout-checks base-run-checks grade-run-checks
+signoff-base: final
+	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff
+	$(call signoff_config,toroa_dtl,$(SIGNOFF_CONFIG),$(SIGNOFF_ARGS),layout-checks,base-run-checks)
 
-release: final
-	$(call signoff_run,--release)
+signoff-grade: grade-final
+	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff $(GRADE_HANDOFF_VARS)
+	$(call signoff_config,toroa_dtl_1200,$(GRADE_CONFIG),$(GRADE_SIGNOFF_ARGS),grade-layout-checks,grade-run-checks)
+
+signoff: final grade-final equiv
+	$(MAKE) --no-print-directory -j 2 signoff-base signoff-grade SIGNOFF_THREADS=$(PAIR_THREADS)
+
+release: final grade-final equiv
+	$(MAKE) --no-print-directory -j 2 signoff-base signoff-grade SIGNOFF_THREADS=$(PAIR_THREADS) \
+	  SIGNOFF_ARGS=--release GRADE_SIGNOFF_ARGS=--release
 
 # every own check on the final layout
 layout-checks: final
@@ -117,14 +150,34 @@ layout-checks: final
 	done; \
 	exit $$status
 
+# Every own check on the grade's layout, its testbench runs at 1,200 MHz
+# included; the clock check reads the grade's period. The grade's clocks are
+# held to the specification's limits only: the rebuilt mux gate delays the
+# core branch of scan_clk, which revision 2.0 held to a 60 ps key.
+grade-layout-checks: grade-final
+	@status=0; \
+	$(MAKE) --no-print-directory own-checks $(GRADE_CHECK_VARS) || status=1; \
+	for check in check-chains hold-count final-equiv abstract-compat grade-bench; do \
+	  $(MAKE) --no-print-directory $$check $(GRADE_CHECK_VARS) || status=1; \
+	done; \
+	exit $$status
+
+base-run-checks:
+	@status=0; for check in shift-hold mux-phase; do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
+
+grade-run-checks:
+	@status=0; for check in shift-hold mux-phase; do $(MAKE) --no-print-directory $$check $(GRADE_CHECK_VARS) || status=1; done; \
+	exit $$status
+
 # Shift-mode hold at FF between scan_clk branches and through the lockup
 # latches, from sign-off's endpoint list and the clock check's branches;
 # every path must keep the hold goal of 8 ps.
+SHIFT_HOLD_RUN ?= $(BUILD)/signoff/toroa_dtl
 shift-hold: scripts/cross_branch_hold.py
-	python3 scripts/cross_branch_hold.py --tsv $(BUILD)/signoff/toroa_dtl/timing/scan_shift/FF/sta.tsv \
+	python3 scripts/cross_branch_hold.py --tsv $(SHIFT_HOLD_RUN)/timing/scan_shift/FF/sta.tsv \
 	  --sinks $(CHECKS_DIR)/clocks/scan_shift-fast.sinks.tsv --limit 8 -o $(CHECKS_DIR)/shift_hold.txt
 
-$(HANDOFF_DIR)/toroa_dtl.gds: $(LAYOUT_DIR)/7_eco.gds
+$(HANDOFF_DIR)/toroa_dtl.gds: $(LAYOUT_DIR)/$(HANDOFF_STAGE).gds
 
 # pin order for the integration notes, from the final layout
 pin-order: $(LAYOUT_DIR)/7_eco.odb scripts/pin_order.py

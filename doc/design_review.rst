@@ -166,3 +166,36 @@ V2.5 medium   Chains stitched only after the tree would      Stitching stays at 
               unchecked.                                                                                     and an odd inverter count; scan shift simulation
                                                                                                              through all 16 chains.
 ==== ======== ============================================== =============================================== =================================================
+
+Findings of the 1,200 MHz grade
+===============================
+
+==== ======== ============================================== =============================================== =================================================
+id   severity failing case                                   fix                                             test or run
+==== ======== ============================================== =============================================== =================================================
+G1   high     The core mux's OR3x4 falls about 26 ps slower  An own check of the rise and fall arrivals at   make mux-phase after each grade's sign-off run
+              than it rises at SS, so at 1,200 MHz the low   the mux output from sign-off's timing in perf   (perf and low, SS and FF), seen to fail on
+              phase at the mux output is about 390.7 ps      and low at SS and FF for both grades, and a     release 2.0's layout at 833.3 ps (386.4 ps) and
+              against the 400 ps limit (release 2.0 about    mux gate with balanced edges (SLVT NOR3x2 and   in its selftest with core_a at 800 ps.
+              418 ps); the zero-delay testbench reads 416 ps INVx4) in the grade.
+              and passes.
+G2   medium   Crediting the shared clock path in the         Outputs' clock-to-output arcs are credited      The model check (make handoff-check) of both
+              AXI4-Lite inputs alone leaves s_axil_out 20 to too, per corner, in perf and low; scan_shift    grades.
+              32 ps tighter than the block and scan_shift's  keeps the present rule; the integration notes
+              s_axil_in 47 to 72 ps tighter (a latency-free  state the condition for the top.
+              bound), so a 2 ps bar on every group fails.
+G3   medium   At 1,200 MHz the worst setup falls to about    A swap is taken only where every hold path      Sign-off hold at FF in every mode of the grade
+              +8 ps; an LVT flop gains about 21 ps at SS but through the cell keeps the goal plus the       (hold goal 0.008 ns); the stage's report gives
+              launches about 7 ps earlier at FF, so a scan   swap's FF gain plus 0.6 ps; combinational cells the least hold slack through a swapped cell.
+              link at +9.6 ps would fall to about +2.7 ps.   first; hold buffers only where nothing else
+                                                             closes a path.
+G4   medium   "Each substitution matched exactly once"       The bench is derived by anchored substitutions  make grade-bench-selftest (a renamed constant
+              fails on the locked testbench, where 1.778     with the count each must match; the grade's     and a repeated anchor both refused) and make
+              occurs four times, and changing only the       figures come from the derived copy's runs.      grade-bench.
+              period check fails the mode-switch run.
+G5   medium   Two grades' record and release runs, with the  One build serves the baseline, the stage and   The run record's times (runs/grade_1200.rst).
+              rebuild, baseline and CI, leave about 1.5 h of the record run; the record run signs off the
+              a six-hour session for the ECO.                grade alone; the release signs off both side
+                                                             by side; the grade lands listed open if it is
+                                                             not closed in time.
+==== ======== ============================================== =============================================== =================================================

@@ -269,7 +269,17 @@ if {$corner eq "slow" && $mode ne "scan_shift"} {
   set gate u_clkgen.u_coremux.$active_gate.u_cell
   set roots [list mux_gate [list $gate/CLK $gate/GCLK]]
   set gate_net [get_nets -of_objects [get_pins $gate/GCLK]]
-  lappend roots mux_or [root_cell_pins [get_full_name $gate_net]]
+  set mux_pins [root_cell_pins [get_full_name $gate_net]]
+  # a mux gate built as a NOR and an inverter ends at the inverter
+  set mux_output [get_pins -quiet [lindex $mux_pins end]]
+  if {$mux_output ne ""} {
+    set loads [get_pins -quiet -of_objects [get_nets -of_objects $mux_output] -filter "direction == input"]
+    if {[llength $loads] == 1 && [string match INV* [get_property [get_cells -of_objects $loads] ref_name]]} {
+      set inverter_output [get_pins -of_objects [get_cells -of_objects $loads] -filter "direction == output"]
+      set mux_pins [lreplace $mux_pins end end [get_full_name $inverter_output]]
+    }
+  }
+  lappend roots mux_or $mux_pins
   lappend roots cfg_gate {u_clkgen.u_cfg_gate.u_cell/CLK u_clkgen.u_cfg_gate.u_cell/GCLK}
   lappend roots fab_root [root_cell_pins fab_clk]
   lappend roots pix_root [root_cell_pins pix_clk]

@@ -8,10 +8,11 @@ import sys
 
 from hold_buffers import components, rst_table
 
-# The hold repair names its buffers hold<n>, and the hand-made ECOs eco<n>_hold_<n>.
+# The hold repair names its buffers hold<n>, the hand-made ECOs eco<n>_hold_<n>
+# and the speed grade grade_hold_<n>.
 # Setup, slew and wire repair buffers are named rebuffer, split, load_slew
 # and wire, so the name and a buffer master tell the two apart.
-HOLD_NAME = re.compile(r"^(hold\d+|eco\d+_hold_\d+)$")
+HOLD_NAME = re.compile(r"^(hold\d+|eco\d+_hold_\d+|grade_hold_\d+)$")
 BUFFER_MASTER = re.compile(r"^BUFx\w*_ASAP7_75t_(R|L|SL)$")
 
 # stage DEF, round whose buffers it adds first
@@ -25,6 +26,7 @@ ROUNDS = [
     ("7_eco", "functional"),
     ("8_eco1", "ECO 1"),
     ("9_eco2", "ECO 2"),
+    ("8_grade", "1,200 MHz grade"),
 ]
 ROUND_OF = dict(ROUNDS)
 KINDS = ["SI", "D", "macro", "other"]

@@ -89,6 +89,7 @@ hold-account:
 
 # The revision's final layout carries at most HOLD_LIMIT hold buffers.
 HOLD_LIMIT ?= 3400
+HOLD_COUNT_STAGES ?= 4_1_cts 4_cts 5_1_grt 6_final 7_1_shift 7_eco
 hold-count:
 	python3 scripts/hold_account.py count --limit $(HOLD_LIMIT) \
-	  $(foreach stage,4_1_cts 4_cts 5_1_grt 6_final 7_1_shift 7_eco,$(HOLD_ACCOUNT_LAYOUT)/$(stage).def)
+	  $(foreach stage,$(HOLD_COUNT_STAGES),$(HOLD_ACCOUNT_LAYOUT)/$(stage).def)

@@ -15,6 +15,8 @@ CLOCK_MODES := perf low scan_shift
 CLOCK_CORNERS := slow fast typ
 CLOCK_PARASITICS ?= $(CHECKS_DIR)/clocks/final.spef
 CLOCK_SESSIONS := $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),$(mode)-$(corner)))
+# core_a period of the grade whose constraints the sessions read
+CHECK_CORE_A_PERIOD ?= 888.9
 
 .PHONY: own-checks own-checks-selftest check-clocks compare-sinks check-clocks-selftest check-cells scan-sim xprop-sim xprop-sim-rtl xprop-sim-netlist
 
@@ -53,18 +55,18 @@ $(CLOCK_VIEWS)/asap7sc7p5t_SEQ_RVT_%_nldm_220123.lib $(CLOCK_VIEWS)/asap7sc7p5t_
 	python3 scripts/seq_views.py --corner $* --kit $(CLOCK_KIT_VIEWS) --out $(CLOCK_VIEWS)
 
 # Optional scan_clk skew target in ps, checked in scan_shift at the slow
-# corner. The sessions run again whenever it changes.
+# corner. The sessions run again whenever it or the core_a period changes.
 CLOCK_SCAN_SKEW_TARGET ?=
 $(CHECKS_DIR)/clocks/skew_target.txt: FORCE
 	@mkdir -p $(@D)
-	@echo '$(CLOCK_SCAN_SKEW_TARGET)' | cmp -s - $@ || echo '$(CLOCK_SCAN_SKEW_TARGET)' > $@
+	@echo '$(CLOCK_SCAN_SKEW_TARGET) $(CHECK_CORE_A_PERIOD)' | cmp -s - $@ || echo '$(CLOCK_SCAN_SKEW_TARGET) $(CHECK_CORE_A_PERIOD)' > $@
 
 $(CHECKS_DIR)/clocks/sessions.done: $(CLOCK_DEF) $(filter-out estimate,$(CLOCK_PARASITICS)) scripts/check_clocks.tcl $(wildcard constraints/*.sdc) \
   $(CLOCK_VIEW_FILES) $(CHECKS_DIR)/clocks/skew_target.txt
 	@rm -f $@ $(@D)/*.log $(@D)/*.sinks.tsv
 	@printf '%s\n' $(CLOCK_SESSIONS) | xargs -P 2 -I {} sh -c '\
 	  mode=$${1%-*}; corner=$${1##*-}; \
-	  CHECK_DEF=$(CLOCK_DEF) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_PARASITICS=$(CLOCK_PARASITICS) \
+	  CORE_A_PERIOD=$(CHECK_CORE_A_PERIOD) CHECK_DEF=$(CLOCK_DEF) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_PARASITICS=$(CLOCK_PARASITICS) \
 	  CHECK_VIEWS=$(CLOCK_VIEWS) CHECK_SINK_TABLE=$(@D)/$$1.sinks.tsv CHECK_SCAN_SKEW_TARGET=$(CLOCK_SCAN_SKEW_TARGET) \
 	  timeout 3600 openroad -no_splash -exit -threads 1 scripts/check_clocks.tcl > $(@D)/$$1.log 2>&1; \
 	  echo "$$1 exit $$?"' sh {}

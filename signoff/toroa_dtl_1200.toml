@@ -36,10 +36,18 @@ max = 7696.84
 figure = "power_mw"
 max = 88.72
 
+# Release 2.0's routed database as make builds it. The mux gate is rebuilt
+# as a NOR3 and an inverter: the old gate, the two new cells, the tree's
+# root buffer that the inverter now drives, and the gate's four nets and the
+# inner net are routed again. The threshold swaps keep every cell's place,
+# pins and wires.
 [frozen]
 start = "build/layout/7_eco.def"
 keep = ["ports", "logic", "placement", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "via"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
+except = ["u_clkgen.u_coremux.u_clk_or", "u_clkgen.u_coremux.u_clk_nor", "u_clkgen.u_coremux.u_clk_inv", "clkbuf_0__13264_",
+  "_13264_", "_13265_", "_13266_", "_13267_", "u_clkgen.u_coremux.clk_nor"]
+reason = "the core mux's output gate is rebuilt with balanced edges (plan, section Speed grade 1,200 MHz), so its cells and nets change and the tree's root buffer is driven by the new inverter"
 
 [[rebuilt]]
 committed = "views_1200/*.lef"
