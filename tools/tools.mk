@@ -135,7 +135,8 @@ $(EQ_DIR)/passed: $(EQ_DIR)/inputs.sha
 # with free registers, the checker found no relation in its share of time,
 # and with the lockups kept it paired scan_lockup_0 with the pass-through
 # register whose data net a repair buffer shares.
-FINAL_EQ_DIR := $(BUILD)/eqfinal
+FINAL_EQ_DIR ?= $(BUILD)/eqfinal
+FINAL_EQ_STAGE ?= 7_eco
 FINAL_EQ_JOB = printf '%s\n' \
 	  "input_paths:" \
 	  "  - ['in/synth.v', 'in/boxes.v']" \
@@ -157,12 +158,12 @@ FINAL_EQ_JOB = printf '%s\n' \
 .PHONY: final-equiv final-equiv-selftest
 final-equiv: $(FINAL_EQ_DIR)/passed
 
-$(FINAL_EQ_DIR)/passed: $(SYNTH_DIR)/toroa_dtl.v $(LAYOUT_DIR)/7_eco.odb $(LAYOUT_DIR)/3_place.odb $(EQ_DIR)/passed \
+$(FINAL_EQ_DIR)/passed: $(SYNTH_DIR)/toroa_dtl.v $(LAYOUT_DIR)/$(FINAL_EQ_STAGE).odb $(LAYOUT_DIR)/3_place.odb $(EQ_DIR)/passed \
     scripts/strip_ports.py scripts/drop_lockups.py
 	rm -rf $(FINAL_EQ_DIR)
 	mkdir -p $(FINAL_EQ_DIR)/in
 	python3 scripts/strip_ports.py $(SYNTH_DIR)/toroa_dtl.v $(FINAL_EQ_DIR)/in/synth.v --top toroa_dtl --port scan_out
-	python3 scripts/strip_ports.py $(LAYOUT_DIR)/7_eco.v $(FINAL_EQ_DIR)/final_ports.v --top toroa_dtl --port scan_out
+	python3 scripts/strip_ports.py $(LAYOUT_DIR)/$(FINAL_EQ_STAGE).v $(FINAL_EQ_DIR)/final_ports.v --top toroa_dtl --port scan_out
 	lockups=$$(grep -c '^ *DLL[^ ]* scan_lockup_[0-9]* ' $(LAYOUT_DIR)/3_place.v); \
 	  python3 scripts/drop_lockups.py $(FINAL_EQ_DIR)/final_ports.v $(FINAL_EQ_DIR)/in/final.v --count $$lockups
 	cp $(EQ_DIR)/in/ref.v.boxes $(FINAL_EQ_DIR)/in/boxes.v
