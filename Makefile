@@ -28,6 +28,7 @@ include scripts/handoff.mk
 include scripts/hold_buffers.mk
 include scripts/hold_estimates.mk
 include scripts/revision_table.mk
+include scripts/grade_table.mk
 
 # test cases from the reference model
 cases:

@@ -884,10 +884,14 @@ OR3x4 SLVT          32.2   57.4   +25.3       18.9   34.7   +15.8
 NOR3x2, INVx4 SLVT  33.0   30.1   -2.9        19.8   18.3   -1.5
 =================== ====== ====== =========== ====== ====== ===========
 
-Its rise delay equals the OR3x4's within 1 ps, so core_clk's insertion
-does not move. With the 2.8 ps that the source's own path adds at SS, both
-phases at the mux output are expected within 3 ps of the 416.7 ps half
-period at SS and FF. The four nets of the old gate and the new inner net are
+Its rise delay at that load equals the OR3x4's within 1 ps. With the
+2.8 ps that the source's own path adds at SS, both phases at the mux output
+are expected within 3 ps of the 416.7 ps half period at SS and FF. On the
+layout the NOR3x2's larger input loads the core_a gate and the rerouted
+output net is longer, so core_clk's insertion rises by 10.1 ps at SS (311.3
+to 321.4 ps) and 7.6 ps at FF, within the 350 ps limit, and scan_clk's core
+branch by the same (skew 55.3 to 66.3 ps at SS, within the 80 ps limit; run
+record Speed grade 1,200 MHz). The four nets of the old gate and the new inner net are
 routed again in a session where every other net's wiring is held
 (``eco/grade_1200/route_held.py``) and spliced into the edited layout
 (``scripts/def_splice.py``). The constraints find the mux output through
