@@ -75,8 +75,15 @@ EARLY_INPUT ?= $(LAYOUT_DIR)/3_place.def
 early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) --out $(BUILD)/ci/early -j 4
 
+# The grade's sign-off runs the testbench derived for 1,200 MHz, since its
+# power check needs the workload's activity at the grade's period; the
+# locked bench in tb/ stays as it is.
+GRADE_DESIGN := $(BUILD)/grade_bench/design.json
+$(GRADE_DESIGN): design.json $(GRADE_BENCH) scripts/grade_design.py
+	python3 scripts/grade_design.py design.json --bench tb/toroa_dtl_tb.sv=$(GRADE_BENCH) --clock core_a_clk=0.8333 -o $@
+
 # the 1,200 MHz grade's constraints on the same placed design
-early-grade: $(EARLY_INPUT)
+early-grade: $(EARLY_INPUT) $(GRADE_DESIGN)
 	signoff run $(GRADE_CONFIG) --early $(EARLY_INPUT) --out $(BUILD)/ci/early_1200 -j 4
 
 # planted faults that CI through placement must stop, on the placed design
@@ -131,7 +138,7 @@ signoff-base: final
 	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff
 	$(call signoff_config,toroa_dtl,$(SIGNOFF_CONFIG),$(SIGNOFF_ARGS),layout-checks,base-run-checks)
 
-signoff-grade: grade-final
+signoff-grade: grade-final $(GRADE_DESIGN)
 	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff $(GRADE_HANDOFF_VARS)
 	$(call signoff_config,toroa_dtl_1200,$(GRADE_CONFIG),$(GRADE_SIGNOFF_ARGS),grade-layout-checks,grade-run-checks)
 

@@ -908,15 +908,26 @@ late and early with early arrivals, and fails any phase under 400 ps.
 Goals and power
 ---------------
 
-The grade's goals, set before its first ECO run, stand in
-signoff/toroa_dtl_1200.toml: setup slack at least +25 ps over every mode
-and corner (the grade's 3% setup uncertainty once more beyond the check),
-hold at least +8 ps, cell area at most 7,696.84 um2 (release 2.0's 7,696.59
-um2 and the mux gate's 0.25 um2) and power at most 88.72 mW. The power goal
-is release 2.0's 86.895 mW, plus 1.8 mW of SRAM power assumed at 1.2 GHz,
-the swaps' leakage and 0.02 mW for the internal power of the swapped cells
-and the new gate, an estimate. Sign-off's power reads the locked
-testbench's activity at 1.125 GHz.
+The grade's goals stand in signoff/toroa_dtl_1200.toml: setup slack at
+least +25 ps over every mode and corner (the grade's 3% setup uncertainty
+once more beyond the check), hold at least +8 ps, cell area at most
+7,696.841 um2 (release 2.0's 7,696.5925 um2 and the mux gate's 0.2479 um2)
+and power at most 91.39 mW.
+
+Sign-off's power check takes the workload's activity only from a run that
+clocks core_a at the signed-off period, so the grade's sign-off runs the
+testbench derived for 1,200 MHz (make grade-bench-derive), through a design
+description of its own (build/grade_bench/design.json, written by make from
+design.json); the locked testbench in tb/ is unchanged and the base grade
+runs it as before. Release 2.0's layout with that workload and the SRAM
+power assumed at 1.2 GHz reads 91.366 mW (62.566 mW of cells and 28.8 mW of
+SRAMs, against 86.895 mW at 1,125 MHz). The power goal is that figure, the
+swaps' 0.002 mW of leakage and 0.02 mW for the internal power of the swapped
+cells and the mux gate, an estimate. The first goals, set before the stage's
+first run, read 88.72 mW from release 2.0's activity at 1,125 MHz and
+7,696.84 um2 from release 2.0's area rounded down; both were restated before
+the grade's record run, and before any power figure of the grade was read
+(run record Speed grade 1,200 MHz).
 
 At 1,200 MHz the decoder's 4 pixels per cycle take 300 Mtile/s, so the
 port feeds it only while tiles average at most 3.33 beats including header

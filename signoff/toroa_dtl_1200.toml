@@ -1,5 +1,6 @@
 include = ["signoff/toroa_dtl_1200.limits.toml", "signoff/toroa_dtl.bumps.toml"]
-design = "design.json"
+# the design with the testbench derived for 1,200 MHz (make build/grade_bench/design.json)
+design = "build/grade_bench/design.json"
 
 # stage 8_grade is the grade's ECO on release 2.0's layout; -D stage=7_eco
 # times release 2.0's own layout under the grade's constraints
@@ -23,24 +24,21 @@ min = 0.025
 figure = "hold_slack_ns"
 min = 0.008
 
-# release 2.0's 7,696.59 um2 plus the mux gate (NOR3x2 and INVx4 in place
-# of the OR3x4, 0.248 um2); the plan expects no hold buffer
+# release 2.0's 7,696.5925 um2 plus the mux gate (NOR3x2 and INVx4 in place
+# of the OR3x4, 0.2479 um2); the plan expects no hold buffer
 [[goal]]
 figure = "cell_area_um2"
-max = 7696.84
+max = 7696.841
 
-# release 2.0's 86.895 mW, plus 1.8 mW of SRAM power assumed at 1.2 GHz,
-# 0.002 mW of leakage of the swaps at TT and 0.02 mW for the internal
-# power of the swapped cells and the mux gate
+# Release 2.0's layout under the grade's limits, with the workload at
+# 1,200 MHz that sign-off's power check needs (run B1200P: 62.566 mW of
+# cells and 28.8 mW of SRAM power assumed at 1.2 GHz), plus 0.002 mW of
+# leakage of the swaps at TT and 0.02 mW for the internal power of the
+# swapped cells and the mux gate
 [[goal]]
 figure = "power_mw"
-max = 88.72
+max = 91.39
 
-# Release 2.0's routed database as make builds it. The mux gate is rebuilt
-# as a NOR3 and an inverter: the old gate, the two new cells, the tree's
-# root buffer that the inverter now drives, and the gate's four nets and the
-# inner net are routed again. The threshold swaps keep every cell's place,
-# pins and wires.
 [frozen]
 start = "build/layout/7_eco.def"
 keep = ["ports", "logic", "placement", "pins", "pin_order", "outline", "clock_tree"]
