@@ -152,14 +152,15 @@ HANDOFF_WORK ?= $(HANDOFF_DIR)/work
 
 # The block session (scripts/handoff.mk) writes the slews that the model
 # session takes from sign-off's timer.
-$(HANDOFF_WORK)/toroa_dtl_%.lib: $(HANDOFF_LAYOUT)/7_eco.odb flow/handoff.tcl $(LAYOUT_FLOW) $(wildcard constraints/*.sdc) \
+$(HANDOFF_WORK)/toroa_dtl_%.lib: $(HANDOFF_LAYOUT)/$(HANDOFF_STAGE).odb flow/handoff.tcl $(LAYOUT_FLOW) $(wildcard constraints/*.sdc) \
     $(HANDOFF_DIR)/toroa_dtl_SS.spef $(HANDOFF_DIR)/toroa_dtl_FF.spef $(HANDOFF_WORK)/toroa_dtl_%.block.tsv
 	@mkdir -p $(@D)
 	stem=$*; tag=$${stem##*_}; corner=slow; [ $$tag = FF ] && corner=fast; \
-	  HANDOFF_MODE=$${stem%_*} LAYOUT_CORNERS=$$corner LAYOUT_DIR=$(HANDOFF_LAYOUT) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) \
+	  HANDOFF_MODE=$${stem%_*} LAYOUT_CORNERS=$$corner $(HANDOFF_SESSION) \
 	  $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit -log $(HANDOFF_WORK)/$*.log flow/handoff.tcl
 
-$(HANDOFF_WORK)/toroa_dtl.lef $(HANDOFF_DIR)/toroa_dtl.v $(HANDOFF_DIR)/toroa_dtl_physical.v &: $(HANDOFF_LAYOUT)/7_eco.odb flow/abstract.tcl
+$(HANDOFF_WORK)/toroa_dtl.lef $(HANDOFF_DIR)/toroa_dtl.v $(HANDOFF_DIR)/toroa_dtl_physical.v &: $(HANDOFF_LAYOUT)/$(HANDOFF_STAGE).odb \
+    flow/abstract.tcl
 	@mkdir -p $(HANDOFF_WORK)
-	LAYOUT_DIR=$(HANDOFF_LAYOUT) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) \
+	$(HANDOFF_SESSION) \
 	  $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit -log $(HANDOFF_WORK)/abstract.log flow/abstract.tcl
