@@ -116,7 +116,7 @@ GRADE_CHECK_VARS := FINAL_DEF=$(LAYOUT_DIR)/$(GRADE_STAGE).def FINAL_NETLIST=$(L
   ABSTRACT_REFERENCE=views/toroa_dtl.lef FINAL_EQ_STAGE=$(GRADE_STAGE) FINAL_EQ_DIR=$(BUILD)/eqfinal_1200 \
   HOLD_COUNT_STAGES="4_1_cts 4_cts 5_1_grt 6_final 7_1_shift 7_eco $(GRADE_STAGE)" \
   CHECK_CORE_A_PERIOD=$(GRADE_PERIOD) MUX_PHASE_CONFIG=toroa_dtl_1200 MUX_PHASE_DEF=$(LAYOUT_DIR)/$(GRADE_STAGE).def MUX_PHASE_PERIOD=$(GRADE_PERIOD) \
-  SHIFT_HOLD_RUN=$(BUILD)/signoff/toroa_dtl_1200
+  SHIFT_HOLD_RUN=$(BUILD)/signoff/toroa_dtl_1200 $(GRADE_HANDOFF_VARS)
 
 # one configuration: name, file, sign-off options, own checks, checks after the run
 define signoff_config
@@ -153,7 +153,7 @@ release: final grade-final equiv
 layout-checks: final
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks CLOCK_SCAN_SKEW_TARGET=60 || status=1; \
-	for check in check-chains hold-count final-equiv abstract-compat; do \
+	for check in check-chains hold-count final-equiv abstract-compat handoff-check; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -165,7 +165,7 @@ layout-checks: final
 grade-layout-checks: grade-final
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks $(GRADE_CHECK_VARS) || status=1; \
-	for check in check-chains hold-count final-equiv abstract-compat grade-bench; do \
+	for check in check-chains hold-count final-equiv abstract-compat handoff-check grade-bench; do \
 	  $(MAKE) --no-print-directory $$check $(GRADE_CHECK_VARS) || status=1; \
 	done; \
 	exit $$status
@@ -185,7 +185,6 @@ shift-hold: scripts/cross_branch_hold.py
 	python3 scripts/cross_branch_hold.py --tsv $(SHIFT_HOLD_RUN)/timing/scan_shift/FF/sta.tsv \
 	  --sinks $(CHECKS_DIR)/clocks/scan_shift-fast.sinks.tsv --limit 8 -o $(CHECKS_DIR)/shift_hold.txt
 
-$(HANDOFF_DIR)/toroa_dtl.gds: $(LAYOUT_DIR)/$(HANDOFF_STAGE).gds
 
 # pin order for the integration notes, from the final layout
 pin-order: $(LAYOUT_DIR)/7_eco.odb scripts/pin_order.py

@@ -1,7 +1,8 @@
 source [file join [file dirname [info script]] settings.tcl]
 set handoff_dir [setting_from_env HANDOFF_DIR $project_dir/build/handoff]
 set work_dir [setting_from_env HANDOFF_WORK $handoff_dir/work]
-read_db $layout_dir/7_eco.odb
+set stage [setting_from_env HANDOFF_STAGE 7_eco]
+read_db $layout_dir/$stage.odb
 
 write_abstract_lef -bloat_occupied_layers $work_dir/toroa_dtl.lef
 

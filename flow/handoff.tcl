@@ -5,7 +5,8 @@ source [file join [file dirname [info script]] settings.tcl]
 set mode [setting_from_env HANDOFF_MODE perf]
 set handoff_dir [setting_from_env HANDOFF_DIR $project_dir/build/handoff]
 set work_dir [setting_from_env HANDOFF_WORK $handoff_dir/work]
-read_db $layout_dir/7_eco.odb
+set stage [setting_from_env HANDOFF_STAGE 7_eco]
+read_db $layout_dir/$stage.odb
 source $flow_dir/setup.tcl
 set corner [lindex $report_corners 0]
 set tag [dict get {slow SS fast FF} $corner]

@@ -10,7 +10,8 @@ foreach vt $vt_tags {
 foreach macro $macro_masters {
   read_lef $platform_dir/lef/$macro.lef
 }
-read_def $layout_dir/7_eco.def
+set stage [setting_from_env HANDOFF_STAGE 7_eco]
+read_def $layout_dir/$stage.def
 source $flow_dir/setup.tcl
 set corner [lindex $report_corners 0]
 set tag [dict get {slow SS fast FF} $corner]
@@ -142,6 +143,69 @@ dict for {port_name clock} $divided_ports {
   set port [get_ports $port_name]
   set direction [expr {[get_property $port direction] eq "input" ? "input" : "output"}]
   puts $channel [list $port_name $direction $clock {*}[register_clocks $port $direction]]
+}
+close $channel
+
+# Shared clock path credit. The block credits the clock path that
+# cfg_clk_out shares with the registers of its ports, and a model cannot,
+# because that path lies inside it. A port's credit is its worst slack with
+# the credit less its worst slack without it. Its registers leave the shared
+# path at different points, and their smallest credit would leave the model
+# up to 5 ps tight. Each port meets one buffer, so the model's slew and load
+# tables move every path of a port alike.
+proc worst_port_slack {port direction side} {
+  set option [expr {$direction eq "input" ? "-from" : "-to"}]
+  set worst none
+  foreach path_end [find_timing_paths $option $port -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+    set slack [get_property $path_end slack]
+    if {$worst eq "none" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+set credit_ports {}
+dict for {port_name clock} $divided_ports {
+  set port [get_ports $port_name]
+  set direction [expr {[get_property $port direction] eq "input" ? "input" : "output"}]
+  dict set credit_ports $port_name $direction
+  foreach side {max min} {
+    set credited($port_name,$side) [worst_port_slack $port $direction $side]
+  }
+  if {$credited($port_name,max) eq "none" && $credited($port_name,min) eq "none"} {
+    continue
+  }
+  set buffers [get_pins -of_objects [get_nets $port_name]]
+  if {[llength $buffers] != 1} {
+    error "handoff: $port_name meets [llength $buffers] cell pins, not one buffer"
+  }
+}
+sta::set_crpr_enabled 0
+dict for {port_name direction} $credit_ports {
+  foreach side {max min} {
+    set uncredited($port_name,$side) [worst_port_slack [get_ports $port_name] $direction $side]
+  }
+}
+sta::set_crpr_enabled 1
+set channel [open $work_dir/$name.credit w]
+dict for {port_name direction} $credit_ports {
+  set credits {}
+  foreach side {max min} {
+    set with $credited($port_name,$side)
+    set without $uncredited($port_name,$side)
+    if {($with eq "none") != ($without eq "none")} {
+      error "handoff: $port_name has a timed path with the shared path credit and not without it ($side)"
+    }
+    lappend credits [expr {$with eq "none" ? "none" : $with - $without}]
+  }
+  # a port without a timed path has nothing to credit
+  if {$credits eq {none none}} {
+    continue
+  }
+  if {"none" in $credits} {
+    error "handoff: $port_name has a timed path on one side only"
+  }
+  puts $channel [list $port_name $direction {*}[lmap credit $credits {format %.4f $credit}]]
 }
 close $channel
 

@@ -9,7 +9,8 @@ foreach vt $vt_tags {
 foreach macro $macro_masters {
   read_lef $platform_dir/lef/$macro.lef
 }
-read_def $layout_dir/7_eco.def
+set stage [setting_from_env HANDOFF_STAGE 7_eco]
+read_def $layout_dir/$stage.def
 
 # The technology LEF gives the cuts no resistance. Sign-off extracts with the
 # platform's via resistances, so they are set here too before extraction. A
