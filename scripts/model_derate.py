@@ -96,6 +96,14 @@ class Table:
         return original[:original.index("values(") + len("values(")] + rows + ")"
 
 
+HOLD_SHARE = 1.0
+
+
+def meet(early, late):
+    """Where the early arc lies above the late one, the value both take."""
+    return early - min(HOLD_SHARE, (early - late) / 2.0)
+
+
 def reconcile(early_body, late_body, templates, where):
     """Meet the credited early and late arcs of an output where they cross.
 
@@ -103,8 +111,11 @@ def reconcile(early_body, late_body, templates, where):
     hold. Once the hold credit has raised the early arc and the setup credit
     lowered the late one, the early arc can lie above the late one (at the
     fast corner, where the clock path outside the shared part spreads less
-    than the shared part). Both then take their mean there: each check is
-    tighter than the block by half the overlap, and never looser.
+    than the shared part). Both then meet at their mean, or where the
+    overlap is more than twice HOLD_SHARE, HOLD_SHARE ps below the early arc:
+    hold, which the top closes with delay at every copy, is then tighter than
+    the block by at most HOLD_SHARE, setup by the rest of the overlap, and
+    neither check is looser.
     """
     early_tables = {found.group(1): found for found in TABLE.finditer(early_body)}
     late_tables = {found.group(1): found for found in TABLE.finditer(late_body)}
@@ -120,12 +131,12 @@ def reconcile(early_body, late_body, templates, where):
             other = late.at(row_value, column_value)
             if early.values[row][column] > other:
                 overlap = max(overlap, early.values[row][column] - other)
-                early_met[row][column] = (early.values[row][column] + other) / 2.0
+                early_met[row][column] = meet(early.values[row][column], other)
         for row, column, row_value, column_value in late.points():
             other = early.at(row_value, column_value)
             if late.values[row][column] < other:
                 overlap = max(overlap, other - late.values[row][column])
-                late_met[row][column] = (late.values[row][column] + other) / 2.0
+                late_met[row][column] = meet(other, late.values[row][column])
         early.values, late.values = early_met, late_met
         early_body = early_body.replace(early_tables[kind].group(0), early.text(early_tables[kind].group(0)), 1)
         late_body = late_body.replace(late_tables[kind].group(0), late.text(late_tables[kind].group(0)), 1)
@@ -187,7 +198,7 @@ def apply_credit(text, credit, model):
     crossed = {name: overlap for name, overlap in overlaps.items() if overlap > 0.0}
     if crossed:
         worst = max(crossed, key=crossed.get)
-        print(f"model_derate: the credited early and late arcs of {len(crossed)} outputs cross and meet at their mean, "
+        print(f"model_derate: the credited early and late arcs of {len(crossed)} outputs cross and meet, "
               f"by at most {crossed[worst]:.2f} ps ({worst})")
     return text
 
