@@ -158,3 +158,113 @@ empty-folder build of the same commit. Since then no recipe inherits the
 variable (``unexport CORE_A_PERIOD`` in the Makefile): every step that
 times a grade gets its period on its own command line, and the clock check
 gets ``CHECK_CORE_A_PERIOD``. Synthesis under make then gave 39552ef4 again.
+
+Try 2 and the power workload
+============================
+
+Try 2, a whole run of toroa_dtl_1200 before the grade's views existed,
+passed 26 checks, frozen among them (25 of 25, with the mux gate's cells
+and nets under ``except``), and failed on power, IR drop, rebuilt, goals and
+record. Sign-off's power check takes its activity only from a workload that
+clocks core_a at the signed-off period::
+
+    FAIL  power        5 of 6 items passed, 1093 s
+          fail period/core_a_clk: the workload test=workload runs core_a_clk at 0.889 ns, and the
+          mode perf signs it off at 0.8333 ns; pass the bench that period in power.workload
+    ERROR ir           0 of 1 items passed, 1093 s
+    FAIL  goals        7 of 9 items passed, 0 s
+          fail cell_area_um2: 7696.8 (at most 7696.8)
+
+The locked testbench sets core_a's phases as constants, so no plusarg moves
+it. The grade's configuration therefore reads a design description of its
+own (build/grade_bench/design.json, written by make from design.json by
+``scripts/grade_design.py``), which names the testbench derived for
+1,200 MHz (make grade-bench-derive) and core_a's period of 0.8333 ns; tb/
+is unchanged. That bench passes under sign-off's simulator (``--only
+lock,design,bench``: 16 of 16, decoder rate 101.1%, switches 13.5 and 11.1
+ns).
+
+With the derived workload, release 2.0's layout under the grade's limits
+(run B1200P, ``-D stage=7_eco --only power,ir``) draws 91.366 mW: 62.566 mW
+in the cells (internal 51.076, switching 10.075, leakage 1.416 mW, against
+48.614, 9.865 and 1.416 mW at 1,125 MHz) and 28.8 mW of SRAM power assumed
+at 1.2 GHz. The power goal was then restated as that figure plus the swaps'
+leakage and 0.02 mW for internal power, 91.39 mW, before any power figure
+of the grade was read. The area goal as first written, 7,696.84 um2, had
+rounded release 2.0's 7,696.5925 um2 down; the exact sum with the mux gate
+is 7,696.8403 um2, and try 2 read 0.0003 um2 over it. The goal is now
+7,696.841 um2.
+
+Record run G2
+=============
+
+``signoff run signoff/toroa_dtl_1200.toml --record -j 8`` on stage 8_grade
+(commit ef845b3, beside both grades' hand-off builds; 2,073 s) wrote the
+grade's 20 figures to runs/signoff.csv and met every goal::
+
+    PASS  frozen       25 of 25 items passed, 389 s
+    PASS  slack        51 of 51 items passed, 926 s
+    PASS  power        6 of 6 items passed, 941 s
+    PASS  ir           2 of 2 items passed, 1590 s
+    PASS  goals        9 of 9 items passed, 0 s
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL toroa_dtl_1200 (not signed off): 29 passed; failed: rebuilt; not applicable: antenna, levels, faults, record
+
+The rebuilt check failed because views_1200/ did not exist when the run
+started; the views were then committed from the hand-off build of the same
+database and ``--only rebuilt`` passed 7 of 7 for each grade.
+
+================================ ================ =================
+figure                           goal             G2
+================================ ================ =================
+setup slack, every mode (ps)     at least +25     +28.4
+hold slack at FF (ps)            at least +8      +9.77
+cell area (um2)                  at most 7,696.841 7,696.840
+power, workload at 1.2 GHz (mW)  at most 91.39    91.372
+IR drop, worst rail              3%               1.38%
+================================ ================ =================
+
+Against release 2.0's layout with the same workload (run B1200P) the
+swaps and the mux gate add 0.006 mW: 0.001 mW of internal power, 0.003 mW
+of switching and 0.0013 mW of leakage. The cell area grows by the mux
+gate's 0.2479 um2; the swaps keep every cell's area.
+
+The grade's own checks passed on 8_grade: cells (SLVT 4.24%, 1,901 of
+44,870), scan shift through 16 chains, four-state, chains, hold buffers
+2,292, final equivalence (EQUIVALENT, register by register), the
+testbench at 1,200 MHz, shift hold between branches (118 paths, worst
+29.7 ps) and the clock check at the specification's limits:
+
+======== ================== ================== ================ ================
+clock    insertion SS (ps)  insertion FF (ps)  skew SS (ps)     skew FF (ps)
+======== ================== ================== ================ ================
+core_clk 321.4 (low 324.5)  216.9 (low 219.3)  48.1             44.9
+cfg_clk  313.2 (low 316.4)  209.1 (low 211.5)  22.1             21.9
+fab_clk  243.5              156.3              25.2             25.3
+pix_clk  190.2              129.4              19.2             17.3
+scan_clk 325.7              219.6              66.3             60.9
+======== ================== ================== ================ ================
+
+Hand-off views and the AXI4-Lite credit
+=======================================
+
+Both hand-off sets were built with the timing models crediting the clock
+path that cfg_clk_out shares with the cfg registers (integration notes,
+section AXI4-Lite timing). The grade's shared path is longer by the mux
+gate, so its credits are larger (perf: 38.68 ps at SS and 24.40 ps at FF,
+against 31.24 and 20.06 ps for release 2.0). With the credit taken at the
+arcs' mean where an output's early arc crossed its late one, the grade's
+model check failed on s_axil_out hold::
+
+    model_table: 4 model slacks are looser than the block by more than 0.2 ps, or tighter by
+      more than 2.0 ps in s_axil_in s_axil_out (perf low):
+    perf FF s_axil_out hold: block 60.559, model 56.537
+
+The overlap reached 8.5 ps (s_axil_rvalid), so the mean left hold 3.0 to
+4.0 ps tight. The crossing arcs now meet 1 ps below the early arc where the
+overlap exceeds 2 ps: hold is at most 1 ps tighter than the block, and
+setup, whose group worst lies at other outputs, takes the rest. Both
+grades' model checks then passed (grade: AXI4-Lite within 1.4 ps tighter
+in perf and low, every other group within 0.2 ps or tighter; release
+2.0's layout: within 1.1 ps), and the base's models changed only at the
+99 AXI4-Lite pins of its perf and low views.

@@ -44,6 +44,9 @@ R2-H  ac490cb    ECO, GDS        n/a       0         n/a       2 tracks   0     
 R2-I  (trial)    ECO, GDS        n/a       0         n/a       n/a        0     n/a        ``revision_2_0.rst``
 R2-J  b03025e    sign-off        +50.6     0         +4.0      2 tracks   0     7,697      ``revision_2_0.rst``
 2.0   794ba0d    release         +50.6     0         +4.0      2 tracks   0     7,697      ``revision_2_0.rst``
+B1200 29dbe58    timing          +8.0      0         +9.7      n/a        n/a   7,697      ``grade_1200.rst``
+G1    bf5f63e    ECO, GDS        +28.4     0         +9.8      n/a        0     7,697      ``grade_1200.rst``
+G2    ef845b3    sign-off        +28.4     0         +9.8      n/a        0     7,697      ``grade_1200.rst``
 ===== ========== =============== ========= ========= ========= ========== ===== ========== =============================
 
 Bench runs that decided something have records here too.
@@ -100,6 +103,15 @@ corners loaded (sign-off +9.74 ps).
 Run 2.0 rebuilt R2-J from a clean checkout of 794ba0d and signed it off
 with the release bars beside every own check (SIGNOFF PASS, make release
 exit 0): release 2.0.
+
+Runs B1200, G1 and G2 belong to the 1,200 MHz grade, whose rows give
+sign-off's figures under the grade's constraints (core_a at 833.3 ps) on
+OpenROAD's extraction, equal to the flow's for a stage that only swaps and
+reroutes five nets. B1200 times release 2.0's layout under the grade; G1 is
+the grade's ECO stage (137 threshold swaps, the mux gate rebuilt, five nets
+rerouted with every other net held, 0 markers) with its first sign-off
+tries; G2 is the grade's record run (29 passed, goals 9 of 9; its rebuilt
+check passed once the grade's views were committed).
 
 The hand-off views of R10 and the check of their timing models against the
 block are recorded in ``handoff_views.rst``.

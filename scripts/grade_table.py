@@ -452,8 +452,10 @@ def main():
         f"(sta.tsv). The endpoint count takes each endpoint's worst setup slack at SS under {UNDER_PS:.0f} ps, ports "
         "and latches included. Mux output phases are the mux phase check's figures, run again on each column's "
         "sessions against that column's sign-off timing. Cells are counted in each column's DEF by threshold class, "
-        "taps, fill and macros aside. Power is sign-off's, on the locked testbench's activity with core_a at "
-        "1,125 MHz in every column. Skew and insertion come from the clock check's sessions. Swaps and hold buffers "
+        "taps, fill and macros aside. Power is sign-off's, on the workload's activity with core_a at the column's "
+        "period: the locked testbench at 1,125 MHz for release 2.0, the testbench derived for 1,200 MHz for the "
+        "grade (release 2.0's layout with that workload reads 91.366 mW, run B1200P in the run record). Skew and "
+        "insertion come from the clock check's sessions. Swaps and hold buffers "
         "come from the ECO stage's report, each swap checked against the DEF.",
         "",
     ]
