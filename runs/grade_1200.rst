@@ -268,3 +268,33 @@ grades' model checks then passed (grade: AXI4-Lite within 1.4 ps tighter
 in perf and low, every other group within 0.2 ps or tighter; release
 2.0's layout: within 1.1 ps), and the base's models changed only at the
 99 AXI4-Lite pins of its perf and low views.
+
+Before and after
+================
+
+runs/grade_table.rst (make grade-table) sets release 2.0 at 1,125 MHz,
+release 2.0's layout at 1,200 MHz (run B1200) and the grade (run G2) side
+by side at every mode and corner. The figures that move, and why:
+
+* Setup at SS in perf: +61.9 to +8.0 ps with the shorter period (55.6 ps
+  less period, 1.67 ps less uncertainty), then +28.4 ps from the 137 swaps
+  on the decoder's paths. Setup at FF moves by 0.1 ps and hold at FF by
+  +0.03 ps (9.74 to 9.77 ps), both on core_clk paths whose clock now comes
+  from the rebuilt gate with another slew. LOW and scan_shift do not move.
+* Endpoints under +25 ps at SS in perf: 0, 31, 0.
+* Phases at the mux output: release 2.0's OR3x4 gives 414.2 ps at 888.9 ps
+  and 386.4 ps at 833.3 ps (the same 30.2 ps between its late fall and rise
+  at SS); the grade's NOR3x2 and INVx4 give 413.7 to 419.6 ps in perf.
+* Cells by class and the SLVT share (3.95 to 4.24%): the swaps (RVT
+  37,698 to 37,686, LVT 5,397 to 5,283, SLVT 1,774 to 1,901) and the mux
+  gate (one cell more). Cell area: the mux gate's 0.2479 um2.
+* Power: 86.895 mW at 1,125 MHz against 91.372 mW for the grade, whose
+  workload runs at 1,200 MHz and whose SRAMs are assumed at 1.2 GHz (1.8
+  mW); release 2.0's layout with the same workload reads 91.366 mW (run
+  B1200P), so the ECO itself adds 0.006 mW. The macros' group rises by 3.83
+  mW: the assumed 1.8 mW and their Liberty power at the faster workload.
+  IR drop follows the power (1.34 to 1.38%).
+* Clocks: core_clk and cfg_clk insertion +10.1 ps at SS and +7.6 to +8.3 ps
+  at FF, and scan_clk's core branch with them (skew 55.3 to 66.3 ps at SS,
+  52.3 to 60.9 ps at FF), from the rebuilt mux gate; skews of the
+  functional clocks and every other clock do not move.
