@@ -352,6 +352,24 @@ takes it. Each run prints the latency and the limit that it uses. A build with
 ``--x-initial unique``, run with ``+verilator+rand+reset+2``, starts the block
 from random flop values.
 
+The 1,200 MHz grade
+-------------------
+
+The testbench clocks core_a at 1,125 MHz. The 1,200 MHz grade is measured
+by a copy that make derives from it (``make grade-bench-derive``,
+``scripts/derive_bench.py``) by anchored substitutions, each of which must
+match its count or the step stops: CORE_A_HIGH_NS and CORE_A_LOW_NS (once
+each, to 0.416 and 0.417 ns), ``? 3.556 : 1.778`` in the cfg_clk_out period
+check (twice), ``measure_switch(1'b0, 1.778`` (once) and ``offset = 1.778``
+in the register-update trials (once), each to the 1.667 ns cfg period. No
+other line changes. ``make grade-bench-selftest`` shows the step refusing a
+bench with CORE_A_HIGH_NS renamed and one with a second ``offset = 1.778``.
+``make grade-bench`` runs the workload, stall and mode-switch cases of the
+copy on the RTL and holds their figures to the grade's limits; the grade's
+sign-off runs every case of the copy. At 1,200 MHz the workload reads a
+decoder rate of 101.1% at the 100 ns fabric latency, and about 100% at
+101 ns.
+
 Clock generation
 ----------------
 
