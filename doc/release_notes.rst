@@ -2,6 +2,52 @@
 Release notes
 =============
 
+Release 2.1
+===========
+
+Release 2.1 is commit 64256c0. It hands off two speed grades of the same
+routed database: the base grade, release 2.0's layout at 1,125 MHz, and the
+1,200 MHz grade (``toroa_dtl_1200``), made from it by the scripted ECO
+stage 8_grade. Its ``make release`` on a clean checkout with an empty build
+folder rebuilt release 2.0's layout byte for byte (DEF 3982a42d, netlist
+0080fdbd) and the grade's stage, and signed off both grades side by side
+with the release bars beside every own check (4,907 s, run record Speed
+grade 1,200 MHz, section Release 2.1)::
+
+    SIGNOFF PASS toroa_dtl: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS toroa_dtl_1200: 31 passed; not applicable: antenna, levels, faults
+
+A top level that uses release 2.0 and stays at 1,125 MHz changes only the
+four perf and low Liberty views, whose AXI4-Lite arcs now credit the clock
+path that cfg_clk_out shares with the cfg registers (integration notes,
+section AXI4-Lite timing); the abstract, the scan_shift views and the pin
+order are unchanged. A top that takes the 1,200 MHz grade changes the views
+to views_1200/, its SDC, cfg_clk_out to 600 MHz in PERF and the SRAM power
+assumed at 1.2 GHz (integration notes, section 1,200 MHz grade).
+
+=============================================== ================ ==================================================
+change                                          commits          reason
+=============================================== ================ ==================================================
+constraints take the core_a period from one     29dbe58          each grade sets its period; the base rebuilds
+variable                                                         byte for byte
+1,200 MHz grade: 137 threshold swaps and a      bf5f63e, d695b63 release 2.0's layout keeps +8.0 ps at 1,200 MHz,
+balanced NOR3 and inverter mux gate                              and its OR3x4 leaves a 386.4 ps low phase
+mux-output phase check after each sign-off      bf5f63e          the zero-delay testbench cannot see the gate's
+                                                                 edges
+testbench derived for 1,200 MHz by anchored     bf5f63e, ef845b3 the grade's rates and its power workload need
+substitutions; the grade signs off with it                       core_a at 0.8333 ns; tb/ stays as locked
+AXI4-Lite models credit the shared clock path   94c114e, c2193f3 release 2.0's models read s_axil_in hold 20 ps
+                                                                 tighter than the block
+both grades signed off side by side             d695b63          make signoff and make release
+=============================================== ================ ==================================================
+
+The grade against release 2.0's layout at 1,200 MHz (runs/grade_table.rst):
+setup +8.0 to +28.4 ps at SS, hold +9.74 to +9.77 ps at FF, shortest phase
+at the mux output 386.4 to 413.7 ps, SLVT 3.95 to 4.24%, power 91.366 to
+91.372 mW with the workload at 1.2 GHz (an estimate, as the SRAM power is
+assumed), core_clk insertion 311.3 to 321.4 ps at SS and scan_clk skew
+55.3 to 66.3 ps at SS. Known limitations are in the README's open items.
+
 Release 2.0
 ===========
 

@@ -298,3 +298,28 @@ by side at every mode and corner. The figures that move, and why:
   at FF, and scan_clk's core branch with them (skew 55.3 to 66.3 ps at SS,
   52.3 to 60.9 ps at FF), from the rebuilt mux gate; skews of the
   functional clocks and every other clock do not move.
+
+Release 2.1
+===========
+
+``make release`` on a clean clone of commit 64256c0 with an empty build
+folder (4,907 s) rebuilt release 2.0's layout byte for byte (DEF 3982a42d,
+netlist 0080fdbd, synthesized netlist 39552ef4) and the grade's stage to
+the checksums of run G2 (DEF e8901997, netlist 4c4efb20), wrote both
+hand-off sets, and signed off the two grades side by side at 6 threads
+each, every own check beside them and the checks on each run's timing
+after it. make release exited 0::
+
+    SIGNOFF PASS toroa_dtl: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS toroa_dtl_1200: 31 passed; not applicable: antenna, levels, faults
+
+Both record checks passed (22 of 22 items each), the grade's against the
+figures of run G2. The own checks of both grades passed: clocks, cells,
+scan shift through 16 chains, four-state, chains, hold buffers 2,292,
+final netlist EQUIVALENT, abstracts (release 2.0's against release 1.3's,
+the grade's against release 2.0's), the timing models against the block,
+the grade's testbench at 1,200 MHz (decoder rate 101.1%), the shift hold
+between branches (147 and 118 paths, none under 8 ps) and the mux phase
+check (shortest phase 414.2 ps for release 2.0, 413.7 ps for the grade).
+CI (``.ci/run`` on a clean clone of 64256c0 with an empty HOME, niced
+beside the release) passed 10 of 10 in 698 s.

@@ -47,6 +47,7 @@ R2-J  b03025e    sign-off        +50.6     0         +4.0      2 tracks   0     
 B1200 29dbe58    timing          +8.0      0         +9.7      n/a        n/a   7,697      ``grade_1200.rst``
 G1    bf5f63e    ECO, GDS        +28.4     0         +9.8      n/a        0     7,697      ``grade_1200.rst``
 G2    ef845b3    sign-off        +28.4     0         +9.8      n/a        0     7,697      ``grade_1200.rst``
+2.1   64256c0    release         +28.4     0         +9.8      n/a        0     7,697      ``grade_1200.rst``
 ===== ========== =============== ========= ========= ========= ========== ===== ========== =============================
 
 Bench runs that decided something have records here too.
@@ -111,7 +112,11 @@ reroutes five nets. B1200 times release 2.0's layout under the grade; G1 is
 the grade's ECO stage (137 threshold swaps, the mux gate rebuilt, five nets
 rerouted with every other net held, 0 markers) with its first sign-off
 tries; G2 is the grade's record run (29 passed, goals 9 of 9; its rebuilt
-check passed once the grade's views were committed).
+check passed once the grade's views were committed). Run 2.1 rebuilt both
+layouts from a clean checkout of 64256c0 and signed off both grades with
+the release bars beside every own check (SIGNOFF PASS for toroa_dtl and
+toroa_dtl_1200, make release exit 0): release 2.1. Its row gives the
+grade's figures; the base grade's are those of row 2.0.
 
 The hand-off views of R10 and the check of their timing models against the
 block are recorded in ``handoff_views.rst``.

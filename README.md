@@ -14,6 +14,32 @@ stage, with the same abstract and pin order and timing models of its own.
 
 ![layout](runs/layout.png)
 
+## Release 2.1
+
+Release 2.1 is commit 64256c0. It hands off two speed grades of one routed
+database: the base grade, release 2.0's layout at 1,125 MHz, and the
+1,200 MHz grade, made from it by the scripted stage 8_grade (137 cells
+swapped to a faster threshold class in place, the core clock mux's output
+gate rebuilt as an SLVT NOR3 and inverter with balanced edges, five nets
+rerouted with every other net held). `make release` on a clean checkout
+with an empty build folder rebuilt both layouts to their recorded checksums
+and signed off both grades side by side with the release bars beside every
+own check (4,907 s, run record Speed grade 1,200 MHz, section Release 2.1):
+
+    SIGNOFF PASS toroa_dtl: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS toroa_dtl_1200: 31 passed; not applicable: antenna, levels, faults
+
+The timing models of both grades now credit the clock path that
+cfg_clk_out shares with the cfg registers (integration notes, section
+AXI4-Lite timing); this holds only where each copy's register master is
+clocked from its own cfg_clk_out. A top that stays at 1,125 MHz changes
+only the four perf and low Liberty views; one that takes the 1,200 MHz
+grade changes the views to views_1200/, its SDC, cfg_clk_out to 600 MHz in
+PERF and the SRAM power assumed at 1.2 GHz (integration notes, section
+1,200 MHz grade). Its sign-off runs the testbench derived for 1,200 MHz,
+since sign-off's power check needs the workload at the signed-off period;
+tb/ is unchanged.
+
 ## Release 2.0
 
 Release 2.0 is commit 794ba0d, the signed-off hand-off: revision 2.0, with
