@@ -140,12 +140,12 @@ Findings of revision 2.0
 id   severity failing case                                   fix                                             test or run
 ==== ======== ============================================== =============================================== =================================================
 V2.1 high     A plan that took scan inputs as unchecked by   The functional rounds keep repairing scan       Sign-off's hold in perf and low on the revision
-              sign-off in perf and low would drop them from  inputs, and no hold exception is added. The    (hold goal 0.008 ns).
+              sign-off in perf and low would drop them from  inputs, and no hold exception is added. The     (hold goal 0.008 ns).
               the functional rounds, but sign-off reads the  chain order and the margins are the causes
               worst hold of R10 and run E3 there (+12.2 ps   that change.
               at u_pixfifo.pix_data[16]/SI, perf, FF).
 V2.2 high     A last round on sign-off's parasitics with a   Each round's margin is the goal plus the        Margins with their measurements in the run
-              margin of only the measured difference (about  measured difference: 8.5 ps before routing,    record Revision 2.0 (section Hold margins, made
+              margin of only the measured difference (about  measured difference: 8.5 ps before routing,     record Revision 2.0 (section Hold margins, made
               0 there) repairs to about 0 ps against a +8 ps 8.6 ps in the two routed rounds.                by make hold-estimates), and the hold goal of the
               goal, and scan inputs across leaves read                                                       revision's sign-off.
               +6.4 ps by estimate without their buffers.
@@ -185,7 +185,7 @@ G2   medium   Crediting the shared clock path in the         Outputs' clock-to-o
               s_axil_in 47 to 72 ps tighter (a latency-free  state the condition for the top.
               bound), so a 2 ps bar on every group fails.
 G3   medium   At 1,200 MHz the worst setup falls to about    A swap is taken only where every hold path      Sign-off hold at FF in every mode of the grade
-              +8 ps; an LVT flop gains about 21 ps at SS but through the cell keeps the goal plus the       (hold goal 0.008 ns); the stage's report gives
+              +8 ps; an LVT flop gains about 21 ps at SS but through the cell keeps the goal plus the        (hold goal 0.008 ns); the stage's report gives
               launches about 7 ps earlier at FF, so a scan   swap's FF gain plus 0.6 ps; combinational cells the least hold slack through a swapped cell.
               link at +9.6 ps would fall to about +2.7 ps.   first; hold buffers only where nothing else
                                                              closes a path.
@@ -193,7 +193,7 @@ G4   medium   "Each substitution matched exactly once"       The bench is derive
               fails on the locked testbench, where 1.778     with the count each must match; the grade's     and a repeated anchor both refused) and make
               occurs four times, and changing only the       figures come from the derived copy's runs.      grade-bench.
               period check fails the mode-switch run.
-G5   medium   Two grades' record and release runs, with the  One build serves the baseline, the stage and   The run record's times (runs/grade_1200.rst).
+G5   medium   Two grades' record and release runs, with the  One build serves the baseline, the stage and    The run record's times (runs/grade_1200.rst).
               rebuild, baseline and CI, leave about 1.5 h of the record run; the record run signs off the
               a six-hour session for the ECO.                grade alone; the release signs off both side
                                                              by side; the grade lands listed open if it is

@@ -56,7 +56,18 @@ The mux phase check on the same parasitics failed, as finding G1 expected::
     check_mux_phase: FAIL
 
 At FF the low phase reads 402.5 ps. Of the 30.2 ps between the late fall
-and rise arrivals at SS, 27.4 ps are the OR3x4's own.
+and rise arrivals at SS, 27.4 ps are the OR3x4's own. The arrivals at the
+mux output (u_clkgen.u_coremux.u_clk_or/Y), in ps after the source edge
+that launches each, late and early:
+
+====== ====== ============== ==============
+mode   corner rise           fall
+====== ====== ============== ==============
+perf   SS     76.84, 66.32   107.04, 93.52
+perf   FF     44.47, 38.58   58.62, 51.21
+low    SS     79.19, 68.30   109.97, 96.08
+low    FF     46.17, 40.11   60.70, 53.05
+====== ====== ============== ==============
 
 Plan and goals
 ==============
@@ -121,14 +132,14 @@ lists under ``except`` with its reason::
 The mux phase check on try 1's parasitics passed with the shortest phase at
 413.7 ps (perf, FF, high phase, late arrivals):
 
-======= ===== ========== ========== ========== ==========
-mode    corner high late high early low late   low early
-======= ===== ========== ========== ========== ==========
-perf    SS    413.8      416.6      419.4      416.7
-perf    FF    413.7      415.6      419.6      417.7
-low     SS    886.1      888.9      891.6      888.9
-low     FF    885.7      887.4      892.1      890.4
-======= ===== ========== ========== ========== ==========
+==== ====== ========= ========== ======== =========
+mode corner high late high early low late low early
+==== ====== ========= ========== ======== =========
+perf SS     413.8     416.6      419.4    416.7
+perf FF     413.7     415.6      419.6    417.7
+low  SS     886.1     888.9      891.6    888.9
+low  FF     885.7     887.4      892.1    890.4
+==== ====== ========= ========== ======== =========
 
 The rebuilt gate moves the clocks behind the mux (own clock check, build
 folder checks_1200, against release 2.0's): core_clk insertion 311.3 to
@@ -214,15 +225,15 @@ The rebuilt check failed because views_1200/ did not exist when the run
 started; the views were then committed from the hand-off build of the same
 database and ``--only rebuilt`` passed 7 of 7 for each grade.
 
-================================ ================ =================
-figure                           goal             G2
-================================ ================ =================
-setup slack, every mode (ps)     at least +25     +28.4
-hold slack at FF (ps)            at least +8      +9.77
-cell area (um2)                  at most 7,696.841 7,696.840
-power, workload at 1.2 GHz (mW)  at most 91.39    91.372
-IR drop, worst rail              3%               1.38%
-================================ ================ =================
+=============================== ================= =========
+figure                          goal              G2
+=============================== ================= =========
+setup slack, every mode (ps)    at least +25      +28.4
+hold slack at FF (ps)           at least +8       +9.77
+cell area (um2)                 at most 7,696.841 7,696.840
+power, workload at 1.2 GHz (mW) at most 91.39     91.372
+IR drop, worst rail             3%                1.38%
+=============================== ================= =========
 
 Against release 2.0's layout with the same workload (run B1200P) the
 swaps and the mux gate add 0.006 mW: 0.001 mW of internal power, 0.003 mW
