@@ -5,17 +5,19 @@ module tb_dtl_pixfifo;
 
   localparam int ENTRIES = 30000;
 
-  // clocks at a random ratio
+  // clocks at a random ratio, the core clock held low while a toggling
+  // select keeps the mux closed
   real core_half;
   real pix_half;
   logic wr_clk = 1'b0;
   logic rd_clk = 1'b0;
+  bit   core_held = 1'b0;
 
   initial begin
     core_half = $urandom_range(425, 1000) / 1000.0;
     pix_half = $urandom_range(450, 4000) / 1000.0;
     #($urandom_range(0, 1000) / 1000.0);
-    forever #(core_half) wr_clk = ~wr_clk;
+    forever #(core_half) wr_clk = core_held ? 1'b0 : ~wr_clk;
   end
 
   initial begin
@@ -57,6 +59,8 @@ module tb_dtl_pixfifo;
   bit  wait_drop = 1'b0;
   int  gap = 0;
   bit  done = 1'b0;
+  bit  directed = 1'b0;
+  int  entry_limit = ENTRIES;
   logic [2:0] notice_sync = '0;
   logic [2:0] drained_sync = '0;
 
@@ -79,7 +83,7 @@ module tb_dtl_pixfifo;
       if (core_reset_cycles == 0) begin
         wr_rst <= 1'b0;
       end
-    end else if (!wr_rst && !done && $urandom_range(9999) < 2 && core_resets < 3) begin
+    end else if (!wr_rst && !done && !directed && $urandom_range(9999) < 2 && core_resets < 3) begin
       core_reset_cycles = $urandom_range(2, 40);
       core_resets++;
       wr_rst <= 1'b1;
@@ -91,7 +95,7 @@ module tb_dtl_pixfifo;
         flushing = 1'b1;
         flushes++;
       end
-    end else if (!flushing && !wait_drop && (notice_sync[2] || ($urandom_range(9999) < 3 && !done))) begin
+    end else if (!flushing && !wait_drop && (notice_sync[2] || ($urandom_range(9999) < 3 && !done && !directed))) begin
       flushing = 1'b1;
       flushes++;
     end else if (flushing && flush_req && wr_clear && drained_sync[2] && wr_cleared) begin
@@ -113,9 +117,9 @@ module tb_dtl_pixfifo;
       if (gap > 0) begin
         gap--;
         wr_valid <= 1'b0;
-      end else if (written < ENTRIES) begin
+      end else if (written < entry_limit) begin
         wr_valid <= 1'b1;
-        wr_data <= {line_left == 1, 1'($urandom), 8'(epoch), 20'(index), 32'($urandom)};
+        wr_data <= {line_left == 1, index == 0, 8'(epoch), 20'(index), 32'($urandom)};
         if ($urandom_range(99) < 3) begin
           gap = $urandom_range(1, 60);
         end
@@ -224,7 +228,7 @@ module tb_dtl_pixfifo;
       if (pix_reset_cycles == 0) begin
         rd_rst <= 1'b0;
       end
-    end else if (!rd_rst && !done && $urandom_range(9999) < 4 && pix_resets < 3) begin
+    end else if (!rd_rst && !done && !directed && $urandom_range(9999) < 4 && pix_resets < 3) begin
       pix_reset_cycles = $urandom_range(16, 40);
       pix_resets++;
       rd_rst <= 1'b1;
@@ -248,6 +252,82 @@ module tb_dtl_pixfifo;
     flush_pipe = {flush_pipe[0], flush_req};
   end
 
+  // after a pix reset with the core clock held, nothing may be offered before
+  // the new frame's first transfer
+  bit      watch_restart = 1'b0;
+  int      restart_epoch;
+  realtime restart_at;
+  int      old_offers = 0;
+  int      restarts_checked = 0;
+  bit      offer_reported = 1'b0;
+  int      entries_at_reset = 0;
+
+  always @(posedge rd_clk) begin
+    if (watch_restart && !rd_rst && pix_valid) begin
+      if ((pix_data[59:52] == restart_epoch || !pix_sof || pix_data[51:32] != 0) && !offer_reported) begin
+        errors++;
+        old_offers++;
+        offer_reported = !pix_ready;
+        $error("offered %0.1f ns after the pix reset, before the new frame: epoch %0d index %0d sof %0b eol %0b (flush request %0s)",
+               $realtime - restart_at, pix_data[59:52], pix_data[51:32], pix_sof, pix_eol,
+               flush_pipe[1] ? "seen" : "not yet seen");
+      end
+      if (pix_ready) begin
+        offer_reported = 1'b0;
+      end
+      if (pix_ready && pix_data[59:52] != restart_epoch) begin
+        watch_restart = 1'b0;
+        restarts_checked++;
+      end
+    end
+  end
+
+  task automatic pix_reset_core_held();
+    int start;
+    realtime timeout;
+
+    // traffic in mid-line, then a sink stall so that the FIFO holds entries
+    entry_limit = written + 600;
+    done = 1'b0;
+    start = received;
+    wait (received > start + 40 + $urandom_range(0, 40));
+    @(posedge rd_clk);
+    stall = 40;
+    while (read_epoch != epoch || index - read_index < 4) begin
+      @(posedge rd_clk);
+      if (stall < 20) begin
+        stall = 40;
+      end
+    end
+
+    // core clock held off, then a pix reset of 16 cycles
+    core_held = 1'b1;
+    repeat ($urandom_range(2, 8)) @(posedge rd_clk);
+    if (read_epoch != epoch || index - read_index < 2) begin
+      errors++;
+      $error("pix reset trial without entries in the FIFO: %0d written, next read %0d", index, read_index);
+    end
+    entries_at_reset += index - read_index;
+    rd_rst <= 1'b1;
+    repeat (16) @(posedge rd_clk);
+    restart_epoch = epoch;
+    rd_rst <= 1'b0;
+    @(posedge rd_clk);
+    restart_at = $realtime;
+    watch_restart = 1'b1;
+    #($urandom_range(30, 200));
+    core_held = 1'b0;
+
+    timeout = $realtime + 5000;
+    wait (!watch_restart || $realtime > timeout);
+    if (watch_restart) begin
+      errors++;
+      $error("no transfer of the new frame within 5 us of the core clock's return");
+      watch_restart = 1'b0;
+    end
+    wait (done);
+  endtask
+
   initial begin
     repeat (4) @(posedge wr_clk);
     repeat (20) @(posedge rd_clk);
@@ -263,7 +343,22 @@ module tb_dtl_pixfifo;
         $error("timeout: written %0d received %0d, epoch %0d", written, received, epoch);
       end
     join_any
+
+    directed = 1'b1;
+    for (int trial = 0; trial < 6; trial++) begin
+      pix_reset_core_held();
+    end
+    fork
+      wait (done && !flushing && (index == 0 || (read_epoch == epoch && read_index == index)));
+      begin
+        #200000;
+        errors++;
+        $error("timeout after the pix resets with the core clock held");
+      end
+    join_any
     #100;
+    $display("pixfifo: %0d restarts after a pix reset with the core clock held, %0d entries unread at the resets, %0d old transfers offered",
+             restarts_checked, entries_at_reset, old_offers);
     $display("pixfifo: core %0.3f ns pix %0.3f ns, %0d written, %0d received, %0d flushes, %0d core and %0d pix resets, %0d waits held in a flush, %0d underflows, %0d errors",
              2 * core_half, 2 * pix_half, written, received, flushes, core_resets, pix_resets, flush_holds, underflows, errors);
     if (errors != 0) begin

@@ -111,7 +111,7 @@ module tb_clkgen;
     end
   end
 
-  // cfg gate: one pulse in two outside reset, every pulse in reset
+  // cfg gate: one pulse in every two core pulses, in a core reset too
   int core_since_cfg = 0;
   logic rst_at_edge;
 
@@ -119,16 +119,14 @@ module tb_clkgen;
     rst_at_edge = core_rst;
     #0.01;
     if (checking && !scan_mode && $realtime - last_select_change > settle) begin
-      if (cfg_clk !== 1'b1 && rst_at_edge) begin
-        $error("cfg_clk missed a core pulse in reset at %0t", $realtime);
+      if (cfg_clk === 1'b1 && core_since_cfg != 1) begin
+        $error("cfg_clk pulse after %0d core pulses at %0t%s", core_since_cfg + 1, $realtime,
+               rst_at_edge ? " in core reset" : "");
         errors++;
       end
-      if (cfg_clk === 1'b1 && !rst_at_edge && core_since_cfg != 1) begin
-        $error("cfg_clk pulse after %0d core pulses at %0t", core_since_cfg + 1, $realtime);
-        errors++;
-      end
-      if (cfg_clk !== 1'b1 && !rst_at_edge && core_since_cfg != 0) begin
-        $error("cfg_clk missing after %0d core pulses at %0t", core_since_cfg + 1, $realtime);
+      if (cfg_clk !== 1'b1 && core_since_cfg != 0) begin
+        $error("cfg_clk missing after %0d core pulses at %0t%s", core_since_cfg + 1, $realtime,
+               rst_at_edge ? " in core reset" : "");
         errors++;
       end
     end
@@ -139,6 +137,74 @@ module tb_clkgen;
     end
     if (cfg_clk_out !== cfg_clk) begin
       $error("cfg_clk_out differs from cfg_clk");
+      errors++;
+    end
+  end
+
+  // the cfg registers must see every core reset that outlasts a switch
+  int      cfg_pulses_in_reset = 0;
+  realtime core_rst_rise = 0;
+
+  always @(posedge cfg_clk) begin
+    if (core_rst === 1'b1) begin
+      cfg_pulses_in_reset++;
+    end
+  end
+
+  always @(posedge core_rst) begin
+    core_rst_rise = $realtime;
+    cfg_pulses_in_reset = 0;
+  end
+
+  always @(negedge core_rst) begin
+    if (checking && !scan_mode && $realtime - core_rst_rise >= settle + 20.0 && cfg_pulses_in_reset < 3) begin
+      $error("only %0d cfg_clk pulses in the core reset ending at %0.3f ns", cfg_pulses_in_reset, $realtime);
+      errors++;
+    end
+  end
+
+  // cfg_clk_out at the pin: rises with every second core_clk rise, falls with
+  // the next core_clk fall, and away from switches runs at half the source
+  realtime last_core_rise = -1;
+  realtime last_core_fall = -1;
+  realtime last_cfg_out_rise = -1;
+  realtime cfg_out_period;
+  realtime cfg_out_expected;
+  int      cfg_out_periods = 0;
+  int      cfg_out_periods_in_reset = 0;
+
+  always @(posedge core_clk) last_core_rise = $realtime;
+  always @(negedge core_clk) last_core_fall = $realtime;
+
+  always @(posedge cfg_clk_out) begin
+    #0.001;
+    if (checking && !scan_mode) begin
+      if ($realtime - 0.001 - last_core_rise > 0.0005) begin
+        $error("cfg_clk_out rise at %0.3f ns without a core_clk rise", $realtime - 0.001);
+        errors++;
+      end
+      cfg_out_period = $realtime - 0.001 - last_cfg_out_rise;
+      cfg_out_expected = expect_b ? 4 * half_b : 4 * half_a;
+      if ($realtime - last_select_change > settle && last_cfg_out_rise >= 0) begin
+        cfg_out_periods++;
+        if (core_rst === 1'b1) begin
+          cfg_out_periods_in_reset++;
+        end
+        if (cfg_out_period < cfg_out_expected - 0.005 || cfg_out_period > cfg_out_expected + 0.005) begin
+          $error("cfg_clk_out period %0.3f ns at %0.3f ns, expected %0.3f ns (%s%s)", cfg_out_period,
+                 $realtime - 0.001, cfg_out_expected, expect_b ? "core_b" : "core_a",
+                 core_rst === 1'b1 ? ", core reset" : "");
+          errors++;
+        end
+      end
+    end
+    last_cfg_out_rise = $realtime - 0.001;
+  end
+
+  always @(negedge cfg_clk_out) begin
+    #0.001;
+    if (checking && !scan_mode && $realtime - 0.001 - last_core_fall > 0.0005) begin
+      $error("cfg_clk_out fall at %0.3f ns without a core_clk fall", $realtime - 0.001);
       errors++;
     end
   end
@@ -204,6 +270,29 @@ module tb_clkgen;
     #50;
   endtask
 
+  // core resets of at least the minimum length in PERF and in LOW
+  task automatic core_resets_in_mode(input logic select);
+    int periods_start;
+    int reset_start;
+    core_clk_sel = select;
+    #(settle * 2);
+    $display("core resets in %s from %0.3f ns", select ? "LOW" : "PERF", $realtime);
+    periods_start = cfg_out_periods;
+    reset_start = cfg_out_periods_in_reset;
+    repeat (4) begin
+      wait_ns(40, 80);
+      core_rst_n = 1'b0;
+      #(settle + $urandom_range(70000, 130000) * 0.001);
+      core_rst_n = 1'b1;
+      #(settle * 2);
+    end
+    if (cfg_out_periods_in_reset - reset_start < 20 || cfg_out_periods - periods_start < 40) begin
+      $error("%s core resets: only %0d cfg_clk_out periods checked, %0d in reset", select ? "LOW" : "PERF",
+             cfg_out_periods - periods_start, cfg_out_periods_in_reset - reset_start);
+      errors++;
+    end
+  endtask
+
   initial begin
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
@@ -255,6 +344,9 @@ module tb_clkgen;
     core_rst_n = 1'b1;
     #(settle * 2);
 
+    core_resets_in_mode(1'b0);
+    core_resets_in_mode(1'b1);
+
     scan_check();
 
     repeat (6) begin
@@ -264,6 +356,8 @@ module tb_clkgen;
     end
     #40;
 
+    $display("cfg_clk_out: %0d periods checked, %0d of them in core resets", cfg_out_periods,
+             cfg_out_periods_in_reset);
     if (core_rises < 1000) begin
       $error("only %0d core_clk pulses", core_rises);
       errors++;

@@ -43,7 +43,46 @@ module tb_regs;
 
   dtl_regs dut (.*);
 
-  always #0.8889 clk = ~clk;
+  // cfg_clk at the PERF or LOW rate, held low while the core clock is off
+  realtime cfg_half = 0.8889;
+  bit      cfg_stopped = 1'b0;
+
+  always begin
+    #(cfg_half);
+    if (clk || !cfg_stopped) begin
+      clk = ~clk;
+    end
+  end
+
+  // event sources in the fab and pix domains, one-cycle pulses that flip the
+  // domain's toggle as the block does
+  logic    fab_clk = 1'b0;
+  logic    pix_clk = 1'b0;
+  realtime pix_half = 1.3889;
+  logic    read_error_event = 1'b0;
+  logic    underflow_event = 1'b0;
+
+  initial begin
+    #0.13;
+    forever #0.5 fab_clk = ~fab_clk;
+  end
+
+  initial begin
+    #0.29;
+    forever #(pix_half) pix_clk = ~pix_clk;
+  end
+
+  always @(posedge fab_clk) begin
+    if (read_error_event) begin
+      read_error_toggle <= ~read_error_toggle;
+    end
+  end
+
+  always @(posedge pix_clk) begin
+    if (underflow_event) begin
+      underflow_toggle <= ~underflow_toggle;
+    end
+  end
 
   int errors = 0;
   int seed = 1;
@@ -258,6 +297,50 @@ module tb_regs;
     finish_request();
   endtask
 
+  // events, a second one gap cycles after the first when gap is above 0
+  task automatic read_error_events(input int gap = 0);
+    @(negedge fab_clk);
+    read_error_event = 1'b1;
+    for (int cycle = 1; cycle <= gap; cycle++) begin
+      @(negedge fab_clk);
+      read_error_event = (cycle == gap);
+    end
+    @(negedge fab_clk);
+    read_error_event = 1'b0;
+  endtask
+
+  task automatic underflow_events(input int gap = 0);
+    @(negedge pix_clk);
+    underflow_event = 1'b1;
+    for (int cycle = 1; cycle <= gap; cycle++) begin
+      @(negedge pix_clk);
+      underflow_event = (cycle == gap);
+    end
+    @(negedge pix_clk);
+    underflow_event = 1'b0;
+  endtask
+
+  // cfg_clk edges seen by each event, to tell pairs that no edge separates
+  int cfg_edges = 0;
+  int read_error_edges[$];
+  int underflow_edges[$];
+
+  always @(posedge clk) begin
+    cfg_edges++;
+  end
+
+  always @(posedge fab_clk) begin
+    if (read_error_event) begin
+      read_error_edges.push_back(cfg_edges);
+    end
+  end
+
+  always @(posedge pix_clk) begin
+    if (underflow_event) begin
+      underflow_edges.push_back(cfg_edges);
+    end
+  end
+
   // tests
   task automatic test_reset_values();
     expect_read(12'h000, 32'h5444_0001, "reset ID");
@@ -448,14 +531,14 @@ module tb_regs;
 
     // toggles in both directions set their bits
     write_word(12'h00c, 32'h0000_0100);
-    underflow_toggle = ~underflow_toggle;
+    underflow_events();
     step(10);
     expect_read(12'h008, 32'h0000_0102, "UNDERFLOW");
     if (!irq) begin
       $error("irq low with UNDERFLOW enabled");
       errors++;
     end
-    read_error_toggle = ~read_error_toggle;
+    read_error_events();
     step(10);
     expect_read(12'h008, 32'h0000_0302, "READ_ERROR");
 
@@ -480,8 +563,10 @@ module tb_regs;
       $error("irq high after W1C");
       errors++;
     end
-    underflow_toggle = ~underflow_toggle;
-    read_error_toggle = ~read_error_toggle;
+    fork
+      underflow_events();
+      read_error_events();
+    join
     step(10);
     expect_read(12'h008, 32'h0000_0302, "both toggles back");
     write_word(12'h008, 32'h0000_0300);
@@ -501,12 +586,117 @@ module tb_regs;
     flushing = 1'b1;
     step(2);
     expect_read(12'h008, 32'h0000_0006, "FLUSHING");
-    underflow_toggle = ~underflow_toggle;
-    read_error_toggle = ~read_error_toggle;
+    fork
+      underflow_events();
+      read_error_events();
+    join
     step(10);
     flushing = 1'b0;
     step(2);
     expect_read(12'h008, 32'h0000_0002, "no events from a flush");
+    write_word(12'h00c, 32'h0);
+  endtask
+
+  // each event pair must leave its bit set, with irq enabled
+  task automatic expect_events(input logic [1:0] bits, input string label);
+    logic [31:0] data;
+    step();
+    read_word(12'h008, data);
+    if (data[9:8] !== bits) begin
+      $error("%s: STATUS 0x%08x, UNDERFLOW %b READ_ERROR %b, expected %b %b", label, data, data[8], data[9],
+             bits[0], bits[1]);
+      errors++;
+    end
+    if (irq !== 1'b1) begin
+      $error("%s: irq low", label);
+      errors++;
+    end
+    write_word(12'h008, {22'd0, bits, 8'd0});
+    if (irq !== 1'b0) begin
+      $error("%s: irq high after W1C", label);
+      errors++;
+    end
+  endtask
+
+  task automatic test_event_pairs();
+    int gap;
+    int pairs_inside = 0;
+    int edges_before;
+    write_word(12'h008, 32'h0000_0700);
+    write_word(12'h00c, 32'h0000_0300);
+
+    // LOW, cfg_clk at 281 MHz: read errors 1 or 2 fab_clk cycles apart
+    cfg_half = 1.7778;
+    step(4);
+    for (int trial = 0; trial < 8; trial++) begin
+      gap = 1 + trial % 2;
+      read_error_edges.delete();
+      @(posedge clk);
+      #($urandom_range(0, 1000) * 0.001);
+      read_error_events(gap);
+      if (read_error_edges.size() == 2 && read_error_edges[0] == read_error_edges[1]) begin
+        pairs_inside++;
+      end
+      #300;
+      expect_events(2'b10, $sformatf("LOW, two READ_ERROR events %0d ns apart", gap));
+    end
+
+    // underflows 2 or 3 cycles apart on a 0.6 ns pix_clk
+    pix_half = 0.3;
+    #10;
+    for (int trial = 0; trial < 8; trial++) begin
+      gap = 2 + trial % 2;
+      underflow_edges.delete();
+      @(posedge clk);
+      #($urandom_range(0, 1000) * 0.001);
+      underflow_events(gap);
+      if (underflow_edges.size() == 2 && underflow_edges[0] == underflow_edges[1]) begin
+        pairs_inside++;
+      end
+      #300;
+      expect_events(2'b01, $sformatf("LOW, two UNDERFLOW events %0.1f ns apart", gap * 2 * pix_half));
+    end
+    pix_half = 1.3889;
+    #10;
+    $display("event pairs inside one cfg_clk period: %0d of 16", pairs_inside);
+    if (pairs_inside < 8) begin
+      $error("only %0d of 16 event pairs fell inside one cfg_clk period", pairs_inside);
+      errors++;
+    end
+
+    // two of each while the core clock, and so cfg_clk, is held off
+    for (int trial = 0; trial < 4; trial++) begin
+      cfg_half = trial % 2 ? 1.7778 : 0.8889;
+      step(4);
+      cfg_stopped = 1'b1;
+      #($urandom_range(4, 12));
+      edges_before = cfg_edges;
+      fork
+        begin
+          read_error_events();
+          #($urandom_range(10, 30));
+          read_error_events();
+        end
+        begin
+          #($urandom_range(0, 10));
+          underflow_events();
+          #($urandom_range(5, 20));
+          underflow_events();
+        end
+      join
+      #($urandom_range(5, 40));
+      if (cfg_edges != edges_before) begin
+        $error("cfg_clk ran while held off");
+        errors++;
+      end
+      cfg_stopped = 1'b0;
+      #500;
+      expect_events(2'b11, $sformatf("%s, two READ_ERROR and two UNDERFLOW events with cfg_clk stopped",
+                                     trial % 2 ? "LOW" : "PERF"));
+    end
+
+    cfg_half = 0.8889;
+    step(4);
     write_word(12'h00c, 32'h0);
   endtask
 
@@ -723,6 +913,7 @@ module tb_regs;
     test_read_write();
     test_commit();
     test_events();
+    test_event_pairs();
     test_same_cycle();
     test_update_race();
     test_back_pressure();

@@ -426,6 +426,62 @@ module tb_fetch;
     end
   endtask
 
+  // QoS rule on every read raised in the QoS phases. Admission is not visible
+  // at the ports, so the lines ahead come from the walker's own band and
+  // release counts, and a rule applies only when they held for four cycles.
+  bit         qos_strict = 1'b0;
+  int         ahead_history[5];
+  int         frame_taken = -1;
+  logic       cfg_req_seen = 1'b0;
+  int         qos_rule_urgent = 0;
+  int         qos_rule_normal = 0;
+  int         reads_after_next_set = 0;
+  longint     stall_end_cycle = -100;
+  int         reads_after_stall = 0;
+  int         tiles_raised = 0;
+
+  always @(negedge fab_clk) begin
+    for (int i = 4; i > 0; i--) begin
+      ahead_history[i] = ahead_history[i-1];
+    end
+    ahead_history[0] = 8'({u_fetch.admit_band, 2'b00} - u_fetch.released);
+    if (cfg_req_seen && !cfg_req && !fab_rst) begin
+      frame_taken = frames_given - 1;
+    end
+    cfg_req_seen = cfg_req;
+  end
+
+  task automatic check_qos_rule(int frame);
+    frame_t f;
+    bit below;
+    bit above;
+    string when;
+    f = frame_log[frame];
+    below = 1'b1;
+    above = 1'b1;
+    for (int i = 1; i <= 4; i++) begin
+      if (ahead_history[i] < f.qos_lines) begin
+        above = 1'b0;
+      end else begin
+        below = 1'b0;
+      end
+    end
+    when = (frame < frame_taken) ? $sformatf(" after frame %0d's set was taken", frame_taken) : "";
+    if (frame < frame_taken) reads_after_next_set++;
+    if (fab_cycle - stall_end_cycle < 8) reads_after_stall++;
+    if (below) begin
+      qos_rule_urgent++;
+      check(arqos == 4'(f.qos_urgent),
+            $sformatf("read %h of frame %0d raised with %0d lines ahead (QOS_LINES %0d)%s carries ARQOS %0d, not QOS_URGENT %0d",
+                      araddr, frame, ahead_history[1], f.qos_lines, when, arqos, f.qos_urgent));
+    end else if (above) begin
+      qos_rule_normal++;
+      check(arqos == 4'(f.qos_normal),
+            $sformatf("read %h of frame %0d raised with %0d lines ahead (QOS_LINES %0d)%s carries ARQOS %0d, not QOS_NORMAL %0d",
+                      araddr, frame, ahead_history[1], f.qos_lines, when, arqos, f.qos_normal));
+    end
+  endtask
+
   always @(posedge fab_clk) begin
     header_t head;
     tile_t tile;
@@ -459,6 +515,7 @@ module tb_fetch;
             end
             if (headers_raised - pages_done > max_lookahead) max_lookahead = headers_raised - pages_done;
             check_qos(head.frame, head.band);
+            if (qos_strict) check_qos_rule(head.frame);
             ar_is_header = 1'b1;
             ar_page = head.page;
           end else if ((expect_tiles.size() != 0) && (araddr == expect_tiles[0].address)) begin
@@ -470,6 +527,8 @@ module tb_fetch;
             check(header_returned.exists(tile.page), $sformatf("tile %h read before its page header returned", araddr));
             if (tile.page_end) pages_done++;
             check_qos(tile.frame, tile.band);
+            if (qos_strict) check_qos_rule(tile.frame);
+            tiles_raised++;
             ar_is_header = 1'b0;
             ar_page = tile.page;
           end else begin
@@ -734,8 +793,20 @@ module tb_fetch;
     return f;
   endfunction
 
+  function automatic int reads_left(int frame);
+    int count = 0;
+    foreach (expect_tiles[i]) if (expect_tiles[i].frame == frame) count++;
+    foreach (expect_headers[i]) if (expect_headers[i].frame == frame) count++;
+    return count;
+  endfunction
+
   initial begin
     int admission_start;
+    int timeout;
+    int first_frame;
+    int tiles_at_admission;
+    frame_t qos_frame;
+    frame_t next_frame;
 
     // every rotation and mirror, then wider and taller surfaces
     for (int rotation = 0; rotation < 4; rotation++) begin
@@ -833,6 +904,82 @@ module tb_fetch;
     check(flush_with_arvalid > 0, "no flush met a raised ARVALID");
     check(flush_with_outstanding > 0, "no flush met outstanding bursts");
 
+    // reads wait in the request queue through an ARREADY stall while the
+    // reader drains the lines ahead below QOS_LINES
+    $display("%0t: %s", $time, "QoS after a stall");
+    latency_min = 4;
+    latency_max = 8;
+    release_gap = 100;
+    qos_strict = 1'b1;
+    qos_frame = make_frame(4, 2, 1, 0, 48);
+    qos_frame.qos_lines = 11;
+    qos_frame.qos_normal = 8;
+    qos_frame.qos_urgent = 2;
+    frames.push_back(qos_frame);
+    wait_given();
+    for (int trial = 0; trial < 6; trial++) begin
+      timeout = 0;
+      do begin
+        @(negedge fab_clk);
+        timeout++;
+      end while (!(ahead_history[0] >= 11 && ahead_history[1] < 11) && timeout < 20000);
+      tiles_at_admission = tiles_raised;
+      do begin
+        @(negedge fab_clk);
+        timeout++;
+      end while (tiles_raised == tiles_at_admission && timeout < 20000);
+      arready_hold_low = 1'b1;
+      do begin
+        @(negedge fab_clk);
+        timeout++;
+      end while (ahead_history[0] > 8 && timeout < 40000);
+      fab_cycles(20);
+      check(timeout < 40000, "no admission or release for the QoS stall");
+      arready_percent = 100;
+      arready_hold_low = 1'b0;
+      stall_end_cycle = fab_cycle;
+      fab_cycles(60);
+      arready_percent = 70;
+    end
+    wait_idle();
+    check(reads_after_stall >= 18, $sformatf("only %0d reads raised in the first cycles after the QoS stalls", reads_after_stall));
+
+    // the last reads of a frame wait in the queue while the walker takes the
+    // next frame's set, whose QoS fields differ
+    $display("%0t: %s", $time, "QoS across a set change");
+    release_gap = 3;
+    for (int trial = 0; trial < 2; trial++) begin
+      qos_frame = make_frame(2, 2, 1, 0, 48);
+      next_frame = make_frame(2, 2, 3, 1, 48);
+      qos_frame.qos_normal = 1;
+      qos_frame.qos_urgent = 3;
+      qos_frame.qos_lines = trial ? 0 : 15;
+      next_frame.qos_normal = 9;
+      next_frame.qos_urgent = 12;
+      next_frame.qos_lines = trial ? 15 : 0;
+      first_frame = frames_given;
+      frames.push_back(qos_frame);
+      frames.push_back(next_frame);
+      timeout = 0;
+      do begin
+        @(negedge fab_clk);
+        timeout++;
+      end while (!(frames_given > first_frame && reads_left(first_frame) <= 4) && timeout < 100000);
+      arready_hold_low = 1'b1;
+      do begin
+        @(negedge fab_clk);
+        timeout++;
+      end while (frame_taken <= first_frame && timeout < 100000);
+      check(timeout < 100000, "the next frame's set was not taken during the stall");
+      fab_cycles(10);
+      arready_hold_low = 1'b0;
+      wait_given();
+      wait_idle();
+    end
+    check(reads_after_next_set >= 2, $sformatf("only %0d reads raised after the next frame's set was taken",
+                                               reads_after_next_set));
+    qos_strict = 1'b0;
+
     // fab reset in mid traffic
     $display("%0t: %s", $time, "fab reset");
     latency_min = 4;
@@ -863,6 +1010,8 @@ module tb_fetch;
              max_lookahead, max_outstanding_seen, limit_reached, admission_waits);
     $display("tb_fetch: %0d error bursts, QoS checked %0d urgent %0d normal, flushes with ARVALID %0d",
              error_bursts, qos_urgent_checked, qos_normal_checked, flush_with_arvalid);
+    $display("tb_fetch: QoS rule held to %0d urgent and %0d normal reads, %0d raised just after a stall, %0d after the next set",
+             qos_rule_urgent, qos_rule_normal, reads_after_stall, reads_after_next_set);
     $display("tb_fetch: %0d passed, %0d failed", checks - errors, errors);
     if (errors != 0) begin
       $fatal(1, "tb_fetch failed");
