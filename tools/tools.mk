@@ -58,8 +58,9 @@ elab-check:
 	done < $(BUILD)/elab/codes.tmp; rm -f $(BUILD)/elab/codes.tmp; exit $$status
 
 # clock generation bench
-# The mux flops have no reset and recover from any start, so they start from
-# random two-state values; from x in four states the token would never resolve.
+# The mux flops and the cfg phase have no reset and recover from any start,
+# so they start from random two-state values; from x in four states the token
+# would never resolve.
 CELL_MODELS := $(foreach group,AO SIMPLE INVBUF,$(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_$(group)_RVT_TT_201020.v)
 CLKGEN_FILES := tests/unit/ctrl/ICGx1_ASAP7_75t_R.sv $(CELL_MODELS) rtl/dtl_sync.sv rtl/dtl_icg.sv rtl/dtl_clkmux.sv \
   rtl/dtl_rst_sync.sv rtl/dtl_coremux.sv rtl/dtl_clkgen.sv tests/clkgen/dtl_clkgen_tb.sv
@@ -70,7 +71,7 @@ clkgen-test:
 	@status=0; for seed in $(CLKGEN_SEEDS); do \
 	  timeout 600 $(POPPY) sim $(CLKGEN_FILES) --top dtl_clkgen_tb --seed $$seed +seed=$$seed \
 	    --two-state=random:$$seed --two-state-module dtl_coremux --two-state-module dtl_sync \
-	    > $(BUILD)/clkgen/seed$$seed.log 2>&1; \
+	    --two-state-module dtl_clkgen > $(BUILD)/clkgen/seed$$seed.log 2>&1; \
 	  code=$$?; \
 	  if [ $$code -eq 0 ] && tail -1 $(BUILD)/clkgen/seed$$seed.log | grep -qx "BENCH PASS"; then echo "seed $$seed: BENCH PASS"; \
 	  else echo "seed $$seed: failed (exit $$code), see $(BUILD)/clkgen/seed$$seed.log"; grep -m3 "BENCH FAIL" $(BUILD)/clkgen/seed$$seed.log; status=1; fi; \

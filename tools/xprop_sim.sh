@@ -3,9 +3,10 @@ set -u
 cd "$(dirname "$0")/.."
 project=$PWD
 
-# --clkgen-known starts the core mux's token and enable registers low. They
-# have no reset by design and recover from any two-state start, but from x
-# their token never resolves, so the check of every other register runs so.
+# --clkgen-known starts the core mux's token and enable registers and the cfg
+# clock's phase register low. They have no reset by design and recover from
+# any two-state start, but from x the token never resolves and the phase never
+# becomes known, so the check of every other register runs so.
 powerup=0
 if [ "${1:-}" = "--clkgen-known" ]; then
   powerup=1
@@ -41,14 +42,14 @@ case $kind in
     sources=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "${XPROP_DESIGN:-design.json}")
     sources=$(for file in $sources; do echo -n "$project/$file "; done)
     options=(--timescale 1ns/1ps -v)
-    clkgen_registers=u_clkgen.u_coremux.token_a,u_clkgen.u_coremux.token_b,u_clkgen.u_coremux.enable_a,u_clkgen.u_coremux.enable_b
+    clkgen_registers=u_clkgen.u_coremux.token_a,u_clkgen.u_coremux.token_b,u_clkgen.u_coremux.enable_a,u_clkgen.u_coremux.enable_b,u_clkgen.cfg_phase
     clkgen_source=rtl
     ;;
   netlist)
     sources=$(realpath "$1")
     out=$(realpath -m "$2")
     options=(-nospecify)
-    clkgen_registers='u_clkgen\.u_coremux\.(token|enable)_[ab]\$'
+    clkgen_registers='u_clkgen\.(u_coremux\.(token|enable)_[ab]|cfg_phase)\$'
     clkgen_source=$sources
     ;;
   *)
