@@ -7,6 +7,7 @@
     "rtl/dtl_rst_sync.sv",
     "rtl/dtl_coremux.sv",
     "rtl/dtl_clkgen.sv",
+    "rtl/dtl_event_send.sv",
     "rtl/dtl_gray_pointer.sv",
     "rtl/dtl_gray_decode.sv",
     "rtl/dtl_fifo_ram.sv",

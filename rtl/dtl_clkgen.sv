@@ -33,19 +33,17 @@ module dtl_clkgen (
     .clk_out   (core_clk)
   );
 
-  // cfg clock, every second core pulse
+  // The cfg phase runs through a core reset, so that cfg_clk_out keeps its
+  // divided waveform and the cfg registers see the reset on every second
+  // core edge. It has no reset, like the core mux tokens, and any start is
+  // a valid phase.
   always_ff @(posedge core_clk) begin
-    if (core_rst) begin
-      cfg_phase <= 1'b0;
-    end else begin
-      cfg_phase <= ~cfg_phase;
-    end
+    cfg_phase <= ~cfg_phase;
   end
 
-  // The gate stays open through a core reset so that the cfg registers see it.
   dtl_icg u_cfg_gate (
     .clk     (core_clk),
-    .en      (cfg_phase | core_rst),
+    .en      (cfg_phase),
     .test_en (scan_mode),
     .gclk    (cfg_clk)
   );

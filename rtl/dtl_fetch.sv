@@ -52,7 +52,7 @@ module dtl_fetch (
   output logic         fab_notice,
   output logic         fab_drained,
 
-  output logic         read_error_toggle
+  output logic         read_error
 );
 
   typedef enum logic [1:0] {
@@ -92,8 +92,9 @@ module dtl_fetch (
   logic        admit_ok;
   logic        admit_first;
   logic        admit_walk;
-  logic [7:0]  lines_ahead;
-  logic        urgent;
+  logic [5:0]  admit_band_next;
+  logic [7:0]  released_next;
+  logic [7:0]  lines_ahead_next;
   logic        start;
 
   logic        page_valid;
@@ -129,14 +130,14 @@ module dtl_fetch (
   logic [15:0] issue_index;
   logic [4:0]  issue_slot;
   logic [1:0]  issue_len;
-  logic [3:0]  issue_qos;
+  logic [11:0] issue_qos;
   logic [35:0] header_line;
   logic [28:0] tile_page;
   logic [39:4] issue_addr;
 
   logic [39:4] queue_addr  [4];
   logic [1:0]  queue_len   [4];
-  logic [3:0]  queue_qos   [4];
+  logic [11:0] queue_qos   [4];
   logic [3:0]  queue_cache [4];
   logic [2:0]  queue_prot  [4];
   logic [1:0]  queue_write;
@@ -151,6 +152,9 @@ module dtl_fetch (
   logic [5:0]  accepted_added;
   logic        ar_accept;
   logic        ar_raised;
+  logic [3:0]  queue_lines_next [4];
+  logic [3:0]  queue_urgent;
+  logic [11:0] ar_qos_set;
   logic [39:4] ar_line;
   logic [1:0]  ar_len;
 
@@ -195,12 +199,10 @@ module dtl_fetch (
     .bin  (release_count)
   );
 
+  assign released_next = rst ? '0 : release_count;
+
   always_ff @(posedge clk) begin
-    if (rst) begin
-      released <= '0;
-    end else begin
-      released <= release_count;
-    end
+    released <= released_next;
   end
 
   // reset notice and drop
@@ -301,23 +303,13 @@ module dtl_fetch (
   assign admit_ok     = !admit_margin[7];
   assign admit_first  = (state == IDLE) && !drop && admit_ok;
 
-  always_ff @(posedge clk) begin
-    if (rst || drop) begin
-      admit_band <= '0;
-    end else if (admit_first || admit_walk) begin
-      admit_band <= admit_band + 6'd1;
-    end
-  end
-
-  assign lines_ahead = {admit_band, 2'b00} - released;
+  assign admit_band_next = (rst || drop) ? '0 : admit_band + 6'(admit_first || admit_walk);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      urgent <= 1'b1;
-    end else begin
-      urgent <= lines_ahead < {4'd0, qos_lines};
-    end
+    admit_band <= admit_band_next;
   end
+
+  assign lines_ahead_next = {admit_band_next, 2'b00} - released_next;
 
   // walkers
   dtl_fetch_pages u_pages (
@@ -423,7 +415,7 @@ module dtl_fetch (
       issue_index  <= header_issue ? page_index : tile_index;
       issue_slot   <= tile_slot;
       issue_len    <= header_issue ? 2'd0 : tile_beats_minus_1;
-      issue_qos    <= urgent ? qos_urgent : qos_normal;
+      issue_qos    <= {qos_lines, qos_urgent, qos_normal};
     end
   end
 
@@ -477,6 +469,28 @@ module dtl_fetch (
 
   assign arvalid = ar_raised && !rst;
 
+  // Each read carries its own frame's QoS set, and its level is chosen as it
+  // is raised, from the lines ahead of the reader at that time. The urgency
+  // of each waiting read is registered from the next cycle's counts, so
+  // ARREADY still selects only between registers.
+  always_comb begin
+    for (int entry = 0; entry < 4; entry++) begin
+      if (queue_push && (queue_write == 2'(entry))) begin
+        queue_lines_next[entry] = issue_qos[11:8];
+      end else begin
+        queue_lines_next[entry] = queue_qos[entry][11:8];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < 4; entry++) begin
+      queue_urgent[entry] <= lines_ahead_next < {4'd0, queue_lines_next[entry]};
+    end
+  end
+
+  assign ar_qos_set = queue_qos[queue_read];
+
   always_ff @(posedge clk) begin
     if (rst) begin
       ar_line  <= '0;
@@ -487,7 +501,7 @@ module dtl_fetch (
     end else if (ar_load) begin
       ar_line  <= queue_addr[queue_read];
       ar_len   <= queue_len[queue_read];
-      arqos    <= queue_qos[queue_read];
+      arqos    <= queue_urgent[queue_read] ? ar_qos_set[7:4] : ar_qos_set[3:0];
       arcache  <= queue_cache[queue_read];
       arprot   <= queue_prot[queue_read];
     end
@@ -537,16 +551,16 @@ module dtl_fetch (
   assign beat_data   = held_data;
   assign header_fill = held_leave && held_header && !drop;
 
-  // one error toggle per burst
+  // one error event per burst
   always_ff @(posedge clk) begin
     if (rst) begin
-      read_error_toggle <= 1'b0;
-      burst_error       <= 1'b0;
-    end else if (held_leave) begin
-      if ((held_resp != 2'd0) && !burst_error) begin
-        read_error_toggle <= !read_error_toggle;
+      read_error  <= 1'b0;
+      burst_error <= 1'b0;
+    end else begin
+      read_error <= held_leave && (held_resp != 2'd0) && !burst_error;
+      if (held_leave) begin
+        burst_error <= !held_last && (burst_error || (held_resp != 2'd0));
       end
-      burst_error <= !held_last && (burst_error || (held_resp != 2'd0));
     end
   end
 

@@ -17,7 +17,7 @@ module dtl_pixfifo (
   output logic        pix_sof,
   output logic        pix_eol,
   input  logic        pix_ready,
-  output logic        underflow_toggle
+  output logic        underflow
 );
 
   logic [61:0] storage [16];
@@ -84,7 +84,9 @@ module dtl_pixfifo (
 
   assign empty = (read_gray == write_gray_synced);
   assign output_free = !pix_valid || pix_ready;
-  assign read_take = !flush_seen && !empty && output_free;
+  // After its own reset the read side waits for the flush request, since the
+  // write pointer that it compares with may still be the old frame's.
+  assign read_take = !flush_seen && !pix_notice && !empty && output_free;
   assign read_next = read_bin + 5'd1;
 
   // a flush lets an offered transfer complete before the read side is cleared
@@ -138,14 +140,17 @@ module dtl_pixfifo (
   always_ff @(posedge rd_clk) begin
     if (rd_rst) begin
       in_line <= 1'b0;
-      underflow_toggle <= 1'b0;
-    end else if (flush_seen) begin
-      in_line <= 1'b0;
-    end else if (pix_valid && pix_ready) begin
-      in_line <= !pix_eol;
-    end else if (pix_ready && !pix_valid && in_line) begin
-      in_line <= 1'b0;
-      underflow_toggle <= !underflow_toggle;
+      underflow <= 1'b0;
+    end else begin
+      underflow <= 1'b0;
+      if (flush_seen) begin
+        in_line <= 1'b0;
+      end else if (pix_valid && pix_ready) begin
+        in_line <= !pix_eol;
+      end else if (pix_ready && !pix_valid && in_line) begin
+        in_line <= 1'b0;
+        underflow <= 1'b1;
+      end
     end
   end
 

@@ -39,6 +39,8 @@ module dtl_regs (
 
   input  logic        underflow_toggle,
   input  logic        read_error_toggle,
+  output logic        underflow_ack,
+  output logic        read_error_ack,
   input  logic        flushing
 );
 
@@ -400,12 +402,16 @@ module dtl_regs (
     .q   (toggle_seen)
   );
 
-  // A fab or pix reset moves its toggle and also starts a flush. The third
-  // stage above lets flushing rise first, so edges seen while it is high are
-  // dropped rather than reported.
+  // A fab or pix reset returns its toggle to zero and also starts a flush.
+  // The third stage above lets flushing rise first, so edges seen while it is
+  // high are dropped rather than reported. The registered toggles are the
+  // senders' acknowledges.
   always_ff @(posedge clk) begin
     toggle_last <= toggle_seen;
   end
+
+  assign read_error_ack = toggle_last[1];
+  assign underflow_ack  = toggle_last[0];
 
   assign event_set = {commit, (toggle_seen ^ toggle_last) & {2{~flushing}}};
 

@@ -158,8 +158,12 @@ module toroa_dtl #(
   logic                        fab_drained;
   logic                        pix_notice;
   logic                        pix_drained;
+  logic                        read_error;
   logic                        read_error_toggle;
+  logic                        read_error_ack;
+  logic                        underflow;
   logic                        underflow_toggle;
+  logic                        underflow_ack;
 
   dtl_clkgen u_clkgen (
     .fab_clk      (fab_clk),
@@ -227,7 +231,15 @@ module toroa_dtl #(
     .flush_req         (flush_req),
     .fab_notice        (fab_notice),
     .fab_drained       (fab_drained),
-    .read_error_toggle (read_error_toggle)
+    .read_error        (read_error)
+  );
+
+  dtl_event_send u_read_error_send (
+    .clk      (fab_clk_root),
+    .rst      (fab_rst),
+    .event_in (read_error),
+    .ack      (read_error_ack),
+    .toggle   (read_error_toggle)
   );
 
   dtl_passthru u_passthru (
@@ -391,7 +403,15 @@ module toroa_dtl #(
     .pix_sof          (pix_sof),
     .pix_eol          (pix_eol),
     .pix_ready        (pix_ready),
-    .underflow_toggle (underflow_toggle)
+    .underflow        (underflow)
+  );
+
+  dtl_event_send u_underflow_send (
+    .clk      (pix_clk_root),
+    .rst      (pix_rst),
+    .event_in (underflow),
+    .ack      (underflow_ack),
+    .toggle   (underflow_toggle)
   );
 
   // cfg domain
@@ -433,6 +453,8 @@ module toroa_dtl #(
     .act_arprot        (act_arprot),
     .underflow_toggle  (underflow_toggle),
     .read_error_toggle (read_error_toggle),
+    .underflow_ack     (underflow_ack),
+    .read_error_ack    (read_error_ack),
     .flushing          (flush_req)
   );
 

@@ -55,28 +55,37 @@ def unknown_source(path, port):
 
 
 def powerup(path, pattern, top):
-    # Forces the named registers' inputs low through the first 20 ns, as a
-    # power-up value would. Used only to see what else stays unknown.
+    # Forces the named registers low through the first 20 ns, as a power-up
+    # value would. In a netlist the register's input is forced until its own
+    # clock has also risen twice, since a register behind the core mux sees
+    # no clock in the first 20 ns. Used only to see what else stays unknown.
     lines = []
     if path == "rtl":
         for name in pattern.split(","):
-            lines.append((f"{top}.{name}", f"{top}.{name}"))
+            lines.append((f"{top}.{name}", None, f"{top}.{name}"))
     else:
         instances, _, _, _ = read_netlist(path)
         regex = re.compile(pattern)
         for name, (master, pins) in sorted(instances.items()):
-            if regex.search(name.lstrip("\\")) and "D" in pins:
-                net = pins["D"]
-                reference = net if re.fullmatch(r"[A-Za-z_]\w*", net) else net + " "
-                lines.append((f"{top}.{reference}", name))
+            if regex.search(name.lstrip("\\")) and "D" in pins and "CLK" in pins:
+                lines.append((f"{top}.{reference(pins['D'])}", f"{top}.{reference(pins['CLK'])}", name))
     if not lines:
         raise ChainError(f"no register matches {pattern}")
-    text = ["module xprop_powerup;", "  initial begin"]
-    text += [f"    force {target} = 1'b0;" for target, _ in lines]
-    text += ["    #20;"]
-    text += [f"    release {target};" for target, _ in lines]
-    text += ["  end", "endmodule", ""]
-    return "\n".join(text), f"{len(lines)} registers start low: " + ", ".join(name for _, name in lines)
+    text = ["module xprop_powerup;"]
+    for target, clock, _ in lines:
+        text += ["  initial begin", f"    force {target} = 1'b0;"]
+        if clock is None:
+            text += ["    #20;"]
+        else:
+            text += ["    fork", "      #20;", f"      repeat (2) @(posedge {clock});", "    join"]
+        text += [f"    release {target};", "  end"]
+    text += ["endmodule", ""]
+    return "\n".join(text), f"{len(lines)} registers start low: " + ", ".join(name for _, _, name in lines)
+
+
+def reference(net):
+    # an escaped name ends at white space
+    return net if re.fullmatch(r"[A-Za-z_]\w*", net) else net + " "
 
 
 def main():

@@ -108,8 +108,8 @@ reason = "FIFO pointers and the line release count cross as Gray codes, one bit 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_flush.flush_req*", "u_fetch.fab_notice*", "u_fetch.fab_drained*", "u_pixfifo.pix_notice*", "u_pixfifo.pix_drained*", "u_fetch.cfg_req*", "u_regs.cfg_ack*", "u_fetch.read_error_toggle*", "u_pixfifo.underflow_toggle*", "u_clkgen.u_coremux.token_a*", "u_clkgen.u_coremux.token_b*"]
-reason = "single-bit levels and toggles of the flush and configuration handshakes, the event toggles and the core mux token"
+from = ["u_flush.flush_req*", "u_fetch.fab_notice*", "u_fetch.fab_drained*", "u_pixfifo.pix_notice*", "u_pixfifo.pix_drained*", "u_fetch.cfg_req*", "u_regs.cfg_ack*", "u_read_error_send.toggle*", "u_underflow_send.toggle*", "u_regs.toggle_last*", "u_clkgen.u_coremux.token_a*", "u_clkgen.u_coremux.token_b*"]
+reason = "single-bit levels and toggles of the flush and configuration handshakes, the toggles and acknowledges of the two event handshakes (a toggle moves again only once its acknowledge has returned) and the core mux token"
 
 [[crossing]]
 scheme = "qualified"
