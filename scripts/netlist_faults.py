@@ -57,8 +57,9 @@ def unknown_source(path, port):
 def powerup(path, pattern, top):
     # Forces the named registers low through the first 20 ns, as a power-up
     # value would. In a netlist the register's input is forced until its own
-    # clock has also risen twice, since a register behind the core mux sees
-    # no clock in the first 20 ns. Used only to see what else stays unknown.
+    # clock has also risen twice from a known low, since a register behind the
+    # core mux sees no clock in the first 20 ns. Used only to see what else
+    # stays unknown.
     lines = []
     if path == "rtl":
         for name in pattern.split(","):
@@ -77,7 +78,8 @@ def powerup(path, pattern, top):
         if clock is None:
             text += ["    #20;"]
         else:
-            text += ["    fork", "      #20;", f"      repeat (2) @(posedge {clock});", "    join"]
+            text += ["    fork", "      #20;", "      repeat (2) begin", f"        wait ({clock} === 1'b0);",
+                     f"        wait ({clock} === 1'b1);", "      end", "    join"]
         text += [f"    release {target};", "  end"]
     text += ["endmodule", ""]
     return "\n".join(text), f"{len(lines)} registers start low: " + ", ".join(name for _, _, name in lines)
