@@ -121,7 +121,8 @@ typical-only views and assumed power, and are estimates.
 | four-state reset check | none unknown | none | none | own check | met |
 | final netlist against the RTL (own) | equal | EQUIVALENT in two steps (RTL to synthesized, synthesized to routed register by register) | ECO chain, EQUIVALENT | make final-equiv | met |
 | timing models against the block | at most 0.2 ps looser; AXI4-Lite in perf and low also at most 2 ps tighter | every group within 0.2 ps or tighter (hold constraints with a 0.5 ps guard); AXI4-Lite credited, s_axil_in hold at FF +3.3 ps in the model against +3.9 ps in the block | 0.1 ps | make handoff-check | met |
-| decoder rate on coded tiles at 100 ns | 100% | 100% at the reset value 48 | 100% | bench workload | met |
+| decoder rate at 100 ns, the workload's coded tiles of one to three beats | 100% | 100% at the reset value 48 | 100% | bench workload | met |
+| decoder rate at 100 ns, coded tiles of four beats, 90 degrees | 100% | 83.7% | 83.7% | bench fourbeat run (bench_fourbeat_rate_pct) | missed: the 128-bit port at 1.0 GHz, not the decoder, since a tile takes 4.25 beats with its header share |
 | DRC, LVS, routing, equivalence, gate-level simulation, crossings, coverage, mutants | pass | pass | pass | sign-off | met |
 
 ### 1,200 MHz grade
@@ -153,7 +154,8 @@ runs/grade_table.rst gives every mode and corner.
 | frozen against release 2.0's routed database | unchanged but the mux gate | 25 of 25 (the gate's cells, nets and root buffer listed) | | sign-off frozen | met |
 | abstract, pin order | equal to release 2.0's | equal by content; pin order unchanged | | make abstract-compat, handoff-check | met |
 | timing models against the block | as for the base grade | AXI4-Lite at most 1.3 ps tighter, every group within 0.2 ps or tighter | | make handoff-check | met |
-| testbench at 1,200 MHz (derived bench) | decoder 100%, no underflow, switch 30 ns | decoder 101.1%, no underflow, 13.5 and 11.1 ns | | sign-off bench, make grade-bench | met |
+| testbench at 1,200 MHz (derived bench), the workload's coded tiles of one to three beats | decoder 100%, no underflow, switch 30 ns | decoder 101.1%, no underflow, 13.5 and 11.1 ns | | sign-off bench, make grade-bench | met |
+| decoder rate at 100 ns, coded tiles of four beats, 90 degrees (derived bench) | 100% | 78.4% | | bench fourbeat run (bench_fourbeat_rate_pct) | missed: the 128-bit port at 1.0 GHz, not the decoder, since a tile takes 4.25 beats with its header share |
 | DRC, LVS, routing, equivalence, gate-level simulation, crossings, coverage, mutants | pass | pass | | sign-off | met |
 
 ## Open items
