@@ -95,8 +95,8 @@ configuration commit fall in one cycle, the commit takes the pending set as it
 was before that cycle and the write leaves the new set pending for the next
 frame. Where a write of 1 to a W1C bit and a new event meet in one cycle, the
 event wins and the bit stays set. UNDERFLOW and READ_ERROR events that arrive
-while STATUS.FLUSHING is set are dropped, because a fab or pix reset moves the
-event toggles of its domain.
+while STATUS.FLUSHING is set are dropped, because a fab or pix reset returns
+the event handshake of its domain to its start.
 
 Pixel output
 ------------

@@ -283,9 +283,12 @@ header lookahead and not from the limit.
 Prefetch window and QoS
 -----------------------
 
-The walker knows how many admitted lines are not yet released. While fewer
-than ``qos_lines`` (FETCH register) lines are buffered ahead of the reader, it
-issues reads with ``ARQOS = qos_urgent``, otherwise with ``qos_normal``.
+The walker knows how many admitted lines are not yet released. Lines buffered
+ahead of the reader are four for each admitted band less the lines released; a
+band counts as admitted when the walker starts it. A read raised while fewer
+than ``qos_lines`` (FETCH register) lines are buffered ahead of the reader
+carries ``ARQOS = qos_urgent``, any other ``qos_normal``, with the values of
+the read's own frame. A read held by ARREADY keeps its ARQOS.
 
 Decoder
 =======
@@ -376,9 +379,10 @@ source's gate has closed, so only whole phases reach the output. While
 ``core_clk_sel`` or ``core_rst_n`` changes.
 
 cfg_clk is core_clk through a clock gate that opens on alternate core cycles,
-so it is high for one core phase in every two core periods. The phase flop
-resets to 0, and the gate is held open during a core reset so that the cfg
-registers see the reset. ``scan_mode`` changes only while scan_clk is low,
+so it is high for one core phase in every two core periods. The phase flop has
+no reset and runs through a core reset, so cfg_clk and cfg_clk_out keep this
+waveform at all times, and the cfg registers see a core reset on every second
+core edge. ``scan_mode`` changes only while scan_clk is low,
 during test setup.
 
 Mode switch
@@ -432,8 +436,9 @@ descriptors and AXI bursts already in flight belong to the old frame and
 bursts cannot be cancelled. A flush controller in the core domain runs it:
 
 #. A domain leaving reset, or seeing its reset, raises a reset notice that
-   stays high until it sees the flush request. A core reset raises the flush
-   request itself.
+   stays high until it sees the flush request. While it is high, that
+   domain's FIFO sides take no entry, since the other side's pointer may
+   still be the old frame's. A core reset raises the flush request itself.
 #. The flush request goes to fab_clk and pix_clk through synchronizers. The
    core units clear their state and hold their FIFO sides empty.
 #. The fab side stops issuing, but holds an ARVALID already raised until it is
@@ -463,7 +468,8 @@ reset           minimum low time             what it must clear
 =============== ============================ =======================================
 ``fab_rst_n``   16 fab_clk cycles (16 ns)    3-stage synchronizer, fetch pipeline
 ``core_rst_n``  100 ns                       mux handshake to core_a, 3-stage
-                                             synchronizer, cfg gate, core pipelines
+                                             synchronizer, cfg registers, core
+                                             pipelines
 ``pix_rst_n``   16 pix_clk cycles            3-stage synchronizer, output register
 =============== ============================ =======================================
 
@@ -545,8 +551,12 @@ scanout to banks            ``rd_valid``, ``rd_bank[2:0]``, ``rd_addr[7:0]``, sh
 scanout to pixel FIFO       ``entry_valid``, ``entry_data[61:0]`` = {eol, sof,
                             right pixel, left pixel}, ``entry_ready``
 scanout to fetch            ``release_gray[7:0]`` (core register)
-pixel FIFO to regs          ``underflow_toggle`` (pix register)
-fetch to regs               ``read_error_toggle`` (fab register, RRESP not OKAY)
+pixel FIFO to event sender  ``underflow`` (pix pulse, one per gap)
+fetch to event sender       ``read_error`` (fab pulse, one per burst with RRESP not
+                            OKAY)
+event senders to regs       ``underflow_toggle`` (pix register), ``read_error_toggle``
+                            (fab register); regs return ``underflow_ack``,
+                            ``read_error_ack`` (cfg registers)
 flush                       ``flush_req`` (core to fab and pix), ``core_flush`` (core
                             units), ``fab_notice``, ``fab_drained``, ``pix_notice``,
                             ``pix_drained``, FIFO ``*_cleared`` levels
@@ -557,6 +567,13 @@ domain's synchronous reset, a ``clear`` level that holds that side empty with
 its pointer at zero, the stream, and a ``cleared`` level that is high while
 the side's own pointer and its synchronized copy of the other side's pointer
 are both zero.
+
+UNDERFLOW and READ_ERROR events cross to cfg_clk by a two-phase handshake. The
+sender in the event's domain moves its toggle once for an event and moves it
+again only once the cfg side's registered copy of the toggle has returned
+through a synchronizer. Events in between are held and sent as one, so no
+event is lost at any rate or while cfg_clk is stopped, and each sets its
+STATUS bit.
 
 Sizes and margins
 =================
