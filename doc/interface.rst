@@ -104,7 +104,10 @@ Pixel output
 Valid/ready. While ``pix_valid`` is high and ``pix_ready`` low, the data and
 flags are held. A transfer is two pixels. ``pix_eol`` is set on the
 ``out_w/2``-th transfer of every line and ``pix_sof`` on the first transfer of
-each frame. Frames follow each other without a gap.
+each frame. Lines and frames of 1,440 pixels follow each other without a gap
+within the fabric latency of the integration notes. Narrower lines can be
+separated by gaps, since the line slots cannot hide a header and a tile round
+trip for them.
 
 Pass-through
 ------------
@@ -117,14 +120,17 @@ Registers
 =========
 
 Reset values apply after ``core_rst_n``. Shadow registers read back the
-value written, not the value in use.
+value written, not the value in use. Bits outside the listed fields read 0 and
+ignore writes.
 
 ========= ============= ==== ============ =====================================================
 address   name          type reset        fields
 ========= ============= ==== ============ =====================================================
 0x000     ID            RO   0x5444_0001  block identifier and revision
 0x004     CTRL          RW   0x0000_0000  [0] ENABLE; [1] UPDATE (write 1, reads 0)
-0x008     STATUS        mix  0x0000_0000  [0] PENDING (RO); [1] ACTIVE (RO); [2] FLUSHING (RO);
+0x008     STATUS        mix  0x0000_0000  [0] PENDING (RO); [1] ACTIVE (RO); [2] FLUSHING (RO):
+                                          a flush is under way, from a reset of any domain until
+                                          the pipe restarts;
                                           [8] UNDERFLOW, [9] READ_ERROR, [10] COMMIT (W1C)
 0x00C     IRQ_ENABLE    RW   0x0000_0000  [8] UNDERFLOW, [9] READ_ERROR, [10] COMMIT
 0x010     FRAME_COUNT   RO   0x0000_0000  [15:0] configuration commits since core reset

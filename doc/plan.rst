@@ -275,8 +275,11 @@ no output gap after a stall stall      255 ns         305 ns
 The top level must keep the fabric latency at or below 105 ns with
 FETCH.OUTSTANDING at its reset value of 48. Software that lowers it to 32
 holds the decoder rate on coded tiles only up to 75 ns (86.2% at 100 ns),
-which was the reset value up to release 1.1. A 10 us fabric stall leaves no
-gap in the output up to 305 ns at 48 and 255 ns at 32. At 48 the walker never
+which was the reset value up to release 1.1. A 10 us fabric stall that starts
+just after the first header read of a band leaves no gap in the output up to
+305 ns at 48 and 255 ns at 32. These figures do not hold for a stall that
+starts later in the band, up to just after the next admission (the underflow
+budget's worst case), which leaves less time to refill. At 48 the walker never
 had more than 42 bursts in flight, so the loss above 105 ns comes from its
 header lookahead and not from the limit.
 
@@ -325,7 +328,10 @@ spine into the 16-entry pixel FIFO (62 bits: two pixels, start of frame, end of
 line). The pixel FIFO crosses into pix_clk, and the output register holds
 ``pix_data``, ``pix_sof`` and ``pix_eol`` stable while ``pix_valid`` is high
 and ``pix_ready`` low. ``pix_sof`` marks the first transfer of a frame and
-``pix_eol`` the last of each line. Frames follow each other with no gap.
+``pix_eol`` the last of each line. Lines and frames of 1,440 pixels follow
+each other with no gap within the fabric latency of the integration notes.
+Narrow lines cannot hide a header and a tile round trip in the eleven line
+slots, so their lines can be separated by gaps.
 
 An underflow is a gap inside a line: a pix_clk cycle with ``pix_ready`` high
 and ``pix_valid`` low after a transfer without ``pix_eol``. Each gap counts
@@ -339,7 +345,8 @@ Software writes the shadow registers and then CTRL.UPDATE. UPDATE copies every
 shadow register into a pending set in one cycle and marks it valid; a later
 UPDATE replaces a pending set that has not been taken. The walker requests a
 configuration before band 0 of each frame (a four-phase request and
-acknowledge from fab_clk to cfg_clk). The cfg domain answers only while
+acknowledge from fab_clk to cfg_clk). It requests it after it has issued the
+previous frame's last tile read, so the reads of two frames never interleave. The cfg domain answers only while
 CTRL.ENABLE is set and a set is available: it moves a valid pending set to the
 active set, or else keeps the active set, counts the commit, and acknowledges.
 The walker then copies the active set, which stays stable until its next
@@ -351,8 +358,9 @@ gather takes the head of that queue at the mark and hands each completed band
 to the reader with its line width and a frame start flag, so that the lines of
 the old frame keep the old settings.
 
-With ENABLE clear, no new frame starts: the current frame completes and the
-output then stops.
+With ENABLE clear, no new frame starts: every frame already committed
+completes and the output then stops. A commit starts a frame, and the walker
+commits the next frame while the current one is shown.
 
 Clocks and modes
 ================
@@ -399,8 +407,10 @@ mux output, against the 400 ps limit: in release 2.0 the OR3x4 gate falls
 about 27 ps after it rises at SS, which leaves a low phase of 414.2 ps, and
 the 1,200 MHz grade's NOR3 and inverter keep both phases near its 416.7 ps
 half period (section Speed grade 1,200 MHz). A select that keeps toggling
-delays the switch but never shortens a phase. Scan-out continues across the switch, because the
-pixel FIFO and line banks cover the missing core cycles.
+delays the switch but never shortens a phase. During sustained scan-out the
+output continues across the switch, because the pixel FIFO and line banks
+cover the missing core cycles. A switch that meets the first transfers of a
+line after the output was idle can leave a gap inside that line.
 
 Test mode
 ---------
@@ -440,7 +450,14 @@ bursts cannot be cancelled. A flush controller in the core domain runs it:
    domain's FIFO sides take no entry, since the other side's pointer may
    still be the old frame's. A core reset raises the flush request itself.
 #. The flush request goes to fab_clk and pix_clk through synchronizers. The
-   core units clear their state and hold their FIFO sides empty.
+   core units clear their state and hold their FIFO sides empty. Counted from
+   the fall of the reset pin, a fab or pix reset stops new reads or transfers
+   at its own port within four cycles of its clock, and at the other port
+   within three core_clk cycles more and then two cycles of that port's
+   clock. A core reset stops both within four core_clk cycles and then two
+   cycles of each port's clock. Each crossing can take one cycle more for
+   sampling. An ARVALID already raised and a transfer already offered are
+   held until taken.
 #. The fab side stops issuing, but holds an ARVALID already raised until it is
    accepted, counts it as outstanding, and accepts and drops returning beats
    until no burst is outstanding. It completes a configuration handshake in
