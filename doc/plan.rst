@@ -275,17 +275,23 @@ no output gap after a stall stall      255 ns         305 ns
 The top level must keep the fabric latency at or below 105 ns with
 FETCH.OUTSTANDING at its reset value of 48. Software that lowers it to 32
 holds the decoder rate on coded tiles only up to 75 ns (86.2% at 100 ns),
-which was the reset value up to release 1.1. A 10 us fabric stall leaves no
-gap in the output up to 305 ns at 48 and 255 ns at 32. At 48 the walker never
+which was the reset value up to release 1.1. A 10 us fabric stall that starts
+just after the first header read of a band leaves no gap in the output up to
+305 ns at 48 and 255 ns at 32. These figures do not hold for a stall that
+starts later in the band, up to just after the next admission (the underflow
+budget's worst case), which leaves less time to refill. At 48 the walker never
 had more than 42 bursts in flight, so the loss above 105 ns comes from its
 header lookahead and not from the limit.
 
 Prefetch window and QoS
 -----------------------
 
-The walker knows how many admitted lines are not yet released. While fewer
-than ``qos_lines`` (FETCH register) lines are buffered ahead of the reader, it
-issues reads with ``ARQOS = qos_urgent``, otherwise with ``qos_normal``.
+The walker knows how many admitted lines are not yet released. Lines buffered
+ahead of the reader are four for each admitted band less the lines released; a
+band counts as admitted when the walker starts it. A read raised while fewer
+than ``qos_lines`` (FETCH register) lines are buffered ahead of the reader
+carries ``ARQOS = qos_urgent``, any other ``qos_normal``, with the values of
+the read's own frame. A read held by ARREADY keeps its ARQOS.
 
 Decoder
 =======
@@ -322,7 +328,10 @@ spine into the 16-entry pixel FIFO (62 bits: two pixels, start of frame, end of
 line). The pixel FIFO crosses into pix_clk, and the output register holds
 ``pix_data``, ``pix_sof`` and ``pix_eol`` stable while ``pix_valid`` is high
 and ``pix_ready`` low. ``pix_sof`` marks the first transfer of a frame and
-``pix_eol`` the last of each line. Frames follow each other with no gap.
+``pix_eol`` the last of each line. Lines and frames of 1,440 pixels follow
+each other with no gap within the fabric latency of the integration notes.
+Narrow lines cannot hide a header and a tile round trip in the eleven line
+slots, so their lines can be separated by gaps.
 
 An underflow is a gap inside a line: a pix_clk cycle with ``pix_ready`` high
 and ``pix_valid`` low after a transfer without ``pix_eol``. Each gap counts
@@ -336,7 +345,8 @@ Software writes the shadow registers and then CTRL.UPDATE. UPDATE copies every
 shadow register into a pending set in one cycle and marks it valid; a later
 UPDATE replaces a pending set that has not been taken. The walker requests a
 configuration before band 0 of each frame (a four-phase request and
-acknowledge from fab_clk to cfg_clk). The cfg domain answers only while
+acknowledge from fab_clk to cfg_clk). It requests it after it has issued the
+previous frame's last tile read, so the reads of two frames never interleave. The cfg domain answers only while
 CTRL.ENABLE is set and a set is available: it moves a valid pending set to the
 active set, or else keeps the active set, counts the commit, and acknowledges.
 The walker then copies the active set, which stays stable until its next
@@ -348,8 +358,9 @@ gather takes the head of that queue at the mark and hands each completed band
 to the reader with its line width and a frame start flag, so that the lines of
 the old frame keep the old settings.
 
-With ENABLE clear, no new frame starts: the current frame completes and the
-output then stops.
+With ENABLE clear, no new frame starts: every frame already committed
+completes and the output then stops. A commit starts a frame, and the walker
+commits the next frame while the current one is shown.
 
 Clocks and modes
 ================
@@ -376,9 +387,10 @@ source's gate has closed, so only whole phases reach the output. While
 ``core_clk_sel`` or ``core_rst_n`` changes.
 
 cfg_clk is core_clk through a clock gate that opens on alternate core cycles,
-so it is high for one core phase in every two core periods. The phase flop
-resets to 0, and the gate is held open during a core reset so that the cfg
-registers see the reset. ``scan_mode`` changes only while scan_clk is low,
+so it is high for one core phase in every two core periods. The phase flop has
+no reset and runs through a core reset, so cfg_clk and cfg_clk_out keep this
+waveform at all times, and the cfg registers see a core reset on every second
+core edge. ``scan_mode`` changes only while scan_clk is low,
 during test setup.
 
 Mode switch
@@ -395,8 +407,10 @@ mux output, against the 400 ps limit: in release 2.0 the OR3x4 gate falls
 about 27 ps after it rises at SS, which leaves a low phase of 414.2 ps, and
 the 1,200 MHz grade's NOR3 and inverter keep both phases near its 416.7 ps
 half period (section Speed grade 1,200 MHz). A select that keeps toggling
-delays the switch but never shortens a phase. Scan-out continues across the switch, because the
-pixel FIFO and line banks cover the missing core cycles.
+delays the switch but never shortens a phase. During sustained scan-out the
+output continues across the switch, because the pixel FIFO and line banks
+cover the missing core cycles. A switch that meets the first transfers of a
+line after the output was idle can leave a gap inside that line.
 
 Test mode
 ---------
@@ -432,10 +446,18 @@ descriptors and AXI bursts already in flight belong to the old frame and
 bursts cannot be cancelled. A flush controller in the core domain runs it:
 
 #. A domain leaving reset, or seeing its reset, raises a reset notice that
-   stays high until it sees the flush request. A core reset raises the flush
-   request itself.
+   stays high until it sees the flush request. While it is high, that
+   domain's FIFO sides take no entry, since the other side's pointer may
+   still be the old frame's. A core reset raises the flush request itself.
 #. The flush request goes to fab_clk and pix_clk through synchronizers. The
-   core units clear their state and hold their FIFO sides empty.
+   core units clear their state and hold their FIFO sides empty. Counted from
+   the fall of the reset pin, a fab or pix reset stops new reads or transfers
+   at its own port within four cycles of its clock, and at the other port
+   within three core_clk cycles more and then two cycles of that port's
+   clock. A core reset stops both within four core_clk cycles and then two
+   cycles of each port's clock. Each crossing can take one cycle more for
+   sampling. An ARVALID already raised and a transfer already offered are
+   held until taken.
 #. The fab side stops issuing, but holds an ARVALID already raised until it is
    accepted, counts it as outstanding, and accepts and drops returning beats
    until no burst is outstanding. It completes a configuration handshake in
@@ -463,7 +485,8 @@ reset           minimum low time             what it must clear
 =============== ============================ =======================================
 ``fab_rst_n``   16 fab_clk cycles (16 ns)    3-stage synchronizer, fetch pipeline
 ``core_rst_n``  100 ns                       mux handshake to core_a, 3-stage
-                                             synchronizer, cfg gate, core pipelines
+                                             synchronizer, cfg registers, core
+                                             pipelines
 ``pix_rst_n``   16 pix_clk cycles            3-stage synchronizer, output register
 =============== ============================ =======================================
 
@@ -545,8 +568,12 @@ scanout to banks            ``rd_valid``, ``rd_bank[2:0]``, ``rd_addr[7:0]``, sh
 scanout to pixel FIFO       ``entry_valid``, ``entry_data[61:0]`` = {eol, sof,
                             right pixel, left pixel}, ``entry_ready``
 scanout to fetch            ``release_gray[7:0]`` (core register)
-pixel FIFO to regs          ``underflow_toggle`` (pix register)
-fetch to regs               ``read_error_toggle`` (fab register, RRESP not OKAY)
+pixel FIFO to event sender  ``underflow`` (pix pulse, one per gap)
+fetch to event sender       ``read_error`` (fab pulse, one per burst with RRESP not
+                            OKAY)
+event senders to regs       ``underflow_toggle`` (pix register), ``read_error_toggle``
+                            (fab register); regs return ``underflow_ack``,
+                            ``read_error_ack`` (cfg registers)
 flush                       ``flush_req`` (core to fab and pix), ``core_flush`` (core
                             units), ``fab_notice``, ``fab_drained``, ``pix_notice``,
                             ``pix_drained``, FIFO ``*_cleared`` levels
@@ -557,6 +584,13 @@ domain's synchronous reset, a ``clear`` level that holds that side empty with
 its pointer at zero, the stream, and a ``cleared`` level that is high while
 the side's own pointer and its synchronized copy of the other side's pointer
 are both zero.
+
+UNDERFLOW and READ_ERROR events cross to cfg_clk by a two-phase handshake. The
+sender in the event's domain moves its toggle once for an event and moves it
+again only once the cfg side's registered copy of the toggle has returned
+through a synchronizer. Events in between are held and sent as one, so no
+event is lost at any rate or while cfg_clk is stopped, and each sets its
+STATUS bit.
 
 Sizes and margins
 =================
