@@ -24,9 +24,11 @@ for seed in 1 2 3; do
   run "flush_perf_seed$seed" flush.f tb_flush --seed "$seed" "+seed=$seed"
   run "flush_low_seed$seed" flush.f tb_flush --seed "$seed" "+seed=$seed" +low
   run "clkgen_seed$seed" clkgen.f tb_clkgen --seed "$seed" "+seed=$seed" \
-    "--two-state=random:$seed" --two-state-module dtl_coremux --two-state-module dtl_sync
+    "--two-state=random:$seed" --two-state-module dtl_coremux --two-state-module dtl_sync \
+    --two-state-module dtl_clkgen
   run "clkgen_slow_b_seed$seed" clkgen.f tb_clkgen --seed "$seed" "+seed=$seed" +slow_b \
-    "--two-state=random:$seed" --two-state-module dtl_coremux --two-state-module dtl_sync
+    "--two-state=random:$seed" --two-state-module dtl_coremux --two-state-module dtl_sync \
+    --two-state-module dtl_clkgen
 done
 
 echo "$passed passed, $failed failed"
