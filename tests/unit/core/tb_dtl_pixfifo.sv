@@ -40,7 +40,7 @@ module tb_dtl_pixfifo;
   logic        pix_sof;
   logic        pix_eol;
   logic        pix_ready = 1'b0;
-  logic        underflow_toggle;
+  logic        underflow;
 
   dtl_pixfifo dut (.*);
 
@@ -139,7 +139,8 @@ module tb_dtl_pixfifo;
   bit  last_wait = 1'b0;
   logic [61:0] last_out;
   bit  in_line = 1'b0;
-  logic expect_toggle = 1'b0;
+  logic expect_underflow = 1'b0;
+  int  underflow_pulses = 0;
   int  underflows = 0;
   int  flush_holds = 0;
   bit  flush_seen_tb = 1'b0;
@@ -203,22 +204,25 @@ module tb_dtl_pixfifo;
       received++;
     end
 
-    // underflow model, with the flush request seen through two flops
-    if (underflow_toggle != expect_toggle && !rd_rst) begin
+    // underflow model, one pulse per gap, with the flush request seen through
+    // two flops
+    if (underflow !== expect_underflow && !rd_rst) begin
       errors++;
-      $error("underflow_toggle %0b, expected %0b", underflow_toggle, expect_toggle);
-      expect_toggle = underflow_toggle;
+      $error("underflow %0b, expected %0b", underflow, expect_underflow);
     end
+    if (underflow === 1'b1 && !rd_rst) begin
+      underflow_pulses++;
+    end
+    expect_underflow = 1'b0;
     if (rd_rst) begin
       in_line = 1'b0;
-      expect_toggle = 1'b0;
     end else if (flush_pipe[1]) begin
       in_line = 1'b0;
     end else if (pix_valid && pix_ready) begin
       in_line = !pix_eol;
     end else if (pix_ready && !pix_valid && in_line) begin
       in_line = 1'b0;
-      expect_toggle = !expect_toggle;
+      expect_underflow = 1'b1;
       underflows++;
     end
 
@@ -357,6 +361,10 @@ module tb_dtl_pixfifo;
       end
     join_any
     #100;
+    if (underflow_pulses != underflows) begin
+      errors++;
+      $error("%0d underflow pulses for %0d gaps", underflow_pulses, underflows);
+    end
     $display("pixfifo: %0d restarts after a pix reset with the core clock held, %0d entries unread at the resets, %0d old transfers offered",
              restarts_checked, entries_at_reset, old_offers);
     $display("pixfifo: core %0.3f ns pix %0.3f ns, %0d written, %0d received, %0d flushes, %0d core and %0d pix resets, %0d waits held in a flush, %0d underflows, %0d errors",

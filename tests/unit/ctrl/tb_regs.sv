@@ -37,8 +37,10 @@ module tb_regs;
   logic [3:0]  act_qos_lines;
   logic [3:0]  act_arcache;
   logic [2:0]  act_arprot;
-  logic        underflow_toggle = 1'b0;
-  logic        read_error_toggle = 1'b0;
+  logic        underflow_toggle;
+  logic        read_error_toggle;
+  logic        underflow_ack;
+  logic        read_error_ack;
   logic        flushing = 1'b0;
 
   dtl_regs dut (.*);
@@ -54,11 +56,13 @@ module tb_regs;
     end
   end
 
-  // event sources in the fab and pix domains, one-cycle pulses that flip the
-  // domain's toggle as the block does
+  // event sources in the fab and pix domains, one-cycle pulses sent to the
+  // cfg domain as the block sends them
   logic    fab_clk = 1'b0;
   logic    pix_clk = 1'b0;
   realtime pix_half = 1.3889;
+  logic    fab_rst = 1'b1;
+  logic    pix_rst = 1'b1;
   logic    read_error_event = 1'b0;
   logic    underflow_event = 1'b0;
 
@@ -72,17 +76,31 @@ module tb_regs;
     forever #(pix_half) pix_clk = ~pix_clk;
   end
 
-  always @(posedge fab_clk) begin
-    if (read_error_event) begin
-      read_error_toggle <= ~read_error_toggle;
-    end
+  initial begin
+    repeat (4) @(posedge fab_clk);
+    fab_rst <= 1'b0;
   end
 
-  always @(posedge pix_clk) begin
-    if (underflow_event) begin
-      underflow_toggle <= ~underflow_toggle;
-    end
+  initial begin
+    repeat (4) @(posedge pix_clk);
+    pix_rst <= 1'b0;
   end
+
+  dtl_event_send u_read_error_send (
+    .clk      (fab_clk),
+    .rst      (fab_rst),
+    .event_in (read_error_event),
+    .ack      (read_error_ack),
+    .toggle   (read_error_toggle)
+  );
+
+  dtl_event_send u_underflow_send (
+    .clk      (pix_clk),
+    .rst      (pix_rst),
+    .event_in (underflow_event),
+    .ack      (underflow_ack),
+    .toggle   (underflow_toggle)
+  );
 
   int errors = 0;
   int seed = 1;

@@ -60,7 +60,7 @@ module tb_fetch;
   logic         flush_req = 1'b0;
   logic         fab_notice;
   logic         fab_drained;
-  logic         read_error_toggle;
+  logic         read_error;
 
   logic         core_flush = 1'b0;
   logic         core_beat_valid;
@@ -368,8 +368,7 @@ module tb_fetch;
   int     beat_number = 0;
   bit     burst_error = 1'b0;
   int     error_bursts = 0;
-  int     toggles = 0;
-  logic   toggle_last = 1'b0;
+  int     error_pulses = 0;
   bit     header_returned[int];
 
   always @(posedge fab_clk) begin
@@ -625,9 +624,8 @@ module tb_fetch;
         fail("RREADY low during a flush");
       end
     end
-    // the fab reset returns the toggle to zero, which is not an error
-    if (!fab_rst && (read_error_toggle != toggle_last)) toggles++;
-    toggle_last = read_error_toggle;
+    // one read_error pulse for each burst with an error response
+    if (!fab_rst && read_error) error_pulses++;
   end
 
   // core side: descriptors, beats and line releases
@@ -1001,7 +999,7 @@ module tb_fetch;
     wait_idle();
 
     fab_cycles(200);
-    check(toggles == error_bursts, $sformatf("%0d error toggles for %0d bursts with errors", toggles, error_bursts));
+    check(error_pulses == error_bursts, $sformatf("%0d read_error pulses for %0d bursts with errors", error_pulses, error_bursts));
     check(max_lookahead == HEADER_PAGES, $sformatf("header lookahead reached %0d pages", max_lookahead));
     check(qos_urgent_checked > 0 && qos_normal_checked > 0,
           $sformatf("QoS checked %0d urgent and %0d normal", qos_urgent_checked, qos_normal_checked));
