@@ -413,6 +413,38 @@ pixel FIFO, register, flush and clock-generation benches under
 over three seeds. ``make unit-tests`` runs all of them, and CI runs it on
 every landing.
 
+Four unit tests cover the repairs of release 2.2. Each failed on the RTL of
+release 2.1 and passes on the repaired RTL:
+
+================ ======================= ===================================================================
+unit bench       test                    first failing line on release 2.1's RTL
+================ ======================= ===================================================================
+clock generation ``core_resets_in_mode`` ``cfg_clk_out period 0.888 ns at 120.326 ns, expected 1.778 ns
+                                         (core_a, core reset)`` (seed 1, 3,578 errors)
+pixel FIFO       ``pix_reset_core_held`` ``offered 7.5 ns after the pix reset, before the new frame: epoch
+                                         74 index 80 sof 0 eol 0 (flush request not yet seen)`` (seed 1)
+registers        ``test_event_pairs``    ``LOW, two READ_ERROR events 1 ns apart: STATUS 0x00000002,
+                                         UNDERFLOW 0 READ_ERROR 0, expected 0 1`` (seed 1, 38 errors)
+walker           QoS after a stall       ``read 12341ad180 of frame 31 raised with 8 lines ahead (QOS_LINES
+                                         11) carries ARQOS 8, not QOS_URGENT 2``
+================ ======================= ===================================================================
+
+The clock-generation test checks the period and high time of every
+``cfg_clk_out`` cycle before, through and after core resets in PERF and LOW,
+and that the cfg registers get at least three pulses in each core reset. The
+pixel FIFO test stops the write clock, resets the read side with old entries
+in the FIFO and requires that no transfer is offered before the flush request
+and that the next is the new frame's first. The registers test drives the
+register unit through two event senders, as the block does, with two events
+inside one cfg_clk period and two while cfg_clk is stopped; events during
+FLUSHING are still dropped. The walker test stalls ARREADY with reads in the
+request queue while the lines ahead drain below QOS_LINES, and changes the QoS
+set between frames with reads of the old frame queued. It reads the walker's
+``admit_band`` and ``released`` registers, which no port shows, to know the
+lines ahead of the reader. The locked top-level testbench checks the
+``cfg_clk_out`` period outside core resets only, so the waveform through a core
+reset is covered by the unit test alone.
+
 Surviving mutants
 -----------------
 
