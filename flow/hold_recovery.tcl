@@ -16,6 +16,19 @@
 # of its whole chain, and passes repeat until none goes. The report lists
 # each buffer taken out with the figures it was judged by.
 
+# The input delays take the register nearest the mean clock arrival as their
+# reference. With both corners loaded this session takes one that clocks up
+# to 5.9 ps later at FF than the one of sign-off's single-corner sessions
+# (run F1: u_passthru.stage[262]/D read at +10.5 ps here and at +5.35 ps by
+# sign-off), so the round times input data 6 ps earlier.
+set input_hold_guard 6.0
+foreach {clock ports} [list fab_clk {wb_in[*] m_axi_arready m_axi_rdata[*] m_axi_rresp[*] m_axi_rlast m_axi_rvalid} \
+    pix_clk {pix_ready}] {
+  set reference [at_mean_arrival $clock]
+  puts "hold recovery: inputs of $clock timed from $reference, $input_hold_guard ps early"
+  set_input_delay {*}$reference -min [expr {-$input_hold_guard}] [get_ports $ports]
+}
+
 set margin [dict get $hold_margins $eco_stage]
 repair_timing -hold -hold_margin $margin
 
