@@ -2,8 +2,8 @@ include = ["signoff/toroa_dtl_1200.limits.toml", "signoff/toroa_dtl.bumps.toml"]
 # the design with the testbench derived for 1,200 MHz (make build/grade_bench/design.json)
 design = "build/grade_bench/design.json"
 
-# stage 8_grade is the grade's ECO on release 2.0's layout; -D stage=7_eco
-# times release 2.0's own layout under the grade's constraints
+# stage 8_grade is the grade's ECO on the base grade's layout; -D stage=7_eco
+# times the base grade's own layout under the grade's constraints
 [vars]
 stage = "8_grade"
 
@@ -24,27 +24,28 @@ min = 0.025
 figure = "hold_slack_ns"
 min = 0.008
 
-# release 2.0's 7,696.5925 um2 plus the mux gate (NOR3x2 and INVx4 in place
-# of the OR3x4, 0.2479 um2); the plan expects no hold buffer
+# the base grade's 7,701.2435 um2 (run F2) plus the mux gate
+# (NOR3x2 and INVx4 in place of the OR3x4, 0.2479 um2); the plan expects no
+# hold buffer
 [[goal]]
 figure = "cell_area_um2"
-max = 7696.841
+max = 7701.492
 
-# Release 2.0's layout under the grade's limits, with the workload at
-# 1,200 MHz that sign-off's power check needs (run B1200P: 62.566 mW of
-# cells and 28.8 mW of SRAM power assumed at 1.2 GHz), plus 0.002 mW of
-# leakage of the swaps at TT and 0.02 mW for the internal power of the
-# swapped cells and the mux gate
+# The base grade's layout (run F2) under the grade's limits, with the
+# workload at 1,200 MHz that sign-off's power check needs (run F2P: 62.783 mW
+# of cells and 28.8 mW of SRAM power assumed at 1.2 GHz, 91.583 mW), plus
+# about 0.003 mW of leakage of the 211 swaps at TT and 0.02 mW for the
+# internal power of the swapped cells and the mux gate
 [[goal]]
 figure = "power_mw"
-max = 91.39
+max = 91.61
 
 [frozen]
 start = "build/layout/7_eco.def"
 keep = ["ports", "logic", "placement", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
-except = ["u_clkgen.u_coremux.u_clk_or", "u_clkgen.u_coremux.u_clk_nor", "u_clkgen.u_coremux.u_clk_inv", "clkbuf_0__13264_",
-  "_13264_", "_13265_", "_13266_", "_13267_", "u_clkgen.u_coremux.clk_nor"]
+except = ["u_clkgen.u_coremux.u_clk_or", "u_clkgen.u_coremux.u_clk_nor", "u_clkgen.u_coremux.u_clk_inv", "clkbuf_0__13315_",
+  "_13315_", "_13316_", "_13317_", "_13318_", "u_clkgen.u_coremux.clk_nor"]
 reason = "the core mux's output gate is rebuilt with balanced edges (plan, section Speed grade 1,200 MHz), so its cells and nets change and the tree's root buffer is driven by the new inverter"
 
 [[rebuilt]]
