@@ -44,15 +44,16 @@ python3 scripts/cell_models.py "$FLOW_HOME/platforms/asap7/verilog/stdcell" "$ou
 rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 helpers=$(python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["bench"]["files"] if not f.endswith("/toroa_dtl_tb.sv")))')
 
-# The core mux and the synchronizers start from random two-state values, as
-# in sign-off's bench, because from x the mux token never resolves.
+# The core mux, the cfg phase register and the synchronizers start from
+# random two-state values, as in sign-off's bench, because from x the mux
+# token never resolves and the cfg phase never becomes known.
 run_bench() {
   local test=$1
   local start=$SECONDS
   timeout 600 poppy sim --threads 2 --build-threads 2 --timescale 1ns/1ps -v "$out/cells.v" \
     -v rtl/macros/fakeram7_256x256.v -v rtl/macros/fakeregfile_64x64.v $rtl $helpers "$bench" \
     --top toroa_dtl_tb --seed 1 --two-state=random:1 --two-state-module dtl_coremux --two-state-module dtl_sync \
-    +test=$test > "$out/$test.log" 2>&1
+    --two-state-module dtl_clkgen +test=$test > "$out/$test.log" 2>&1
   local code=$?
   echo "FIGURE ${test}_run_s $((SECONDS - start)) s"
   grep -h "^run $test:" "$out/$test.log"
