@@ -403,10 +403,11 @@ synchronizes the token and opens its gate (three edges of the new source). A
 switch takes about 9 to 11 ns in either direction, against the 30 ns limit.
 No phase at the mux output is shorter than the half period of core_a less
 the difference between the fall and rise delays of the clock path up to the
-mux output, against the 400 ps limit: in release 2.0 the OR3x4 gate falls
-about 27 ps after it rises at SS, which leaves a low phase of 414.2 ps, and
-the 1,200 MHz grade's NOR3 and inverter keep both phases near its 416.7 ps
-half period (section Speed grade 1,200 MHz). A select that keeps toggling
+mux output, against the 400 ps limit: in the base grade the OR3x4 gate falls
+later than it rises at SS, which leaves a low phase of 415.1 ps on release
+2.2's layout (414.2 ps on release 2.0's), and the 1,200 MHz grade's NOR3 and
+inverter keep both phases near its 416.7 ps half period (413.9 ps at the
+shortest, section Speed grade 1,200 MHz). A select that keeps toggling
 delays the switch but never shortens a phase. During sustained scan-out the
 output continues across the switch, because the pixel FIFO and line banks
 cover the missing core cycles. A switch that meets the first transfers of a
@@ -818,11 +819,11 @@ Speed grade 1,200 MHz
 
 The 1,200 MHz grade (``toroa_dtl_1200``) runs core_a at 1,200 MHz in PERF,
 so cfg_clk and cfg_clk_out run at 600 MHz there. core_b, LOW, fab_clk,
-pix_clk and scan_clk are as in the base grade. The grade is made from
-release 2.0's routed database (stage 7_eco) by a scripted ECO stage
+pix_clk and scan_clk are as in the base grade. The grade is made from the
+base grade's routed database (stage 7_eco) by a scripted ECO stage
 (8_grade), so a top level takes it with the same abstract and pin order and
-with its own timing models and SDC. The cell name stays ``toroa_dtl``.
-Release 2.0 stays the base grade and is built and signed off as before.
+with its own timing models and SDC. The cell name stays ``toroa_dtl``. The
+base grade is built and signed off as before.
 
 The constraints take the core_a period from ``CORE_A_PERIOD`` (888.9 ps
 unless set; 833.3 ps for the grade). core_a's setup uncertainty is 3% of
@@ -831,12 +832,13 @@ AXI4-Lite budget of half the cfg period and the crossing bound of one core_a
 period follow from the period. Each sign-off configuration sets the
 variable in every mode.
 
-Release 2.0's layout at 1,200 MHz
----------------------------------
+The base grade's layout at 1,200 MHz
+------------------------------------
 
-Release 2.0's layout as make rebuilds it, timed by sign-off's timing checks
-with the grade's constraints (run B1200 in the run table), passes every
-timing check but keeps only 8.0 ps of setup slack at SS:
+The grade was planned on release 2.0's layout. Timed by sign-off's timing
+checks with the grade's constraints (run B1200 in the run table), that
+layout passed every timing check but kept only 8.0 ps of setup slack at
+SS:
 
 ========== ============= ============= ============= =============
 mode       setup SS (ps) setup FF (ps) hold SS (ps)  hold FF (ps)
@@ -856,11 +858,13 @@ bounds keep at least 283.9 ps at SS (descriptor words), the AXI4-Lite inputs
 +269.9 ps of setup and +10.5 ps of hold at FF, the outputs +506.4 ps, and the
 paths from cfg_clk to core_clk +148.8 ps (core_clk to cfg_clk +623.5 ps).
 The four figures come from ``scripts/path_groups.tcl`` on sign-off's
-parasitics.
+parasitics. On release 2.2's layout the plan's first session reads +4.3 ps
+at SS in perf, with 37 endpoints under +25 ps, 36 of them in the decoder and
+one in the gather (``u_gather.wr_addr[7]``).
 
 The core mux's OR3x4 falls later than it rises, so the low phase at the mux
 output is shorter than the half period. The mux phase check (make
-mux-phase) reads 414.2 ps for it at SS on release 2.0, where the constraints
+mux-phase) read 414.2 ps for it at SS on release 2.0, where the constraints
 give 444.5 ps, and 386.4 ps at SS and 402.5 ps at FF with core_a at
 833.3 ps, against the 400 ps limit. Of the 30.2 ps between the late fall and
 rise arrivals at SS, 27.4 ps are the OR3x4's own.
@@ -870,7 +874,7 @@ Threshold swaps
 
 A swap replaces a cell by the cell of another threshold class with the same
 outline and pins, so no wire moves. The swaps are chosen on OpenROAD's
-extraction of release 2.0's layout, one mode and corner a session
+extraction of the base grade's layout, one mode and corner a session
 (``eco/grade_1200/plan.sh``). At SS in perf, every path still under a
 target of 28 ps takes one class faster at a time: combinational cells RVT
 to LVT, then LVT to SLVT, then the launch and capture registers. After each
@@ -880,25 +884,28 @@ the 8 ps hold goal plus the 0.6 ps that the revision's own sessions read
 above sign-off at FF. Because the slack is read after the swap, it already
 holds the delay that the swap takes off at FF. Clock buffers, clock gates,
 latches, macros and the clock generation never swap, so the clock tree
-below the mux stays as release 2.0 has it. Hold buffers are added only
+below the mux stays as the base grade has it. Hold buffers are added only
 where a path can be closed no other way, each named in the plan with its
 reason.
 
-The plan for release 2.0's layout swaps 137 cells, all on decoder paths:
+The plan for release 2.2's layout swaps 211 cells, 190 on decoder paths and
+21 on the gather's write-address path:
 
 ============= ===== ============================================
 swap          cells where
 ============= ===== ============================================
-RVT to LVT    11    combinational
-LVT to SLVT   125   123 combinational, two launch registers
-RVT to SLVT   1     combinational
+RVT to LVT    5     combinational
+LVT to SLVT   203   combinational
+RVT to SLVT   3     combinational
 ============= ===== ============================================
 
-The worst setup slack at SS then reads +28.4 ps in the plan's session. The
-least hold slack through a swapped cell is 17.6 ps at FF, so no swap goes
-back and no hold buffer is planned. SLVT cells rise from 3.95% to 4.24% of
-the standard cells (1,901 of 44,870), against the 32% limit. The swaps add
-0.002 mW of leakage at TT (0.011 mW at SS) by the kit's tables.
+The worst setup slack at SS then reads +30.0 ps in the plan's session. The
+least hold slack through a swapped cell is 27.5 ps at FF, so no swap goes
+back and no hold buffer is planned. SLVT cells make up 4.07% of the
+standard cells of the grade (1,818), against 3.61% in the base grade and
+the 32% limit. Release 2.0's layout took 137 swaps
+(11 RVT to LVT, 125 LVT to SLVT, one RVT to SLVT, all in the decoder) for
++28.4 ps.
 
 Core mux gate
 -------------
@@ -922,10 +929,10 @@ Its rise delay at that load equals the OR3x4's within 1 ps. With the
 2.8 ps that the source's own path adds at SS, both phases at the mux output
 are expected within 3 ps of the 416.7 ps half period at SS and FF. On the
 layout the NOR3x2's larger input loads the core_a gate and the rerouted
-output net is longer, so core_clk's insertion rises by 10.1 ps at SS (311.3
-to 321.4 ps) and 7.6 ps at FF, within the 350 ps limit, and scan_clk's core
-branch by the same (skew 55.3 to 66.3 ps at SS, within the 80 ps limit; run
-record Speed grade 1,200 MHz). The four nets of the old gate and the new inner net are
+output net is longer, so on release 2.2's layout core_clk's insertion rises
+by 6.3 ps at SS (334.7 to 341.0 ps) and 4.1 ps at FF, within the 350 ps
+limit, and the skew of scan_clk, whose core branch passes the gate, from
+42.9 to 50.9 ps at SS, within the 80 ps limit (run record Release 2.2). The four nets of the old gate and the new inner net are
 routed again in a session where every other net's wiring is held
 (``eco/grade_1200/route_held.py``) and spliced into the edited layout
 (``scripts/def_splice.py``). The constraints find the mux output through
@@ -945,23 +952,21 @@ Goals and power
 The grade's goals stand in signoff/toroa_dtl_1200.toml: setup slack at
 least +25 ps over every mode and corner (the grade's 3% setup uncertainty
 once more beyond the check), hold at least +8 ps, cell area at most
-7,696.841 um2 (release 2.0's 7,696.5925 um2 and the mux gate's 0.2479 um2)
-and power at most 91.39 mW.
+7,701.492 um2 (the base grade's 7,701.2435 um2 and the mux gate's
+0.2479 um2) and power at most 91.61 mW.
 
 Sign-off's power check takes the workload's activity only from a run that
 clocks core_a at the signed-off period, so the grade's sign-off runs the
 testbench derived for 1,200 MHz (make grade-bench-derive), through a design
 description of its own (build/grade_bench/design.json, written by make from
 design.json); the locked testbench in tb/ is unchanged and the base grade
-runs it as before. Release 2.0's layout with that workload and the SRAM
-power assumed at 1.2 GHz reads 91.366 mW (62.566 mW of cells and 28.8 mW of
-SRAMs, against 86.895 mW at 1,125 MHz). The power goal is that figure, the
-swaps' 0.002 mW of leakage and 0.02 mW for the internal power of the swapped
-cells and the mux gate, an estimate. The first goals, set before the stage's
-first run, read 88.72 mW from release 2.0's activity at 1,125 MHz and
-7,696.84 um2 from release 2.0's area rounded down; both were restated before
-the grade's record run, and before any power figure of the grade was read
-(run record Speed grade 1,200 MHz).
+runs it as before. The base grade's layout with that workload and the SRAM
+power assumed at 1.2 GHz reads 91.583 mW (run F2P: 62.783 mW of cells and
+28.8 mW of SRAMs). The power goal is that figure, about 0.003 mW of leakage
+of the swaps and 0.02 mW for the internal power of the swapped cells and
+the mux gate, an estimate. The area and power goals were set from run F2
+before any sign-off run of the grade on that layout (run record Release
+2.2).
 
 At 1,200 MHz the decoder's 4 pixels per cycle take 300 Mtile/s, so the
 port feeds it only while tiles average at most 3.33 beats including header

@@ -48,6 +48,12 @@ B1200 29dbe58    timing          +8.0      0         +9.7      n/a        n/a   
 G1    bf5f63e    ECO, GDS        +28.4     0         +9.8      n/a        0     7,697      ``grade_1200.rst``
 G2    ef845b3    sign-off        +28.4     0         +9.8      n/a        0     7,697      ``grade_1200.rst``
 2.1   64256c0    release         +28.4     0         +9.8      n/a        0     7,697      ``grade_1200.rst``
+F1    1558e9a    ECO, GDS        +50.6     0         +7.6      2 tracks   0     n/a        ``release_2_2.rst``
+F2    9549431    ECO, GDS        +50.6     0         +2.2      2 tracks   0     7,701      ``release_2_2.rst``
+F2P   9549431    power           n/a       n/a       n/a       n/a        n/a   7,701      ``release_2_2.rst``
+FG    9549431    ECO, GDS        +30.0     0         +10.3     n/a        0     7,701      ``release_2_2.rst``
+F2R   07f4c19    sign-off        +58.2     0         +10.3     n/a        0     7,701      ``release_2_2.rst``
+FGR   07f4c19    sign-off        +30.0     0         +10.3     n/a        0     7,701      ``release_2_2.rst``
 ===== ========== =============== ========= ========= ========= ========== ===== ========== =============================
 
 Bench runs that decided something have records here too.
@@ -117,6 +123,15 @@ layouts from a clean checkout of 64256c0 and signed off both grades with
 the release bars beside every own check (SIGNOFF PASS for toroa_dtl and
 toroa_dtl_1200, make release exit 0): release 2.1. Its row gives the
 grade's figures; the base grade's are those of row 2.0.
+
+Runs F1 to FGR belong to release 2.2, the repaired RTL laid out again. F1
+is the flow unchanged: sign-off read hold +5.35 ps at the pass-through
+inputs, under the 8 ps goal. F2 times the inputs 6 ps early in the
+functional ECO round, so its own hold column reads 6 ps low. F2P is F2 with
+the 1,200 MHz workload, for the grade's power goal; FG is the grade's stage
+on F2 (211 swaps, the mux gate rebuilt, five nets rerouted, 0 markers), and
+its row gives sign-off's figures under the grade's constraints. F2R and FGR
+are the record runs of both grades (SIGNOFF PASS, 29 and 30 passed).
 
 The hand-off views of R10 and the check of their timing models against the
 block are recorded in ``handoff_views.rst``.
