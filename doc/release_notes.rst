@@ -2,6 +2,57 @@
 Release notes
 =============
 
+Release 2.2
+===========
+
+Release 2.2 is commit 121ec94. It repairs four functional defects of
+release 2.1's RTL and lays the block out again with the flow (run F2), with
+release 2.1's outline, floorplan, macro places, pins, power grid and pin
+order; the 1,200 MHz grade is made from the new layout by the same scripted
+stage. Its ``make release`` on a clean checkout with an empty build folder
+rebuilt both layouts to the record runs' checksums (base DEF 6b609f9d,
+netlist 72da2284; grade DEF a89c897d, netlist 3ae9d970) and signed off both
+grades side by side with the release bars (3,889 s, run record Release 2.2,
+section Release run)::
+
+    SIGNOFF PASS toroa_dtl: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS toroa_dtl_1200: 31 passed; not applicable: antenna, levels, faults
+
+Every own check passed but the grade's model check (below), so ``make
+release`` exited 2.
+
+A top level that uses release 2.1 changes the six Liberty views of each
+grade; the LEF abstracts, the pin order and the port constraints are
+unchanged. Its software sees the repairs below and nothing else.
+
+=============================================== ================ ==================================================
+change                                          commits          reason
+=============================================== ================ ==================================================
+the cfg phase register has no reset and alone   1558e9a          cfg_clk_out ran at the full core_a rate through
+enables the cfg gate                                             every core reset
+the pixel FIFO's read side takes no entry while 1558e9a          after a pix reset it offered old entries before
+its reset notice is high                                         the flush request arrived
+READ_ERROR and UNDERFLOW cross by a two-phase   1558e9a          two events inside one cfg_clk period, or while
+handshake (dtl_event_send)                                       cfg_clk was stopped, cancelled
+each read carries its frame's QoS values, the   1558e9a          reads raised after a fabric stall carried the
+level chosen as the AR register loads                            QoS of before it
+unit tests of the four repairs                  68b0a5a, 83b71d7 each failed on release 2.1's RTL
+the functional ECO round times the inputs 6 ps  9549431          its input-delay reference register clocked 5.9 ps
+early for hold                                                   later than sign-off's; run F1 missed the 8 ps
+                                                                 hold goal at +5.35 ps
+four-state check and benches start the cfg      9d21ebc, 26feac6 a register without a reset never becomes known
+phase register two-state                        280a214, e4cb9ad from x
+=============================================== ================ ==================================================
+
+Against release 2.1 the base grade reads setup +61.9 to +58.2 ps at SS,
+hold +9.74 to +10.34 ps at FF, cell area 7,696.6 to 7,701.24 um2, power
+86.895 to 87.103 mW (an estimate) and core_clk insertion 311.3 to 334.7 ps
+at SS; the 1,200 MHz grade takes 211 swaps (137) for setup +30.0 ps (+28.4)
+and reads power 91.588 mW (91.372), an estimate. The grade's timing models
+read the s_axil_out group's setup at FF up to 2.49 ps tighter than the
+block, beyond the 2 ps bar of the model check. Known limitations are in the
+README's open items.
+
 Release 2.1
 ===========
 

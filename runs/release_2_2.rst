@@ -194,3 +194,37 @@ phase.
 
 Clock figures of release 2.2 are in ``release_2_2_clock_figures_table.rst``
 (``make clock-figures`` on F2R's parasitics).
+
+Release run
+===========
+
+``make release`` on a clean checkout of 121ec94 with an empty build folder
+(3,889 s, exit 2) rebuilt every stage to the checksums of the record runs'
+build: synthesized netlist 2dbb8a25, base DEF 6b609f9d and netlist
+72da2284, grade DEF a89c897d and netlist 3ae9d970, and the twelve Liberty
+views equal to the committed ones. Both grades were signed off side by side
+with the release bars::
+
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS toroa_dtl: 30 passed; not applicable: frozen, antenna, levels, faults
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS toroa_dtl_1200: 31 passed; not applicable: antenna, levels, faults
+
+Every own check of both grades passed, the grade's derived bench included,
+except the grade's model check, which read the same two s_axil_out figures
+as run FGR; that miss alone made ``make release`` exit 2. CI (``.ci/run`` on
+a clean clone of 121ec94 with an empty HOME, beside the release run at
+lower priority) passed 10 of 10 in 586 s.
+
+Not checked
+===========
+
+* No stall that starts later in a band than the stall run's was run, so the
+  stall tolerance is stated for that start only (plan, section Fabric
+  latency and the port bound).
+* The top-level testbench is locked and checks ``cfg_clk_out`` outside core
+  resets only; the waveform through a core reset is checked by the unit
+  test alone.
+* No grade baseline run (the base grade's sign-off timing under the grade's
+  constraints, as run B1200 was for release 2.0) was made on F2; the plan's
+  first session stands in for it.

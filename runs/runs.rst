@@ -54,6 +54,7 @@ F2P   9549431    power           n/a       n/a       n/a       n/a        n/a   
 FG    9549431    ECO, GDS        +30.0     0         +10.3     n/a        0     7,701      ``release_2_2.rst``
 F2R   07f4c19    sign-off        +58.2     0         +10.3     n/a        0     7,701      ``release_2_2.rst``
 FGR   07f4c19    sign-off        +30.0     0         +10.3     n/a        0     7,701      ``release_2_2.rst``
+2.2   121ec94    release         +30.0     0         +10.3     n/a        0     7,701      ``release_2_2.rst``
 ===== ========== =============== ========= ========= ========= ========== ===== ========== =============================
 
 Bench runs that decided something have records here too.
@@ -131,7 +132,12 @@ functional ECO round, so its own hold column reads 6 ps low. F2P is F2 with
 the 1,200 MHz workload, for the grade's power goal; FG is the grade's stage
 on F2 (211 swaps, the mux gate rebuilt, five nets rerouted, 0 markers), and
 its row gives sign-off's figures under the grade's constraints. F2R and FGR
-are the record runs of both grades (SIGNOFF PASS, 29 and 30 passed).
+are the record runs of both grades (SIGNOFF PASS, 29 and 30 passed). Run
+2.2 rebuilt both layouts from a clean checkout of 121ec94 byte for byte and
+signed off both grades with the release bars (SIGNOFF PASS for toroa_dtl
+and toroa_dtl_1200); make release exited 2 on the grade's model check
+alone. Its row gives the grade's figures; the base grade's are those of row
+F2R.
 
 The hand-off views of R10 and the check of their timing models against the
 block are recorded in ``handoff_views.rst``.
